@@ -1,0 +1,481 @@
+SAILOR-BPI interface
+====================
+
+SAILOR-BPI takes decoded upstream bursts from the demodulators on the ingress port, decrypts their BPI+ PDUs and hands
+the plaintext frames to the upstream MAC on the egress port, each frame closed by a status word. Configuration packets
+arrive on the ingress stream and are answered on egress. This document gives everything that is visible at the ports,
+with the ordering rules wherever two requests meet on one flow, key or resource.
+
+Byte order is network order throughout: the first byte of a beat is ``data[63:56]`` and the first byte of a 16-byte
+block is bits ``[127:120]``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - port
+     - dir
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     -
+     - core clock, 130 MHz (7.692 ns); 25 MHz in shift mode
+   * - ``rst_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``ing_clk``
+     - in
+     -
+     - ingress clock, 102.4 MHz (9.765 ns), asynchronous to ``clk``; 25 MHz in shift mode
+   * - ``ing_rst_n``
+     - in
+     - async
+     - ingress reset, active low
+   * - ``ing_valid``
+     - in
+     - ``ing_clk``
+     - a beat is offered
+   * - ``ing_ready``
+     - out
+     - ``ing_clk``
+     - the beat is taken at this edge when ``ing_valid`` is also high
+   * - ``ing_data[63:0]``
+     - in
+     - ``ing_clk``
+     - eight bytes, first byte in ``[63:56]``
+   * - ``ing_first``
+     - in
+     - ``ing_clk``
+     - first beat of a burst
+   * - ``ing_last``
+     - in
+     - ``ing_clk``
+     - last beat of a burst
+   * - ``ing_bytes[3:0]``
+     - in
+     - ``ing_clk``
+     - valid bytes in the beat, 1 to 8, left-aligned; below 8 only on the last beat
+   * - ``ing_channel[3:0]``
+     - in
+     - ``ing_clk``
+     - demodulator channel of the burst
+   * - ``ing_flow[8:0]``
+     - in
+     - ``ing_clk``
+     - flow index of the burst
+   * - ``ing_cfg``
+     - in
+     - ``ing_clk``
+     - the burst is a configuration packet
+   * - ``egr_valid``
+     - out
+     - ``clk``
+     - a beat is offered
+   * - ``egr_ready``
+     - in
+     - ``clk``
+     - the beat is taken at this edge when ``egr_valid`` is also high
+   * - ``egr_data[63:0]``
+     - out
+     - ``clk``
+     - plaintext bytes, a status word or a reply word
+   * - ``egr_first``
+     - out
+     - ``clk``
+     - first data beat of a frame; set on status and reply beats
+   * - ``egr_last``
+     - out
+     - ``clk``
+     - last data beat of a frame that was delivered whole; set on status and reply beats
+   * - ``egr_bytes[3:0]``
+     - out
+     - ``clk``
+     - valid bytes in the beat, 1 to 8, left-aligned; 8 for status and reply beats
+   * - ``egr_kind[1:0]``
+     - out
+     - ``clk``
+     - 0 data, 1 status word, 2 configuration reply
+   * - ``egr_channel[3:0]``
+     - out
+     - ``clk``
+     - channel of the burst that carried the frame or the command
+   * - ``egr_flow[8:0]``
+     - out
+     - ``clk``
+     - flow index of the frame or the command
+   * - ``scan_en``
+     - in
+     - static
+     - scan shift enable; 0 in functional mode
+   * - ``scan_mode``
+     - in
+     - static
+     - test mode: clock gates open, resets from the pin; 0 in functional mode
+   * - ``scan_in[15:0]``
+     - in
+     - shift
+     - scan chain inputs; chains 0 to 12 are clocked by ``clk``, 13 to 15 by ``ing_clk``
+   * - ``scan_out[15:0]``
+     - out
+     - shift
+     - scan chain outputs
+
+The sideband (``ing_channel``, ``ing_flow``, ``ing_cfg``) is taken from the first beat of a burst; it must be the same
+on every beat of the burst. Beats that arrive before any ``ing_first`` after a reset, or after a burst was cut, are
+discarded until the next ``ing_first``.
+
+Data bursts
+-----------
+
+A data burst carries one segment of one flow. Its first beat is the segment header, which must hold 8 bytes. The
+rest of the burst is the segment's payload, a piece of the flow's stream of MAC frames, which the block follows in
+order from one segment to the next.
+
+Segment header (first beat):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63
+     - PFI, the pointer field is valid
+   * - 62
+     - reserved, 0
+   * - 61:48
+     - pointer: offset in bytes, from the end of the segment header, of the first MAC header that starts in this segment
+   * - 47:35
+     - segment sequence number
+   * - 34:30
+     - reserved, 0
+   * - 29:16
+     - SID
+   * - 15:0
+     - HCS over bytes 0 to 5, low byte first (byte 6 is ``HCS[7:0]``)
+
+HCS is the CRC-16 of ITU-T X.25 (polynomial 0x1021, bits reflected, initial value 0xFFFF, result inverted; its value
+for the ASCII string ``123456789`` is 0x906E).
+
+MAC header, 11 bytes, as in DOCSIS for a data PDU with a BPI+ upstream extended header:
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - field
+     - required value
+   * - 0
+     - FC
+     - 0x01 (data PDU, extended header present)
+   * - 1
+     - MAC_PARM, extended header length
+     - 5
+   * - 2, 3
+     - LEN, most significant byte first: 5 plus the PDU length
+     - PDU length 18 to 2047
+   * - 4
+     - EH type and length
+     - 0x34 (BP_UP, 4 bytes)
+   * - 5
+     - key sequence ``[7:4]``, version ``[3:0]``
+     - version 1
+   * - 6, 7
+     - EN ``[15]``, toggle ``[14]``, SID ``[13:0]``
+     - EN 1, SID equal to the segment header's
+   * - 8
+     - request
+     - ignored
+   * - 9, 10
+     - HCS over bytes 0 to 8, low byte first
+     -
+
+The PDU follows its MAC header. It is an Ethernet frame: 12 bytes of destination and source address in clear, then the
+encrypted bytes (the rest of the frame, ending with its CRC-32). The encrypted part is AES-128 CBC under the key of the
+PDU's SAID and key sequence, from that key's IV. When its length is not a multiple of 16, its last ``r`` bytes are a
+residual, encrypted by XOR with the first ``r`` bytes of the AES encryption of the last full ciphertext block, or of
+the IV when the PDU has no full block.
+
+A frame is good when the CRC-32 of IEEE 802.3 over its last four bytes, taken low byte first, equals the CRC-32 of all
+bytes before them (the check value of the CRC for ``123456789`` is 0xCBF43926).
+
+Frames, headers and blocks run across segment boundaries at any byte. The block keeps the state of every flow between
+its segments in its context store.
+
+Parsing, in order of the checks
+-------------------------------
+
+For each segment header the block checks, in this order:
+
+1. The burst is a data burst whose first beat holds 8 bytes, and the segment header's HCS is right. Otherwise the whole
+   burst is discarded with one status word ``SEGMENT_ERROR`` and the flow's state is left as it was.
+2. The flow is bound to a SAID. Otherwise the burst is discarded with one status word ``UNBOUND``.
+3. The sequence number equals the flow's expected one (the last accepted plus 1, modulo 8192). Otherwise a frame in
+   progress is closed with a status word ``SEQUENCE_GAP``, and the segment is taken as the first after a gap (below).
+   A flow newly bound, or after a gap, a ``TRUNCATED`` close or a header error, accepts any sequence number.
+
+In the first segment after a gap, or after binding or resynchronization, parsing starts at the pointer when PFI is 1;
+when PFI is 0 the payload is skipped and the flow waits for a segment with PFI 1.
+
+For each MAC header, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - on failure
+   * - HCS
+     - status ``HCS_ERROR``, then resynchronize: skip to the next segment's pointer
+   * - FC 0x01, MAC_PARM 5, EH byte 0x34
+     - status ``HEADER_ERROR``, then resynchronize
+   * - PDU length 18 to 2047
+     - status ``LENGTH_ERROR``, then resynchronize
+   * - version 1
+     - status ``VERSION_ERROR``, the PDU is skipped
+   * - SID equal to the segment header's
+     - status ``SID_ERROR``, the PDU is skipped
+   * - EN 1
+     - status ``NOT_ENCRYPTED``, the PDU is skipped
+   * - key sequence valid for the flow's SAID
+     - the PDU goes to quarantine (below)
+
+A key sequence ``k`` is valid for SAID ``s`` when the key of parity ``k[0]`` of ``s`` was activated with sequence ``k``
+and not loaded again since. A PDU that passes every check is decrypted and its plaintext frame leaves egress.
+
+Egress
+------
+
+Egress sends the data beats of a frame in order, then the frame's status word. The beats of a frame do not depend on
+how its bytes arrived: the 12 clear bytes leave as a beat of 8 and a beat of 4, each decrypted block as two beats of 8,
+and a residual of ``r`` bytes as one beat of ``r`` bytes, or as beats of 8 and ``r - 8`` bytes when ``r`` is over 8.
+``egr_first`` is set on the first data beat of a frame and ``egr_last`` on its last one when the whole frame was
+delivered. A frame closed early (``SEQUENCE_GAP``, ``TRUNCATED``) has sent the beats of its clear bytes only if all 12
+had arrived, and of its blocks only those that were complete; bytes of an incomplete block are not sent. A status word
+is one beat, kind 1.
+
+Beats of different flows may interleave: where a segment of one flow lies between two segments of another, and where a
+frame replayed from quarantine runs beside live traffic. Within a flow, beats leave in the order in which the parser
+reaches them: a frame's data beats and its ``OK`` or ``CRC_ERROR`` status where its blocks are decrypted, every other
+status word that the parser makes (codes 2 to 10, 12 and 13) as soon as it makes it. A held frame leaves as a whole when
+it is replayed (its beats and status) or dropped (its ``TIMEOUT`` status, or the ``SEQUENCE_GAP`` or ``TRUNCATED`` that
+closed it while it arrived), and a frame that was held sends no beat before then. Replies (kind 2) leave in the order
+of the configuration packets, each behind every beat of the bursts that arrived before its packet.
+
+``egr_valid`` may be low between the beats of a frame. Once ``egr_valid`` is high it stays high with the same beat
+until ``egr_ready`` takes it. When ``egr_ready`` is low the block holds its output, its lanes and, once the ingress FIFO
+is full, ``ing_ready``.
+
+Status word (kind 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:60
+     - code (table below)
+   * - 59:56
+     - key sequence of the PDU
+   * - 55:49
+     - SAID
+   * - 48
+     - the frame was replayed from quarantine
+   * - 47:34
+     - SID
+   * - 33:32
+     - 0
+   * - 31:21
+     - PDU length
+   * - 20:0
+     - 0
+
+Fields that are not known when a status word is made (for example the SAID of a ``SEGMENT_ERROR``) are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - name
+     - meaning
+   * - 0
+     - ``OK``
+     - frame delivered whole and its CRC-32 is right
+   * - 1
+     - ``CRC_ERROR``
+     - frame delivered whole, its CRC-32 is wrong
+   * - 2
+     - ``HCS_ERROR``
+     - MAC header HCS wrong; no frame bytes were sent
+   * - 3
+     - ``HEADER_ERROR``
+     - FC, MAC_PARM or EH byte not supported
+   * - 4
+     - ``LENGTH_ERROR``
+     - PDU length outside 18 to 2047
+   * - 5
+     - ``VERSION_ERROR``
+     - BPI+ version not 1; PDU skipped
+   * - 6
+     - ``SID_ERROR``
+     - extended header SID differs from the segment header's; PDU skipped
+   * - 7
+     - ``NOT_ENCRYPTED``
+     - EN bit 0; PDU skipped
+   * - 8
+     - ``UNBOUND``
+     - segment of a flow that is not bound; segment discarded
+   * - 9
+     - ``SEQUENCE_GAP``
+     - segment sequence gap; the frame in progress is closed
+   * - 10
+     - ``TRUNCATED``
+     - the burst was cut by a reset; the frame in progress is closed
+   * - 11
+     - ``TIMEOUT``
+     - PDU dropped from quarantine after the timeout
+   * - 12
+     - ``OVERFLOW``
+     - PDU dropped because the quarantine was full
+   * - 13
+     - ``SEGMENT_ERROR``
+     - segment header HCS wrong, or first beat shorter than 8 bytes; burst discarded
+
+Configuration packets
+---------------------
+
+A burst with ``ing_cfg`` set is a configuration packet in the format of the Hardware API for Lightweight Cryptography
+(instruction word, then segments with a segment header each). Its first beat holds the 32-bit instruction word in
+``[63:32]`` and, for LDKEY, the segment header of the key segment in ``[31:0]``. Fields beyond those listed are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode ``[63:60]``
+     - command
+     - fields
+     - action
+   * - 0100
+     - LDKEY
+     - ``[59:53]`` SAID, ``[52]`` parity, ``[51]`` cipher (0 AES-128); segment header ``[31:28]`` 1100 (key),
+       ``[26]`` EOI 1, ``[25]`` EOT 1, ``[24]`` last 1, ``[15:0]`` length 32; beats 1 and 2 the key, beats 3 and 4
+       the CBC IV
+     - stores the key and IV of that SAID and parity and makes the parity invalid until an ACTKEY
+   * - 0111
+     - ACTKEY
+     - ``[59:53]`` SAID, ``[52:49]`` key sequence ``k``
+     - makes parity ``k[0]`` of the SAID valid with sequence ``k``
+   * - 1001
+     - BIND
+     - ``[59:51]`` flow, ``[50:44]`` SAID, ``[43]`` 1 bind, 0 unbind
+     - binds or unbinds the flow; a bound flow starts at the next segment's pointer
+   * - 1010
+     - TIMEOUT
+     - ``[47:32]`` timeout in units of 256 core cycles; 0 disables it
+     - sets the quarantine timeout
+
+Every configuration packet gets one reply beat (kind 2) in egress order behind everything that arrived before it:
+``[63:60]`` 1110 (Success) or 1111 (Failure), ``[59:56]`` the opcode, ``[55:28]`` bits ``[59:32]`` of the
+instruction, ``[27:0]`` 0. Failure is returned for an unknown opcode, an LDKEY with cipher 1, a wrong key segment
+header or fewer than 5 beats. A failed command changes nothing. A command takes effect for every segment that starts
+after it on the ingress stream and for no segment before it.
+
+After a core reset every flow is unbound, every key is invalid and the timeout is 1024 (262,144 core cycles, 2.0 ms).
+Keys and IVs keep their values through a reset but must be activated again.
+
+Quarantine
+----------
+
+A PDU whose key sequence is not valid for its SAID is held in the 8 KB quarantine buffer, and so is every later PDU of
+its flow while any PDU of that flow is held, so that each flow stays in order. The buffer holds 512 slots of 16 bytes
+and 16 PDUs. A PDU takes one slot for its clear bytes, one for each full block and one for a residual (a 1518-byte
+frame takes 96 slots). When a PDU arrives and its slots or a descriptor are not free, it is dropped at once with
+status ``OVERFLOW``; ingress is never stalled by the quarantine.
+
+A held PDU is replayed when its key sequence becomes valid (by ACTKEY) and every earlier held PDU of its flow has left.
+Its blocks then run through the lanes with chaining from the IV and leave egress with bit 48 of the status word set.
+A held PDU whose key sequence is still not valid when it has waited for the timeout is dropped with status ``TIMEOUT``;
+a PDU of the same flow behind it is replayed once its own key is valid. A PDU still arriving when it times out is
+dropped once its last byte has arrived.
+
+While a flow has a held PDU that can be replayed, its next segment waits at the parser until all such PDUs of the flow
+have been replayed. Every other flow waits behind it too, so a replay can't starve.
+
+Ordering where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two segments of one flow back to back
+     - the second continues exactly where the first ended, at any byte; no segment is held for it
+   * - a segment of flow ``f`` while the write-back of ``f``'s previous segment is still in flight
+     - the second sees the first's final state
+   * - context read and write-back on one bank in one cycle
+     - egress's write-back goes first and the read follows a cycle later; both banks work in parallel
+   * - LDKEY or ACTKEY while blocks of that key are in the lanes or waiting
+     - blocks already taken from the ingress FIFO keep the key they were given; the command acts on later segments
+   * - LDKEY to a parity that a frame in progress uses
+     - the rest of that frame is decrypted with the new key and fails its CRC check; load only the parity not in use
+   * - ACTKEY while PDUs of that SAID are held
+     - every held PDU that now has a valid key is replayed, in order within its flow, ahead of the next segment of
+       its flow
+   * - a configuration packet between data bursts
+     - acts after every burst before it and before every burst after it; its reply leaves egress after their beats
+   * - quarantine replay against live traffic
+     - replayed jobs use the cycles that live traffic leaves free; a flow's live segment waits while that flow has a
+       replayable held PDU
+   * - egress back-pressure
+     - every beat is held; nothing is lost or reordered
+   * - a reset while a burst is in the ingress FIFO
+     - the FIFO empties; a frame in progress is closed with status ``TRUNCATED``, and the flow resynchronizes
+
+Resets
+------
+
+Both resets are asserted asynchronously and released synchronously in their own domain. The ingress FIFO is cleared as
+one unit by either reset: the resetting side stops its transfers, the other side is told through a synchronizer, stops
+its own transfers and clears its pointers, and only then does the resetting side clear its pointers. Each reset must be
+held low for at least 8 cycles of ``ing_clk`` and 8 cycles of ``clk`` (78.2 ns in functional mode), so that this
+exchange finishes inside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``ing_rst_n`` alone
+     - ``ing_ready`` falls at once. The FIFO is emptied. A segment in progress is closed by the parser: a frame in
+       progress gets status ``TRUNCATED`` and its flow resynchronizes at its next pointer. The core's other state
+       (contexts, keys, quarantine, lanes, egress) is kept, and frames already taken from the FIFO are finished.
+   * - ``rst_n`` alone
+     - ``egr_valid`` falls at once. ``ing_ready`` falls within three ``ing_clk`` edges, once the reset has passed the
+       synchronizer into the ingress domain; beats taken in those edges are discarded with the FIFO. The core clears its lanes, queues, quarantine, key validity and
+       timeout, and then spends 256 cycles marking every flow unbound. The FIFO is emptied; the ingress side keeps
+       ``ing_ready`` low until the core's reset has been released.
+   * - both
+     - as ``rst_n``
+   * - after either
+     - ``ing_ready`` rises only when both resets are released and the FIFO has been cleared. The first beat accepted
+       after it must start a burst (``ing_first``); any other beats are discarded up to the next ``ing_first``.
+
+No port accepts a transfer while the logic behind it is in reset. ``egr_valid`` is low while the core is in reset.
+
+Latency and throughput
+----------------------
+
+A beat written into the ingress FIFO at an ``ing_clk`` edge is visible at the FIFO's read side from the second
+``clk`` edge after it. The latency of a block is counted in ``clk`` cycles from that edge, for the beat that holds the
+block's last byte, to the edge at which egress hands over the last beat of the block's plaintext. With its lane free
+and the parser waiting for that beat, it is at most 16 cycles for every block, residuals included.
+
+The test of this figure (``latency_cycles``) sends beats 6 core cycles apart and leaves 32 idle core cycles after each
+segment header, so that the parser always waits for the next beat. The sustained figure (``throughput_mbps``) is the
+number of ingress beats accepted times 64 bits, per microsecond, over a window of back-to-back bursts of 1518-byte
+frames on 64 flows in random order, same-flow segments back to back included, with every frame checked at egress and
+``egr_ready`` always high. Both figures are measured by the top-level testbench.
