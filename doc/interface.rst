@@ -204,7 +204,9 @@ A frame is good when the CRC-32 of IEEE 802.3 over its last four bytes, taken lo
 bytes before them (the check value of the CRC for ``123456789`` is 0xCBF43926).
 
 Frames, headers and blocks run across segment boundaries at any byte. The block keeps the state of every flow between
-its segments in its context store.
+its segments in its context store. Every segment that continues a frame looks the frame's key and IV up again, so a key
+loaded between two segments of a frame applies from the next segment on. The channel of each egress beat, status word
+or reply is that of the burst that carried its last byte.
 
 Parsing, in order of the checks
 -------------------------------
@@ -214,12 +216,14 @@ For each segment header the block checks, in this order:
 1. The burst is a data burst whose first beat holds 8 bytes, and the segment header's HCS is right. Otherwise the whole
    burst is discarded with one status word ``SEGMENT_ERROR`` and the flow's state is left as it was.
 2. The flow is bound to a SAID. Otherwise the burst is discarded with one status word ``UNBOUND``.
-3. The sequence number equals the flow's expected one (the last accepted plus 1, modulo 8192). Otherwise a frame in
-   progress is closed with a status word ``SEQUENCE_GAP``, and the segment is taken as the first after a gap (below).
-   A flow newly bound, or after a gap, a ``TRUNCATED`` close or a header error, accepts any sequence number.
+3. The sequence number equals the flow's expected one (the last accepted plus 1, modulo 8192). Otherwise there is
+   exactly one status word ``SEQUENCE_GAP``, which closes the frame in progress if there is one, and the segment is
+   taken as the first after a gap (below). A flow newly bound, or after a gap, a ``TRUNCATED`` close or one of the
+   three header errors that resynchronize, accepts any sequence number.
 
 In the first segment after a gap, or after binding or resynchronization, parsing starts at the pointer when PFI is 1;
-when PFI is 0 the payload is skipped and the flow waits for a segment with PFI 1.
+when PFI is 0, or the pointer lies beyond the segment's payload, the payload is skipped and the flow waits for a
+segment with PFI 1. Reserved bits are ignored.
 
 For each MAC header, in this order:
 
@@ -253,7 +257,7 @@ Egress sends the data beats of a frame in order, then the frame's status word. T
 how its bytes arrived: the 12 clear bytes leave as a beat of 8 and a beat of 4, each decrypted block as two beats of 8,
 and a residual of ``r`` bytes as one beat of ``r`` bytes, or as beats of 8 and ``r - 8`` bytes when ``r`` is over 8.
 ``egr_first`` is set on the first data beat of a frame and ``egr_last`` on its last one when the whole frame was
-delivered. A frame closed early (``SEQUENCE_GAP``, ``TRUNCATED``) has sent the beats of its clear bytes only if all 12
+delivered. Bytes of ``egr_data`` beyond ``egr_bytes`` are 0. A frame closed early (``SEQUENCE_GAP``, ``TRUNCATED``) has sent the beats of its clear bytes only if all 12
 had arrived, and of its blocks only those that were complete; bytes of an incomplete block are not sent. A status word
 is one beat, kind 1.
 
@@ -263,7 +267,7 @@ reaches them: a frame's data beats and its ``OK`` or ``CRC_ERROR`` status where 
 status word that the parser makes (codes 2 to 10, 12 and 13) as soon as it makes it. A held frame leaves as a whole when
 it is replayed (its beats and status) or dropped (its ``TIMEOUT`` status, or the ``SEQUENCE_GAP`` or ``TRUNCATED`` that
 closed it while it arrived), and a frame that was held sends no beat before then. Replies (kind 2) leave in the order
-of the configuration packets, each behind every beat of the bursts that arrived before its packet.
+of the configuration packets, each behind every beat that the parser made from the bursts before its packet.
 
 ``egr_valid`` may be low between the beats of a frame. Once ``egr_valid`` is high it stays high with the same beat
 until ``egr_ready`` takes it. When ``egr_ready`` is low the block holds its output, its lanes and, once the ingress FIFO
@@ -283,7 +287,8 @@ Status word (kind 1):
    * - 55:49
      - SAID
    * - 48
-     - the frame was replayed from quarantine
+     - the status word comes from the quarantine (a held frame replayed, dropped by ``TIMEOUT`` or closed while it
+       arrived)
    * - 47:34
      - SID
    * - 33:32
@@ -293,7 +298,10 @@ Status word (kind 1):
    * - 20:0
      - 0
 
-Fields that are not known when a status word is made (for example the SAID of a ``SEGMENT_ERROR``) are 0.
+A status word that closes no frame carries only its code, plus the flow's SAID for ``HCS_ERROR``,
+``HEADER_ERROR``, ``LENGTH_ERROR`` and a ``SEQUENCE_GAP`` or ``TRUNCATED`` with no frame in progress; its other fields
+are 0. Every other status word carries all fields of its PDU, the SID being the extended header's. A frame is in
+progress from the end of its accepted MAC header until its last byte has arrived.
 
 .. list-table::
    :header-rows: 1
@@ -380,8 +388,11 @@ A burst with ``ing_cfg`` set is a configuration packet in the format of the Hard
 Every configuration packet gets one reply beat (kind 2) in egress order behind everything that arrived before it:
 ``[63:60]`` 1110 (Success) or 1111 (Failure), ``[59:56]`` the opcode, ``[55:28]`` bits ``[59:32]`` of the
 instruction, ``[27:0]`` 0. Failure is returned for an unknown opcode, an LDKEY with cipher 1, a wrong key segment
-header or fewer than 5 beats. A failed command changes nothing. A command takes effect for every segment that starts
-after it on the ingress stream and for no segment before it.
+header, fewer than 5 beats, or a beat that it needs holding fewer than 8 bytes. Beats beyond those that a command
+needs are ignored. A failed command changes nothing. A configuration packet cut by a reset gets no reply. A command takes effect for every segment that starts
+after it on the ingress stream and for no segment before it. BIND of a flow with a frame in progress abandons that
+frame without a status word, so flows are bound and unbound while idle. A new TIMEOUT applies to every held PDU from
+then on, its wait still counted from its arrival.
 
 After a core reset every flow is unbound, every key is invalid and the timeout is 1024 (262,144 core cycles, 2.0 ms).
 Keys and IVs keep their values through a reset but must be activated again.
@@ -392,7 +403,8 @@ Quarantine
 A PDU whose key sequence is not valid for its SAID is held in the 8 KB quarantine buffer, and so is every later PDU of
 its flow while any PDU of that flow is held, so that each flow stays in order. The buffer holds 512 slots of 16 bytes
 and 16 PDUs. A PDU takes one slot for its clear bytes, one for each full block and one for a residual (a 1518-byte
-frame takes 96 slots). When a PDU arrives and its slots or a descriptor are not free, it is dropped at once with
+frame takes 96 slots). The slots form a ring: a PDU's slots follow those of the PDU held before it, wrapping at 512,
+and are freed once it and every PDU held before it have left. When a PDU arrives and its slots or a descriptor are not free, it is dropped at once with
 status ``OVERFLOW``; ingress is never stalled by the quarantine.
 
 A held PDU is replayed when its key sequence becomes valid (by ACTKEY) and every earlier held PDU of its flow has left.
@@ -433,7 +445,10 @@ Ordering where requests meet
    * - egress back-pressure
      - every beat is held; nothing is lost or reordered
    * - a reset while a burst is in the ingress FIFO
-     - the FIFO empties; a frame in progress is closed with status ``TRUNCATED``, and the flow resynchronizes
+     - the FIFO empties; a segment in progress gets exactly one status word ``TRUNCATED``, which closes its frame in
+       progress if there is one, and the flow resynchronizes
+   * - ``ing_first`` while a burst is open
+     - the open burst ends as if its last beat had come
 
 Resets
 ------
@@ -450,8 +465,9 @@ exchange finishes inside it.
    * - reset
      - effect
    * - ``ing_rst_n`` alone
-     - ``ing_ready`` falls at once. The FIFO is emptied. A segment in progress is closed by the parser: a frame in
-       progress gets status ``TRUNCATED`` and its flow resynchronizes at its next pointer. The core's other state
+     - ``ing_ready`` falls at once. The FIFO is emptied. A segment in progress gets exactly one status word
+       ``TRUNCATED``, which closes its frame in progress if there is one, and its flow resynchronizes at its next
+       pointer. The core's other state
        (contexts, keys, quarantine, lanes, egress) is kept, and frames already taken from the FIFO are finished.
    * - ``rst_n`` alone
      - ``egr_valid`` falls at once. ``ing_ready`` falls within three ``ing_clk`` edges, once the reset has passed the

@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan was reviewed before any design work, from three sides: ordinary operation, limits, errors and mode changes,
+and the budgets. A second review of the plan worked six more cases through it. Writing the specification changed the
+architecture in a few places, and those changes are listed here with the same columns. Each row gives the failing
+case, its severity, the fix or the reason for none, and the test or run that covers it. The result column names the run
+that last produced it.
+
+First review of the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A residual pass run after the last full block in the same lane put a 64-byte PDU's residual out 24 to 25
+       cycles after its last byte, and the next PDU's first block waited behind it in egress order.
+     - serious
+     - The residual pass is a job of its own, sent to any free lane as soon as the residual has arrived, with round
+       key 0 recovered by the key schedule unit at the PDU's lookup (two steps a cycle).
+     - latency run: back-to-back 64-byte PDUs, 1518-byte PDUs, a PDU under 16 encrypted bytes, a residual split
+       across segments; ``latency_cycles`` at most 16
+   * - R2
+     - The context did not fit: SID, SAID, sequence, remaining length, CRC, phase and flags needed 77 to 82 bits
+       against the 64-bit state word.
+     - serious
+     - Word layout in the specification: the fill count is given by an end marker, header and clear bytes in
+       progress sit in the partial field, the SID is checked against the segment header.
+     - context run: segments ending in the MAC header, in the clear bytes, mid-block and on a block boundary
+   * - R3
+     - Holding a same-flow segment for the write-back (about 30 cycles) stalled every flow (6.29 Gbps with
+       192-beat segments).
+     - serious
+     - Forwarding: the parser goes on from its own state for a same-flow segment; egress forwards its CRC through
+       a window of its last 8 write-backs, selected by the write-back count that the segment start carries.
+     - pipeline model; workload run with same-flow segments back to back, ``throughput_mbps`` at least 6,500
+   * - R4
+     - One DES round a cycle gave a DES block 20 cycles of latency and 2.4 Gbps over five lanes.
+     - serious
+     - Two DES rounds a cycle (12 cycles, 4.6 Gbps).
+     - the DES revision's latency run
+   * - R5
+     - A full quarantine stalled ingress with the releasing ACTKEY behind the stalled PDU; a timeout dropped valid
+       PDUs queued behind one bad PDU.
+     - serious
+     - The quarantine never stalls ingress: an arriving PDU that does not fit is dropped with ``OVERFLOW``. A timeout
+       drops only PDUs whose key is still invalid.
+     - messages model; quarantine run: overflow with an ACTKEY behind, timeout with valid PDUs behind
+   * - R6
+     - A reset of one domain alone corrupted the ingress FIFO (phantom beats after an ingress reset with the pointers
+       at 9 and 7; slots read again after a core reset).
+     - serious
+     - The FIFO is cleared as one unit by a handshake through synchronizers; ``ing_ready`` stays low until both sides
+       are cleared; the cut burst is closed with ``TRUNCATED``.
+     - resets run and reset sweep run
+   * - R7
+     - 59% and 64% utilization could not both hold with the SRAMs counted.
+     - serious
+     - Utilization is standard-cell area over the core less keep-out and macros with halos.
+     - the floorplan check in CI
+   * - R8
+     - The segment-start chain (context read, then key read) was missing from the latency budget.
+     - serious
+     - The first beat of a segment is popped only when context and key are ready.
+     - latency run: a segment whose first payload beat completes a carried block
+   * - R9
+     - The stated reason for the two-cycle 512x64 read was wrong (one cycle leaves 0.28 ns, not negative slack).
+     - minor
+     - Margin stated, two cycles kept under a multicycle path backed by an assertion.
+     - assertion in ``sram_512x64`` in every run; slow-corner timing report
+   * - R10
+     - Bank 0's channel had no exit unless the empty slots line up.
+     - minor
+     - Empty slots of the rows of two at the west end.
+     - floorplan picture and global-route congestion map
+   * - R11
+     - One ingress scan chain would hold about 1,300 flip-flops.
+     - minor
+     - 13 core chains and 3 ingress chains.
+     - scan shift simulation with the chain lengths
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - With the enables held for both cycles, the 512x64 macro starts a second read at the second edge, so the real
+       path is one cycle while the multicycle path credits two.
+     - serious
+     - The enable is asserted for the first edge only and the address held; the wrapper's assertion checks that no
+       enabled edge falls between launch and capture.
+     - assertion in ``sram_512x64`` in every run, and a broken caller in the unit bench
+   * - S2
+     - A reset of one domain cleared FIFO flops that feed running logic in the other asynchronously; a core reset
+       dropped ``ing_ready`` asynchronously to ``ing_clk``.
+     - serious
+     - The handshake: the other domain learns of the reset through a synchronizer, stops and clears its own side, and
+       only then does the resetting side clear its pointers. ``ing_ready`` falls on ``ing_clk`` after a core reset.
+     - reset sweep run (a reset in each cycle of a pointer transfer)
+   * - S3
+     - The partial block's fill count could not be derived from the remaining length once the header state was gone
+       (PDUs of 60 and 61 encrypted bytes cut with 40 remaining).
+     - serious
+     - The partial field is 121 bits with an end marker.
+     - context run with exactly these two PDUs
+   * - S4
+     - A late keystream write-back by egress overwrote the next segment's header parse state in the shared chaining
+       field.
+     - serious
+     - Fixed at the cause: the keystream is never stored. The chaining field keeps the last full ciphertext block and
+       the residual pass runs when the residual arrives, so every context field has one writer.
+     - latency run with a residual split across segments; context run
+   * - S5
+     - A flow at full rate behind a quarantined PDU could fill the buffer faster than replay drained it.
+     - serious
+     - While a flow's oldest held PDU can be replayed, the flow's next segment waits at the parser.
+     - messages model; quarantine run
+   * - S6
+     - A PDU resumed at its last full block waited for round key 0 and missed the latency.
+     - serious
+     - The first pop of a segment waits for round key 0 as well when the residual can arrive within the first two
+       payload beats.
+     - latency run: a segment resumed at its last full block
+
+Changes made while writing the specification
+--------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The throughput goal (6,500 Mbps) is 99.2% of a full ingress stream (6,553.6 Mbps), so the FIFO may hardly ever
+       fill. A segment-start pause of a context read, two key-table reads and a round key recovery (about 15 cycles)
+       fills the 16-beat FIFO on its own.
+     - serious
+     - Round key 0 is fetched by a second lookup while the segment runs unless the residual is near; a same-flow
+       segment needs no read and no lookup.
+     - workload run, ``throughput_mbps``
+   * - C2
+     - With the plan's paired dispatch, a residual that arrives in a later segment had no lane pass and needed the
+       keystream stored (S4).
+     - serious
+     - The residual pass is dispatched when the residual arrives; no pairing.
+     - latency run
+   * - C3
+     - A first-in first-out quarantine lets one PDU waiting for its key block every other SAID until its timeout.
+     - minor
+     - The replay engine takes the oldest replayable descriptor; order is kept within a flow.
+     - messages model; quarantine run

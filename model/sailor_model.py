@@ -1,0 +1,1032 @@
+"""Reference model of SAILOR-BPI at its ports."""
+
+from dataclasses import dataclass, field
+
+
+class OpenPoint(Exception):
+    """The interface document does not decide this case."""
+
+
+class Ambiguous(Exception):
+    """The outcome depends on timing that the model does not follow."""
+
+
+# CRC-16 of ITU-T X.25 and CRC-32 of IEEE 802.3, both reflected
+
+def _reflected_table(polynomial):
+    table = []
+    for value in range(256):
+        for _ in range(8):
+            value = (value >> 1) ^ polynomial if value & 1 else value >> 1
+        table.append(value)
+    return table
+
+
+_CRC16_TABLE = _reflected_table(0x8408)
+_CRC32_TABLE = _reflected_table(0xEDB88320)
+
+
+def crc16_x25(data):
+    crc = 0xFFFF
+    for byte in data:
+        crc = (crc >> 8) ^ _CRC16_TABLE[(crc ^ byte) & 0xFF]
+    return crc ^ 0xFFFF
+
+
+def crc32(data):
+    crc = 0xFFFFFFFF
+    for byte in data:
+        crc = (crc >> 8) ^ _CRC32_TABLE[(crc ^ byte) & 0xFF]
+    return crc ^ 0xFFFFFFFF
+
+
+def xor_bytes(left, right):
+    return bytes(a ^ b for a, b in zip(left, right))
+
+
+# AES-128
+
+def _xtime(value):
+    value <<= 1
+    return value ^ 0x11B if value & 0x100 else value
+
+
+def _gf_multiply(left, right):
+    product = 0
+    while right:
+        if right & 1:
+            product ^= left
+        left = _xtime(left)
+        right >>= 1
+    return product
+
+
+def _make_sbox():
+    sbox = [0] * 256
+    for value in range(256):
+        inverse = 1
+        for _ in range(254):
+            inverse = _gf_multiply(inverse, value)
+        if value == 0:
+            inverse = 0
+        result = 0x63
+        for shift in range(5):
+            result ^= ((inverse << shift) | (inverse >> (8 - shift))) & 0xFF
+        sbox[value] = result
+    return sbox
+
+
+SBOX = _make_sbox()
+INV_SBOX = [0] * 256
+for _index, _value in enumerate(SBOX):
+    INV_SBOX[_value] = _index
+
+
+def _rotate_right(word, bits):
+    return ((word >> bits) | (word << (32 - bits))) & 0xFFFFFFFF
+
+
+def _tables(sbox, coefficients):
+    first = []
+    for value in range(256):
+        substituted = sbox[value]
+        word = 0
+        for coefficient in coefficients:
+            word = (word << 8) | _gf_multiply(substituted, coefficient)
+        first.append(word)
+    return [first] + [[_rotate_right(word, 8 * turn) for word in first] for turn in (1, 2, 3)]
+
+
+_TE = _tables(SBOX, (2, 1, 1, 3))
+_TD = _tables(INV_SBOX, (14, 9, 13, 11))
+
+
+def aes_expand_key(key):
+    """The 44 words of the AES-128 key schedule (FIPS 197 section 5.2)."""
+    if len(key) != 16:
+        raise ValueError("AES-128 takes a 16-byte key")
+    words = [int.from_bytes(key[4 * index:4 * index + 4], "big") for index in range(4)]
+    round_constant = 1
+    for index in range(4, 44):
+        temp = words[index - 1]
+        if index % 4 == 0:
+            temp = ((temp << 8) | (temp >> 24)) & 0xFFFFFFFF
+            temp = (SBOX[temp >> 24] << 24 | SBOX[(temp >> 16) & 0xFF] << 16
+                    | SBOX[(temp >> 8) & 0xFF] << 8 | SBOX[temp & 0xFF])
+            temp ^= round_constant << 24
+            round_constant = _xtime(round_constant)
+        words.append(words[index - 4] ^ temp)
+    return words
+
+
+def _inverse_mix_word(word):
+    # the Td tables hold InvSubBytes, so undo it with SBOX first
+    return (_TD[0][SBOX[word >> 24]] ^ _TD[1][SBOX[(word >> 16) & 0xFF]]
+            ^ _TD[2][SBOX[(word >> 8) & 0xFF]] ^ _TD[3][SBOX[word & 0xFF]])
+
+
+class Aes128:
+    block_size = 16
+
+    def __init__(self, key):
+        self.key = bytes(key)
+        self.words = aes_expand_key(self.key)
+        # equivalent inverse cipher (FIPS 197 section 5.3.5)
+        self.decrypt_words = list(self.words[40:44])
+        for round_index in range(9, 0, -1):
+            self.decrypt_words += [_inverse_mix_word(word)
+                                   for word in self.words[4 * round_index:4 * round_index + 4]]
+        self.decrypt_words += self.words[0:4]
+
+    def round_key(self, index):
+        return b"".join(word.to_bytes(4, "big") for word in self.words[4 * index:4 * index + 4])
+
+    @staticmethod
+    def _run(block, keys, tables, sbox, order):
+        te0, te1, te2, te3 = tables
+        first, second, third = order
+        state = [int.from_bytes(block[4 * index:4 * index + 4], "big") ^ keys[index]
+                 for index in range(4)]
+        for round_index in range(1, 10):
+            base = 4 * round_index
+            state = [te0[state[column] >> 24]
+                     ^ te1[(state[(column + first) % 4] >> 16) & 0xFF]
+                     ^ te2[(state[(column + second) % 4] >> 8) & 0xFF]
+                     ^ te3[state[(column + third) % 4] & 0xFF]
+                     ^ keys[base + column] for column in range(4)]
+        output = bytearray()
+        for column in range(4):
+            word = (sbox[state[column] >> 24] << 24
+                    | sbox[(state[(column + first) % 4] >> 16) & 0xFF] << 16
+                    | sbox[(state[(column + second) % 4] >> 8) & 0xFF] << 8
+                    | sbox[state[(column + third) % 4] & 0xFF]) ^ keys[40 + column]
+            output += word.to_bytes(4, "big")
+        return bytes(output)
+
+    def encrypt(self, block):
+        return self._run(block, self.words, _TE, SBOX, (1, 2, 3))
+
+    def decrypt(self, block):
+        return self._run(block, self.decrypt_words, _TD, INV_SBOX, (3, 2, 1))
+
+
+# DES (FIPS 46-3), kept for the DES revision
+
+_DES_IP = [58, 50, 42, 34, 26, 18, 10, 2, 60, 52, 44, 36, 28, 20, 12, 4,
+           62, 54, 46, 38, 30, 22, 14, 6, 64, 56, 48, 40, 32, 24, 16, 8,
+           57, 49, 41, 33, 25, 17, 9, 1, 59, 51, 43, 35, 27, 19, 11, 3,
+           61, 53, 45, 37, 29, 21, 13, 5, 63, 55, 47, 39, 31, 23, 15, 7]
+_DES_FP = [_DES_IP.index(position) + 1 for position in range(1, 65)]
+_DES_E = [32, 1, 2, 3, 4, 5, 4, 5, 6, 7, 8, 9, 8, 9, 10, 11, 12, 13,
+          12, 13, 14, 15, 16, 17, 16, 17, 18, 19, 20, 21, 20, 21, 22, 23, 24, 25,
+          24, 25, 26, 27, 28, 29, 28, 29, 30, 31, 32, 1]
+_DES_P = [16, 7, 20, 21, 29, 12, 28, 17, 1, 15, 23, 26, 5, 18, 31, 10,
+          2, 8, 24, 14, 32, 27, 3, 9, 19, 13, 30, 6, 22, 11, 4, 25]
+_DES_PC1 = [57, 49, 41, 33, 25, 17, 9, 1, 58, 50, 42, 34, 26, 18,
+            10, 2, 59, 51, 43, 35, 27, 19, 11, 3, 60, 52, 44, 36,
+            63, 55, 47, 39, 31, 23, 15, 7, 62, 54, 46, 38, 30, 22,
+            14, 6, 61, 53, 45, 37, 29, 21, 13, 5, 28, 20, 12, 4]
+_DES_PC2 = [14, 17, 11, 24, 1, 5, 3, 28, 15, 6, 21, 10,
+            23, 19, 12, 4, 26, 8, 16, 7, 27, 20, 13, 2,
+            41, 52, 31, 37, 47, 55, 30, 40, 51, 45, 33, 48,
+            44, 49, 39, 56, 34, 53, 46, 42, 50, 36, 29, 32]
+_DES_SHIFTS = [1, 1, 2, 2, 2, 2, 2, 2, 1, 2, 2, 2, 2, 2, 2, 1]
+DES_SBOXES = [
+    [14, 4, 13, 1, 2, 15, 11, 8, 3, 10, 6, 12, 5, 9, 0, 7,
+     0, 15, 7, 4, 14, 2, 13, 1, 10, 6, 12, 11, 9, 5, 3, 8,
+     4, 1, 14, 8, 13, 6, 2, 11, 15, 12, 9, 7, 3, 10, 5, 0,
+     15, 12, 8, 2, 4, 9, 1, 7, 5, 11, 3, 14, 10, 0, 6, 13],
+    [15, 1, 8, 14, 6, 11, 3, 4, 9, 7, 2, 13, 12, 0, 5, 10,
+     3, 13, 4, 7, 15, 2, 8, 14, 12, 0, 1, 10, 6, 9, 11, 5,
+     0, 14, 7, 11, 10, 4, 13, 1, 5, 8, 12, 6, 9, 3, 2, 15,
+     13, 8, 10, 1, 3, 15, 4, 2, 11, 6, 7, 12, 0, 5, 14, 9],
+    [10, 0, 9, 14, 6, 3, 15, 5, 1, 13, 12, 7, 11, 4, 2, 8,
+     13, 7, 0, 9, 3, 4, 6, 10, 2, 8, 5, 14, 12, 11, 15, 1,
+     13, 6, 4, 9, 8, 15, 3, 0, 11, 1, 2, 12, 5, 10, 14, 7,
+     1, 10, 13, 0, 6, 9, 8, 7, 4, 15, 14, 3, 11, 5, 2, 12],
+    [7, 13, 14, 3, 0, 6, 9, 10, 1, 2, 8, 5, 11, 12, 4, 15,
+     13, 8, 11, 5, 6, 15, 0, 3, 4, 7, 2, 12, 1, 10, 14, 9,
+     10, 6, 9, 0, 12, 11, 7, 13, 15, 1, 3, 14, 5, 2, 8, 4,
+     3, 15, 0, 6, 10, 1, 13, 8, 9, 4, 5, 11, 12, 7, 2, 14],
+    [2, 12, 4, 1, 7, 10, 11, 6, 8, 5, 3, 15, 13, 0, 14, 9,
+     14, 11, 2, 12, 4, 7, 13, 1, 5, 0, 15, 10, 3, 9, 8, 6,
+     4, 2, 1, 11, 10, 13, 7, 8, 15, 9, 12, 5, 6, 3, 0, 14,
+     11, 8, 12, 7, 1, 14, 2, 13, 6, 15, 0, 9, 10, 4, 5, 3],
+    [12, 1, 10, 15, 9, 2, 6, 8, 0, 13, 3, 4, 14, 7, 5, 11,
+     10, 15, 4, 2, 7, 12, 9, 5, 6, 1, 13, 14, 0, 11, 3, 8,
+     9, 14, 15, 5, 2, 8, 12, 3, 7, 0, 4, 10, 1, 13, 11, 6,
+     4, 3, 2, 12, 9, 5, 15, 10, 11, 14, 1, 7, 6, 0, 8, 13],
+    [4, 11, 2, 14, 15, 0, 8, 13, 3, 12, 9, 7, 5, 10, 6, 1,
+     13, 0, 11, 7, 4, 9, 1, 10, 14, 3, 5, 12, 2, 15, 8, 6,
+     1, 4, 11, 13, 12, 3, 7, 14, 10, 15, 6, 8, 0, 5, 9, 2,
+     6, 11, 13, 8, 1, 4, 10, 7, 9, 5, 0, 15, 14, 2, 3, 12],
+    [13, 2, 8, 4, 6, 15, 11, 1, 10, 9, 3, 14, 5, 0, 12, 7,
+     1, 15, 13, 8, 10, 3, 7, 4, 12, 5, 6, 11, 0, 14, 9, 2,
+     7, 11, 4, 1, 9, 12, 14, 2, 0, 6, 10, 13, 15, 3, 5, 8,
+     2, 1, 14, 7, 4, 10, 8, 13, 15, 12, 9, 0, 3, 5, 6, 11],
+]
+
+
+def _permute(value, width, table):
+    result = 0
+    for position in table:
+        result = (result << 1) | ((value >> (width - position)) & 1)
+    return result
+
+
+class Des:
+    block_size = 8
+
+    def __init__(self, key):
+        self.key = bytes(key)
+        if len(self.key) != 8:
+            raise ValueError("DES takes an 8-byte key")
+        permuted = _permute(int.from_bytes(self.key, "big"), 64, _DES_PC1)
+        left, right = permuted >> 28, permuted & 0xFFFFFFF
+        self.subkeys = []
+        for shift in _DES_SHIFTS:
+            left = ((left << shift) | (left >> (28 - shift))) & 0xFFFFFFF
+            right = ((right << shift) | (right >> (28 - shift))) & 0xFFFFFFF
+            self.subkeys.append(_permute(left << 28 | right, 56, _DES_PC2))
+
+    @staticmethod
+    def _feistel(half, subkey):
+        mixed = _permute(half, 32, _DES_E) ^ subkey
+        output = 0
+        for box in range(8):
+            chunk = (mixed >> (42 - 6 * box)) & 0x3F
+            row = (chunk >> 4 & 2) | (chunk & 1)
+            column = (chunk >> 1) & 0xF
+            output = (output << 4) | DES_SBOXES[box][16 * row + column]
+        return _permute(output, 32, _DES_P)
+
+    def _run(self, block, subkeys):
+        permuted = _permute(int.from_bytes(block, "big"), 64, _DES_IP)
+        left, right = permuted >> 32, permuted & 0xFFFFFFFF
+        for subkey in subkeys:
+            left, right = right, left ^ self._feistel(right, subkey)
+        return _permute(right << 32 | left, 64, _DES_FP).to_bytes(8, "big")
+
+    def encrypt(self, block):
+        return self._run(block, self.subkeys)
+
+    def decrypt(self, block):
+        return self._run(block, self.subkeys[::-1])
+
+
+# CBC with residual termination
+
+def cbc_encrypt(cipher, iv, data):
+    size = cipher.block_size
+    full = len(data) // size
+    chain = bytes(iv)
+    output = bytearray()
+    for index in range(full):
+        chain = cipher.encrypt(xor_bytes(data[index * size:(index + 1) * size], chain))
+        output += chain
+    residual = data[full * size:]
+    if residual:
+        output += xor_bytes(residual, cipher.encrypt(chain))
+    return bytes(output)
+
+
+def cbc_decrypt(cipher, iv, data):
+    size = cipher.block_size
+    full = len(data) // size
+    chain = bytes(iv)
+    output = bytearray()
+    for index in range(full):
+        block = bytes(data[index * size:(index + 1) * size])
+        output += xor_bytes(cipher.decrypt(block), chain)
+        chain = block
+    residual = data[full * size:]
+    if residual:
+        output += xor_bytes(residual, cipher.encrypt(chain))
+    return bytes(output)
+
+
+# Frames and headers
+
+CLEAR_BYTES = 12
+MAC_HEADER_BYTES = 11
+
+
+def frame_good(frame):
+    return crc32(frame[:-4]) == int.from_bytes(frame[-4:], "little")
+
+
+def with_fcs(body):
+    return bytes(body) + crc32(body).to_bytes(4, "little")
+
+
+def encrypt_pdu(frame, cipher, iv):
+    return bytes(frame[:CLEAR_BYTES]) + cbc_encrypt(cipher, iv, frame[CLEAR_BYTES:])
+
+
+def pdu_slots(length):
+    encrypted = length - CLEAR_BYTES
+    return 1 + encrypted // 16 + (1 if encrypted % 16 else 0)
+
+
+def segment_header(sequence, sid, pointer=None, good_hcs=True):
+    word = (sequence & 0x1FFF) << 35 | (sid & 0x3FFF) << 16
+    if pointer is not None:
+        word |= 1 << 63 | (pointer & 0x3FFF) << 48
+    head = word.to_bytes(8, "big")[:6]
+    hcs = crc16_x25(head)
+    if not good_hcs:
+        hcs ^= 0x8001
+    return head + bytes([hcs & 0xFF, hcs >> 8])
+
+
+def mac_header(pdu_length, key_sequence, sid, version=1, enable=1, fc=0x01, mac_parm=5,
+               extended=0x34, request=0, length_field=None, good_hcs=True):
+    if length_field is None:
+        length_field = 5 + pdu_length
+    toggle = key_sequence & 1
+    head = bytes([fc, mac_parm, (length_field >> 8) & 0xFF, length_field & 0xFF, extended,
+                  (key_sequence & 0xF) << 4 | (version & 0xF),
+                  enable << 7 | toggle << 6 | (sid >> 8) & 0x3F, sid & 0xFF, request])
+    hcs = crc16_x25(head)
+    if not good_hcs:
+        hcs ^= 0x0810
+    return head + bytes([hcs & 0xFF, hcs >> 8])
+
+
+# Status and reply words
+
+(OK, CRC_ERROR, HCS_ERROR, HEADER_ERROR, LENGTH_ERROR, VERSION_ERROR, SID_ERROR, NOT_ENCRYPTED,
+ UNBOUND, SEQUENCE_GAP, TRUNCATED, TIMEOUT, OVERFLOW, SEGMENT_ERROR) = range(14)
+
+STATUS_NAMES = ["OK", "CRC_ERROR", "HCS_ERROR", "HEADER_ERROR", "LENGTH_ERROR", "VERSION_ERROR",
+                "SID_ERROR", "NOT_ENCRYPTED", "UNBOUND", "SEQUENCE_GAP", "TRUNCATED", "TIMEOUT",
+                "OVERFLOW", "SEGMENT_ERROR"]
+
+KIND_DATA, KIND_STATUS, KIND_REPLY = 0, 1, 2
+
+OP_LDKEY, OP_ACTKEY, OP_BIND, OP_TIMEOUT = 0b0100, 0b0111, 0b1001, 0b1010
+
+
+def status_word(code, key_sequence=0, said=0, replay=False, sid=0, length=0):
+    return (code << 60 | (key_sequence & 0xF) << 56 | (said & 0x7F) << 49 | int(replay) << 48
+            | (sid & 0x3FFF) << 34 | (length & 0x7FF) << 21)
+
+
+def reply_word(success, instruction):
+    return (0xE if success else 0xF) << 60 | (instruction >> 28) << 56 | (instruction & 0xFFFFFFF) << 28
+
+
+# Configuration packets, as lists of 8-byte beats
+
+KEY_SEGMENT = 0b1100 << 28 | 1 << 26 | 1 << 25 | 1 << 24 | 32
+
+
+def ldkey_instruction(said, parity, cipher=0):
+    return OP_LDKEY << 28 | (said & 0x7F) << 21 | (parity & 1) << 20 | (cipher & 1) << 19
+
+
+def ldkey_packet(said, parity, key, iv, cipher=0, segment=KEY_SEGMENT):
+    first = (ldkey_instruction(said, parity, cipher) << 32 | segment).to_bytes(8, "big")
+    return [first, bytes(key[:8]), bytes(key[8:16]), bytes(iv[:8]), bytes(iv[8:16])]
+
+
+def actkey_instruction(said, key_sequence):
+    return OP_ACTKEY << 28 | (said & 0x7F) << 21 | (key_sequence & 0xF) << 17
+
+
+def bind_instruction(flow, said, bind=True):
+    return OP_BIND << 28 | (flow & 0x1FF) << 19 | (said & 0x7F) << 12 | int(bind) << 11
+
+
+def timeout_instruction(units):
+    return OP_TIMEOUT << 28 | (units & 0xFFFF)
+
+
+def command_packet(instruction):
+    return [(instruction << 32).to_bytes(8, "big")]
+
+
+# Block model
+
+QUARANTINE_SLOTS = 512
+QUARANTINE_DESCRIPTORS = 16
+TIMEOUT_UNIT = 256
+DEFAULT_TIMEOUT = 1024
+DRAIN_IDLE = 2000
+
+# Time bounds for the quarantine timeout, in core cycles. A beat takes at least one cycle and,
+# outside the paced latency run, at most BEAT_CYCLES_MAX. The timer counts in units of 256
+# cycles from a start the interface does not fix, so the model calls a drop only outside a
+# window of TIMER_MARGIN on either side of the timeout.
+BEAT_CYCLES_MAX = 16
+TIMER_MARGIN = 512
+
+RESYNC, POINTER, HEADER, FRAME, SKIP = range(5)
+
+
+@dataclass
+class EgressBeat:
+    kind: int
+    flow: int
+    channel: int
+    first: int
+    last: int
+    nbytes: int
+    data: bytes
+
+    def line(self):
+        padded = bytes(self.data[:self.nbytes]) + bytes(8 - self.nbytes)
+        return (f"E {self.kind} {self.flow:03x} {self.channel:x} {self.first} {self.last} "
+                f"{self.nbytes:x} {padded.hex()}")
+
+
+@dataclass
+class Descriptor:
+    flow: int
+    channel: int
+    said: int
+    key_sequence: int
+    sid: int
+    length: int
+    slots: int
+    data: bytearray = field(default_factory=bytearray)
+    complete: bool = False
+    aborted: int = None
+    expired: bool = False
+    left: bool = False
+    position: int = 0
+    since_header: list = field(default_factory=lambda: [0, 0])
+    since_complete: list = None
+
+    @property
+    def parity(self):
+        return self.key_sequence & 1
+
+
+@dataclass
+class Frame:
+    channel: int
+    said: int
+    key_sequence: int
+    sid: int
+    length: int
+    held: Descriptor = None
+    received: int = 0
+    clear: bytearray = field(default_factory=bytearray)
+    pending: bytearray = field(default_factory=bytearray)
+    plain: bytearray = field(default_factory=bytearray)
+    chain: bytes = b""
+    blocks_done: int = 0
+
+    @property
+    def parity(self):
+        return self.key_sequence & 1
+
+    @property
+    def full_blocks(self):
+        return (self.length - CLEAR_BYTES) // 16
+
+    @property
+    def residual(self):
+        return (self.length - CLEAR_BYTES) % 16
+
+
+@dataclass
+class FlowContext:
+    bound: bool = False
+    said: int = 0
+    expected: int = None
+    phase: int = RESYNC
+    skip: int = 0
+    header: bytearray = field(default_factory=bytearray)
+    header_sid: int = 0
+    frame: Frame = None
+    replayed_in_segment: bool = False
+
+
+@dataclass
+class Burst:
+    channel: int
+    flow: int
+    cfg: bool
+    mode: str = "data"
+    sid: int = 0
+    beats: list = field(default_factory=list)
+
+
+class Quarantine:
+    def __init__(self):
+        self.ring = []
+        self.head = 0
+
+    def held(self, flow):
+        return [descriptor for descriptor in self.ring
+                if descriptor.flow == flow and not descriptor.left]
+
+    def live(self):
+        return [descriptor for descriptor in self.ring if not descriptor.left]
+
+    def allocate(self, descriptor):
+        # Three readings of "its slots or a descriptor are not free": slots freed as each PDU
+        # leaves, a ring freed from its oldest entry, and that ring without wrapping. The model
+        # only predicts a request on which all three agree.
+        live = self.live()
+        fits_free = (len(live) < QUARANTINE_DESCRIPTORS
+                     and sum(entry.slots for entry in live) + descriptor.slots <= QUARANTINE_SLOTS)
+        fits_ring = (len(self.ring) < QUARANTINE_DESCRIPTORS
+                     and sum(entry.slots for entry in self.ring) + descriptor.slots <= QUARANTINE_SLOTS)
+        position = None
+        size = descriptor.slots
+        if not self.ring:
+            position = self.head if self.head + size <= QUARANTINE_SLOTS else 0
+        else:
+            tail = self.ring[0].position
+            if self.head > tail:
+                if self.head + size <= QUARANTINE_SLOTS:
+                    position = self.head
+                elif size <= tail:
+                    position = 0
+            elif self.head + size <= tail:
+                position = self.head
+        fits_flat = fits_ring and position is not None
+        if not fits_free == fits_ring == fits_flat:
+            raise OpenPoint("quarantine space: slot accounting and ring allocation disagree")
+        if not fits_free:
+            return False
+        descriptor.position = position
+        self.head = position + size
+        self.ring.append(descriptor)
+        return True
+
+    def release(self, descriptor):
+        descriptor.left = True
+        while self.ring and self.ring[0].left:
+            self.ring.pop(0)
+
+
+class Block:
+    """SAILOR-BPI as seen at its ingress and egress ports (base revision, AES-128)."""
+
+    def __init__(self):
+        self.keys = {}
+        self.flags = {}
+        self.timeout = DEFAULT_TIMEOUT
+        self.contexts = [FlowContext() for _ in range(512)]
+        self.quarantine = Quarantine()
+        self.burst = None
+        self.egress = []
+        self.in_flight = {}
+        self.beats_since_drain = 0
+        self.drained = True
+
+    # Ingress
+
+    def beat(self, first, last, nbytes, channel, flow, cfg, data):
+        if not 1 <= nbytes <= 8:
+            raise ValueError("a beat holds 1 to 8 bytes")
+        data = bytes(data[:nbytes])
+        self._elapse(1, BEAT_CYCLES_MAX)
+        self.beats_since_drain += 1
+        self.drained = False
+
+        if self.burst is None:
+            if not first:
+                return
+            self.burst = Burst(channel, flow, bool(cfg))
+            if cfg:
+                self.burst.mode = "cfg"
+        elif first:
+            raise OpenPoint("ing_first inside an open burst")
+        elif (channel, flow, bool(cfg)) != (self.burst.channel, self.burst.flow, self.burst.cfg):
+            raise ValueError("sideband changed inside a burst")
+        burst = self.burst
+
+        if burst.mode == "cfg":
+            burst.beats.append((nbytes, data))
+        elif first:
+            self._service()
+            self._segment_start(burst, data, nbytes)
+        elif burst.mode == "data":
+            context = self.contexts[burst.flow]
+            self._feed(burst, context, data)
+            self._service()
+
+        if last:
+            if burst.mode == "cfg":
+                self._command(burst)
+            elif burst.mode == "data":
+                self._segment_end(self.contexts[burst.flow])
+            self.burst = None
+        self._service()
+
+    def wait(self, cycles):
+        self._elapse(cycles, cycles)
+        self._service()
+
+    def drain(self):
+        self._elapse(DRAIN_IDLE, DRAIN_IDLE + BEAT_CYCLES_MAX * self.beats_since_drain)
+        self._service()
+        self.in_flight = {}
+        self.beats_since_drain = 0
+        self.drained = True
+
+    def reset_ingress(self):
+        self._require_drained("ing_rst_n")
+        burst = self.burst
+        self.burst = None
+        if burst is None or burst.mode == "discard":
+            return
+        if burst.mode == "cfg":
+            raise OpenPoint("a configuration packet cut by a reset")
+        context = self.contexts[burst.flow]
+        self._close_frame(context, burst.flow, TRUNCATED)
+        context.phase = RESYNC
+        context.expected = None
+        self._service()
+
+    def reset_core(self):
+        self._require_drained("rst_n")
+        self.burst = None
+        self.flags = {}
+        self.timeout = DEFAULT_TIMEOUT
+        self.contexts = [FlowContext() for _ in range(512)]
+        self.quarantine = Quarantine()
+        self.in_flight = {}
+
+    def _require_drained(self, name):
+        if not self.drained:
+            raise Ambiguous(f"{name} applied while the block may still be busy (no D before it)")
+
+    # Segments
+
+    def _segment_start(self, burst, data, nbytes):
+        flow = burst.flow
+        context = self.contexts[flow]
+        if nbytes < 8 or crc16_x25(data[:6]) != (data[6] | data[7] << 8):
+            self._discard(burst, status_word(SEGMENT_ERROR))
+            return
+        if not context.bound:
+            self._discard(burst, status_word(UNBOUND))
+            return
+        word = int.from_bytes(data, "big")
+        if word >> 62 & 1 or word >> 30 & 0x1F:
+            raise OpenPoint("reserved bits set in a segment header")
+        pointer_valid = word >> 63
+        pointer = word >> 48 & 0x3FFF
+        sequence = word >> 35 & 0x1FFF
+        burst.sid = word >> 16 & 0x3FFF
+        burst.mode = "data"
+
+        # the segment has waited for replayable PDUs of its flow
+        for key in list(self.in_flight):
+            self.in_flight[key].discard(flow)
+            if not self.in_flight[key]:
+                del self.in_flight[key]
+        context.replayed_in_segment = False
+
+        if context.frame is not None and context.frame.channel != burst.channel:
+            raise OpenPoint("a frame continued on another channel")
+        if context.expected is not None and sequence != context.expected:
+            self._close_frame(context, flow, SEQUENCE_GAP)
+            context.phase = RESYNC
+        context.expected = (sequence + 1) % 8192
+
+        if context.phase == RESYNC and pointer_valid:
+            context.phase = POINTER if pointer else HEADER
+            context.skip = pointer
+        if context.phase == HEADER and context.header and context.header_sid != burst.sid:
+            raise OpenPoint("a MAC header split between segments of different SID")
+
+    def _discard(self, burst, word):
+        if self.quarantine.held(burst.flow):
+            raise OpenPoint("a discarded segment of a flow with held PDUs")
+        burst.mode = "discard"
+        self._emit(KIND_STATUS, burst.flow, burst.channel, 1, 1, word.to_bytes(8, "big"))
+
+    def _segment_end(self, context):
+        if context.phase == POINTER:
+            raise OpenPoint("a pointer beyond the end of its segment")
+
+    def _close_frame(self, context, flow, code):
+        if context.phase == HEADER and context.header:
+            raise OpenPoint("a MAC header cut by a gap or a reset")
+        frame = context.frame
+        context.frame = None
+        context.header = bytearray()
+        if frame is None:
+            return
+        if frame.held is not None:
+            frame.held.aborted = code
+            frame.held.complete = True
+            frame.held.since_complete = [0, 0]
+            return
+        self._emit_status(flow, frame.channel, code, frame, False)
+
+    def _feed(self, burst, context, data):
+        position = 0
+        while position < len(data):
+            remaining = len(data) - position
+            if context.phase == RESYNC:
+                return
+            if context.phase in (POINTER, SKIP):
+                take = min(context.skip, remaining)
+                context.skip -= take
+                position += take
+                if context.skip == 0:
+                    context.phase = HEADER
+            elif context.phase == HEADER:
+                take = min(MAC_HEADER_BYTES - len(context.header), remaining)
+                if not context.header:
+                    context.header_sid = burst.sid
+                context.header += data[position:position + take]
+                position += take
+                if len(context.header) == MAC_HEADER_BYTES:
+                    header = bytes(context.header)
+                    context.header = bytearray()
+                    self._mac_header(burst, context, header)
+            else:
+                frame = context.frame
+                take = min(frame.length - frame.received, remaining)
+                self._frame_bytes(burst.flow, frame, data[position:position + take])
+                position += take
+                if frame.received == frame.length:
+                    context.frame = None
+                    context.phase = HEADER
+
+    # MAC headers
+
+    def _mac_header(self, burst, context, header):
+        flow = burst.flow
+        held = self.quarantine.held(flow)
+        if context.replayed_in_segment:
+            raise Ambiguous("a PDU of a flow whose held PDU became replayable in this segment")
+
+        length = (header[2] << 8 | header[3]) - 5
+        if crc16_x25(header[:9]) != (header[9] | header[10] << 8):
+            code = HCS_ERROR
+        elif header[0] != 0x01 or header[1] != 5 or header[4] != 0x34:
+            code = HEADER_ERROR
+        elif not 18 <= length <= 2047:
+            code = LENGTH_ERROR
+        else:
+            code = None
+        if code is not None:
+            if held:
+                raise OpenPoint("a rejected MAC header behind a held PDU")
+            self._emit(KIND_STATUS, flow, burst.channel, 1, 1,
+                       status_word(code, said=context.said).to_bytes(8, "big"))
+            context.phase = RESYNC
+            context.expected = None
+            return
+
+        frame = Frame(burst.channel, context.said, header[5] >> 4, (header[6] & 0x3F) << 8 | header[7],
+                      length)
+        version = header[5] & 0xF
+        enable = header[6] >> 7
+        if version != 1:
+            code = VERSION_ERROR
+        elif frame.sid != burst.sid:
+            code = SID_ERROR
+        elif not enable:
+            code = NOT_ENCRYPTED
+        if code is not None:
+            if held:
+                raise OpenPoint("a skipped PDU behind a held PDU")
+            self._emit_status(flow, burst.channel, code, frame, False)
+            context.phase = SKIP
+            context.skip = length
+            return
+
+        if held or not self._key_valid(frame.said, frame.key_sequence):
+            descriptor = Descriptor(flow, burst.channel, frame.said, frame.key_sequence, frame.sid,
+                                    length, pdu_slots(length))
+            if not self.quarantine.allocate(descriptor):
+                if held:
+                    raise OpenPoint("an OVERFLOW drop behind a held PDU of the same flow")
+                self._emit_status(flow, burst.channel, OVERFLOW, frame, False)
+                context.phase = SKIP
+                context.skip = length
+                return
+            frame.held = descriptor
+        else:
+            _, frame.chain = self._key(frame.said, frame.parity)
+        context.frame = frame
+        context.phase = FRAME
+
+    def _key_valid(self, said, key_sequence):
+        return self.flags.get((said, key_sequence & 1)) == key_sequence
+
+    def _key(self, said, parity):
+        if (said, parity) not in self.keys:
+            raise OpenPoint(f"SAID {said:#x} parity {parity} used before any LDKEY")
+        return self.keys[(said, parity)]
+
+    # Frame bytes and egress beats
+
+    def _frame_bytes(self, flow, frame, chunk):
+        frame.received += len(chunk)
+        if frame.held is not None:
+            frame.held.data += chunk
+            if frame.received == frame.length:
+                frame.held.complete = True
+                frame.held.since_complete = [0, 0]
+            return
+
+        if len(frame.clear) < CLEAR_BYTES:
+            take = min(CLEAR_BYTES - len(frame.clear), len(chunk))
+            frame.clear += chunk[:take]
+            chunk = chunk[take:]
+            if len(frame.clear) == CLEAR_BYTES:
+                frame.plain += frame.clear
+                self._emit(KIND_DATA, flow, frame.channel, 1, 0, frame.clear[:8])
+                self._emit(KIND_DATA, flow, frame.channel, 0, 0, frame.clear[8:])
+        frame.pending += chunk
+
+        while frame.blocks_done < frame.full_blocks and len(frame.pending) >= 16:
+            block = bytes(frame.pending[:16])
+            del frame.pending[:16]
+            cipher, _ = self._key(frame.said, frame.parity)
+            plain = xor_bytes(cipher.decrypt(block), frame.chain)
+            frame.chain = block
+            frame.blocks_done += 1
+            frame.plain += plain
+            final = frame.blocks_done == frame.full_blocks and not frame.residual
+            self._emit(KIND_DATA, flow, frame.channel, 0, 0, plain[:8])
+            self._emit(KIND_DATA, flow, frame.channel, 0, int(final), plain[8:])
+
+        if (frame.residual and frame.blocks_done == frame.full_blocks
+                and len(frame.pending) == frame.residual):
+            cipher, _ = self._key(frame.said, frame.parity)
+            plain = xor_bytes(frame.pending, cipher.encrypt(frame.chain))
+            frame.plain += plain
+            self._emit_tail(flow, frame.channel, plain)
+
+        if frame.received == frame.length:
+            code = OK if frame_good(frame.plain) else CRC_ERROR
+            self._emit_status(flow, frame.channel, code, frame, False)
+
+    def _emit_tail(self, flow, channel, plain):
+        if len(plain) > 8:
+            self._emit(KIND_DATA, flow, channel, 0, 0, plain[:8])
+            plain = plain[8:]
+        self._emit(KIND_DATA, flow, channel, 0, 1, plain)
+
+    def _emit_status(self, flow, channel, code, pdu, replay):
+        word = status_word(code, pdu.key_sequence, pdu.said, replay, pdu.sid, pdu.length)
+        self._emit(KIND_STATUS, flow, channel, 1, 1, word.to_bytes(8, "big"))
+
+    def _emit(self, kind, flow, channel, first, last, data):
+        self.egress.append(EgressBeat(kind, flow, channel, first, last, len(data), bytes(data)))
+
+    # Quarantine service
+
+    def _elapse(self, low, high):
+        for descriptor in self.quarantine.live():
+            descriptor.since_header[0] += low
+            descriptor.since_header[1] += high
+            if descriptor.since_complete is not None:
+                descriptor.since_complete[0] += low
+                descriptor.since_complete[1] += high
+        self._check_timeouts()
+
+    def _check_timeouts(self):
+        limit = self.timeout * TIMEOUT_UNIT
+        for descriptor in self.quarantine.live():
+            if (limit == 0 or descriptor.expired or descriptor.aborted is not None
+                    or self._key_valid(descriptor.said, descriptor.key_sequence)):
+                continue
+            if (descriptor.since_complete is not None
+                    and descriptor.since_complete[0] >= limit + TIMER_MARGIN):
+                descriptor.expired = True
+            elif descriptor.since_header[1] >= limit - TIMER_MARGIN:
+                raise Ambiguous(f"held PDU of flow {descriptor.flow:#x} near its timeout")
+
+    def _service(self):
+        progress = True
+        while progress:
+            progress = False
+            for descriptor in list(self.quarantine.live()):
+                if descriptor.left or self.quarantine.held(descriptor.flow)[0] is not descriptor:
+                    continue
+                if not descriptor.complete:
+                    continue
+                if descriptor.aborted is not None:
+                    self._emit_status(descriptor.flow, descriptor.channel, descriptor.aborted,
+                                      descriptor, True)
+                elif self._key_valid(descriptor.said, descriptor.key_sequence):
+                    self._replay(descriptor)
+                    self.in_flight.setdefault((descriptor.said, descriptor.parity),
+                                              set()).add(descriptor.flow)
+                elif descriptor.expired:
+                    self._emit_status(descriptor.flow, descriptor.channel, TIMEOUT, descriptor, True)
+                else:
+                    continue
+                self.quarantine.release(descriptor)
+                burst = self.burst
+                if burst is not None and burst.mode == "data" and burst.flow == descriptor.flow:
+                    self.contexts[descriptor.flow].replayed_in_segment = True
+                progress = True
+
+    def _replay(self, descriptor):
+        cipher, iv = self._key(descriptor.said, descriptor.parity)
+        data = descriptor.data
+        plain = bytes(data[:CLEAR_BYTES]) + cbc_decrypt(cipher, iv, data[CLEAR_BYTES:])
+        flow, channel = descriptor.flow, descriptor.channel
+        self._emit(KIND_DATA, flow, channel, 1, 0, plain[:8])
+        self._emit(KIND_DATA, flow, channel, 0, 0, plain[8:12])
+        full = (descriptor.length - CLEAR_BYTES) // 16
+        for index in range(full):
+            block = plain[CLEAR_BYTES + 16 * index:CLEAR_BYTES + 16 * index + 16]
+            final = index == full - 1 and len(plain) == CLEAR_BYTES + 16 * full
+            self._emit(KIND_DATA, flow, channel, 0, 0, block[:8])
+            self._emit(KIND_DATA, flow, channel, 0, int(final), block[8:])
+        tail = plain[CLEAR_BYTES + 16 * full:]
+        if tail:
+            self._emit_tail(flow, channel, tail)
+        code = OK if frame_good(plain) else CRC_ERROR
+        self._emit_status(flow, channel, code, descriptor, True)
+
+    # Configuration packets
+
+    def _command(self, burst):
+        beats = burst.beats
+        if any(nbytes != 8 for nbytes, _ in beats):
+            raise OpenPoint("a configuration beat of fewer than 8 bytes")
+        instruction = int.from_bytes(beats[0][1][:4], "big")
+        segment = int.from_bytes(beats[0][1][4:8], "big")
+        opcode = instruction >> 28
+        success = False
+
+        if opcode == OP_LDKEY:
+            said = instruction >> 21 & 0x7F
+            parity = instruction >> 20 & 1
+            cipher = instruction >> 19 & 1
+            header_right = (segment >> 28 == 0b1100 and segment >> 24 & 0b111 == 0b111
+                            and segment & 0xFFFF == 32)
+            success = cipher == 0 and header_right and len(beats) >= 5
+            if success:
+                if instruction & 0x7FFFF or segment & 0x08FF0000:
+                    raise OpenPoint("LDKEY with bits set outside its listed fields")
+                if len(beats) > 5:
+                    raise OpenPoint("LDKEY longer than 5 beats")
+                self._check_key_change(said, parity, None)
+                key = beats[1][1] + beats[2][1]
+                iv = beats[3][1] + beats[4][1]
+                self.keys[(said, parity)] = (Aes128(key), iv)
+                self.flags.pop((said, parity), None)
+        elif opcode == OP_ACTKEY:
+            self._require_single(beats, segment, instruction & 0x1FFFF)
+            said = instruction >> 21 & 0x7F
+            key_sequence = instruction >> 17 & 0xF
+            self._check_key_change(said, key_sequence & 1, key_sequence)
+            for descriptor in self.quarantine.live():
+                if descriptor.expired and descriptor.said == said and descriptor.key_sequence == key_sequence:
+                    raise Ambiguous("ACTKEY for a held PDU that has already timed out")
+            self.flags[(said, key_sequence & 1)] = key_sequence
+            success = True
+        elif opcode == OP_BIND:
+            self._require_single(beats, segment, instruction & 0x7FF)
+            flow = instruction >> 19 & 0x1FF
+            said = instruction >> 12 & 0x7F
+            context = self.contexts[flow]
+            if (context.frame is not None or context.header or context.phase in (POINTER, SKIP)
+                    or self.quarantine.held(flow)
+                    or any(flow in flows for flows in self.in_flight.values())):
+                raise OpenPoint("BIND of a flow in the middle of its stream")
+            if instruction >> 11 & 1:
+                self.contexts[flow] = FlowContext(bound=True, said=said)
+            else:
+                self.contexts[flow] = FlowContext()
+            success = True
+        elif opcode == OP_TIMEOUT:
+            self._require_single(beats, segment, instruction & 0x0FFF0000)
+            if self.quarantine.live():
+                raise OpenPoint("TIMEOUT changed while PDUs are held")
+            self.timeout = instruction & 0xFFFF
+            success = True
+
+        word = reply_word(success, instruction)
+        self._emit(KIND_REPLY, burst.flow, burst.channel, 1, 1, word.to_bytes(8, "big"))
+
+    @staticmethod
+    def _require_single(beats, segment, unlisted):
+        if len(beats) != 1:
+            raise OpenPoint("a one-word command sent with more than one beat")
+        if segment or unlisted:
+            raise OpenPoint("a command with bits set outside its listed fields")
+
+    def _check_key_change(self, said, parity, key_sequence):
+        if key_sequence is not None and self.flags.get((said, parity)) == key_sequence:
+            return
+        if (said, parity) in self.in_flight:
+            raise Ambiguous("a key command while replays of that key may still be running")
+        for context in self.contexts:
+            frame = context.frame
+            if (frame is not None and frame.held is None and frame.said == said
+                    and frame.parity == parity and frame.blocks_done == 0 and key_sequence is None):
+                raise OpenPoint("LDKEY of the parity of a frame that has not finished its first block")
+
+    # Output
+
+    def lines(self):
+        return [beat.line() for beat in self.egress]

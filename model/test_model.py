@@ -1,0 +1,214 @@
+#!/usr/bin/env python3
+"""Checks of the reference model against published vectors and block-level properties."""
+
+import random
+import sys
+import zlib
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import sailor_model as model  # noqa: E402
+
+results = []
+
+
+def check(name, condition, detail=""):
+    results.append((name, bool(condition)))
+    print(f"{'pass' if condition else 'FAIL'}  {name}" + (f"  ({detail})" if detail and not condition else ""))
+
+
+def unhex(text):
+    return bytes.fromhex(text.replace(" ", ""))
+
+
+# CRCs: check values from the Catalogue of parametrised CRC algorithms (CRC-32/ISO-HDLC and
+# CRC-16/IBM-SDLC, also known as X-25), which the interface document repeats
+check("CRC-16/X.25 check value 0x906E", model.crc16_x25(b"123456789") == 0x906E)
+check("CRC-32 check value 0xCBF43926", model.crc32(b"123456789") == 0xCBF43926)
+rng = random.Random(11)
+samples = [rng.randbytes(rng.randrange(1, 200)) for _ in range(50)]
+check("CRC-32 equals zlib.crc32 on 50 random strings",
+      all(model.crc32(sample) == zlib.crc32(sample) for sample in samples))
+
+# AES-128: FIPS 197 Appendix A.1 (key expansion) and Appendix C.1 (AES-128 example)
+expansion_key = unhex("2b7e151628aed2a6abf7158809cf4f3c")
+aes = model.Aes128(expansion_key)
+check("FIPS 197 A.1 round key 1", aes.round_key(1) == unhex("a0fafe1788542cb123a339392a6c7605"))
+check("FIPS 197 A.1 round key 2", aes.round_key(2) == unhex("f2c295f27a96b9435935807a7359f67f"))
+check("FIPS 197 A.1 round key 10 (w40 to w43)",
+      aes.round_key(10) == unhex("d014f9a8c9ee2589e13f0cc8b6630ca6"))
+
+aes = model.Aes128(unhex("000102030405060708090a0b0c0d0e0f"))
+plain = unhex("00112233445566778899aabbccddeeff")
+cipher_text = unhex("69c4e0d86a7b0430d8cdb78070b4c55a")
+check("FIPS 197 C.1 cipher", aes.encrypt(plain) == cipher_text)
+check("FIPS 197 C.1 inverse cipher", aes.decrypt(cipher_text) == plain)
+
+# CBC-AES128: NIST SP 800-38A Appendix F.2.1 (encrypt) and F.2.2 (decrypt)
+aes = model.Aes128(expansion_key)
+iv = unhex("000102030405060708090a0b0c0d0e0f")
+plain = unhex("6bc1bee22e409f96e93d7e117393172a ae2d8a571e03ac9c9eb76fac45af8e51"
+              "30c81c46a35ce411e5fbc1191a0a52ef f69f2445df4f9b17ad2b417be66c3710")
+cipher_text = unhex("7649abac8119b246cee98e9b12e9197d 5086cb9b507219ee95db113a917678b2"
+                    "73bed6b8e3c1743b7116e69e22229516 3ff1caa1681fac09120eca307586e1a7")
+check("SP 800-38A F.2.1 CBC-AES128.Encrypt", model.cbc_encrypt(aes, iv, plain) == cipher_text)
+check("SP 800-38A F.2.2 CBC-AES128.Decrypt", model.cbc_decrypt(aes, iv, cipher_text) == plain)
+
+# DES: the worked example of J. Orlin Grabbe, "The DES Algorithm Illustrated"
+des = model.Des(unhex("133457799bbcdff1"))
+check("DES worked example (Grabbe) encrypt",
+      des.encrypt(unhex("0123456789abcdef")) == unhex("85e813540f0ab405"))
+check("DES worked example (Grabbe) decrypt",
+      des.decrypt(unhex("85e813540f0ab405")) == unhex("0123456789abcdef"))
+
+# NIST SP 800-17 Appendix B, Table 1 (variable plaintext known answer test), first entries
+des = model.Des(unhex("0101010101010101"))
+variable_plaintext = ["95f8a5e5dd31d900", "dd7f121ca5015619", "2e8653104f3834ea", "4bd388ff6cd81d4f"]
+check("SP 800-17 B Table 1 entries 1 to 4",
+      all(des.encrypt((1 << (63 - index)).to_bytes(8, "big")) == unhex(expected)
+          for index, expected in enumerate(variable_plaintext)))
+
+# DES-CBC: FIPS 81 Appendix C, Table C1 ("Now is the time for all ")
+des = model.Des(unhex("0123456789abcdef"))
+des_iv = unhex("1234567890abcdef")
+des_cipher = unhex("e5c7cdde872bf27c 43e934008c389c0f 683788499a7c05f6")
+check("FIPS 81 Table C1 DES-CBC encrypt",
+      model.cbc_encrypt(des, des_iv, b"Now is the time for all ") == des_cipher)
+check("FIPS 81 Table C1 DES-CBC decrypt",
+      model.cbc_decrypt(des, des_iv, des_cipher) == b"Now is the time for all ")
+
+# a mistyped S-box entry repeats a value in its row
+check("DES S-box rows are permutations of 0 to 15",
+      all(sorted(box[16 * row:16 * row + 16]) == list(range(16))
+          for box in model.DES_SBOXES for row in range(4)))
+
+# Residual termination, against its definition computed here block by block
+aes = model.Aes128(rng.randbytes(16))
+iv = rng.randbytes(16)
+residual_right = True
+round_trip = True
+for length in range(1, 70):
+    data = rng.randbytes(length)
+    encrypted = model.cbc_encrypt(aes, iv, data)
+    full = length // 16
+    chain = encrypted[16 * full - 16:16 * full] if full else iv
+    keystream = aes.encrypt(chain)
+    residual_right &= encrypted[16 * full:] == bytes(a ^ b for a, b in zip(data[16 * full:], keystream))
+    round_trip &= model.cbc_decrypt(aes, iv, encrypted) == data and len(encrypted) == length
+check("AES residual is the plaintext XOR E(last ciphertext block or IV), lengths 1 to 69", residual_right)
+check("AES-CBC with residual decrypts to itself, lengths 1 to 69", round_trip)
+des = model.Des(rng.randbytes(8))
+check("DES-CBC with residual decrypts to itself, lengths 1 to 40",
+      all(model.cbc_decrypt(des, des_iv, model.cbc_encrypt(des, des_iv, data)) == data
+          for data in (rng.randbytes(length) for length in range(1, 41))))
+
+# Block level
+SAID, FLOW, CHANNEL, SID, CFG_FLOW = 0x15, 0x0A3, 0x6, 0x1234, 0x1FF
+key = rng.randbytes(16)
+key_iv = rng.randbytes(16)
+
+
+def configured_block(activate=True):
+    block = model.Block()
+    packets = [model.ldkey_packet(SAID, 0, key, key_iv),
+               model.command_packet(model.bind_instruction(FLOW, SAID))]
+    if activate:
+        packets.append(model.command_packet(model.actkey_instruction(SAID, 2)))
+    for packet in packets:
+        send(block, packet, CFG_FLOW, cfg=1)
+    block.egress.clear()
+    return block
+
+
+def send(block, payload, flow=FLOW, cfg=0, channel=CHANNEL):
+    if isinstance(payload, list):
+        payload = b"".join(payload)
+    beats = [payload[index:index + 8] for index in range(0, len(payload), 8)]
+    for index, beat in enumerate(beats):
+        block.beat(int(index == 0), int(index == len(beats) - 1), len(beat), channel, flow, cfg, beat)
+
+
+def pdu_bytes(frame, key_sequence=2):
+    cipher = model.Aes128(key)
+    return model.mac_header(len(frame), key_sequence, SID) + model.encrypt_pdu(frame, cipher, key_iv)
+
+
+def frame_of(length):
+    return model.with_fcs(rng.randbytes(length - 4))
+
+
+def data_of(beats):
+    return b"".join(beat.data for beat in beats if beat.kind == model.KIND_DATA)
+
+
+def expected_sizes(length):
+    encrypted = length - 12
+    tail = encrypted % 16
+    return [8, 4] + [8, 8] * (encrypted // 16) + ([tail] if 0 < tail <= 8 else [8, tail - 8] if tail else [])
+
+
+good_sizes = True
+good_data = True
+good_status = True
+for length in (18, 27, 28, 64, 65, 100, 1518):
+    frame = frame_of(length)
+    block = configured_block()
+    send(block, model.segment_header(5, SID, pointer=0) + pdu_bytes(frame))
+    data_beats = [beat for beat in block.egress if beat.kind == model.KIND_DATA]
+    good_sizes &= [beat.nbytes for beat in data_beats] == expected_sizes(length)
+    good_sizes &= data_beats[0].first == 1 and data_beats[-1].last == 1
+    good_sizes &= sum(beat.first + beat.last for beat in data_beats) == 2
+    good_data &= data_of(block.egress) == frame
+    status = block.egress[-1]
+    good_status &= (status.kind == model.KIND_STATUS and status.first == 1 and status.last == 1
+                    and int.from_bytes(status.data, "big") == model.status_word(model.OK, 2, SAID, False, SID, length))
+check("encrypted frame from the model's encryptor decrypts to itself (PDU lengths 18 to 1518)", good_data)
+check("egress beats are 8 and 4 clear, 8 and 8 a block, the residual as r or 8 and r-8", good_sizes)
+check("status word OK with key sequence, SAID, SID and length", good_status)
+
+frame = frame_of(64)
+every_cut_same = True
+reference = None
+for cut in range(1, 11 + 64):
+    block = configured_block()
+    stream = pdu_bytes(frame)
+    send(block, model.segment_header(7, SID, pointer=0) + stream[:cut])
+    send(block, model.segment_header(8, SID) + stream[cut:])
+    lines = block.lines()
+    reference = reference or lines
+    every_cut_same &= lines == reference
+check("a 64-byte frame cut at each of its 74 byte positions gives the same egress", every_cut_same)
+
+crc_fails = True
+for bit in range(0, 64 * 8, 7):
+    damaged = bytearray(frame)
+    damaged[bit // 8] ^= 1 << (bit % 8)
+    crc_fails &= not model.frame_good(bytes(damaged))
+check("a frame with one flipped bit fails its CRC (every 7th bit of 64 bytes)", crc_fails and model.frame_good(frame))
+
+block = configured_block()
+stream = bytearray(pdu_bytes(frame))
+stream[11 + 30] ^= 0x04
+send(block, model.segment_header(3, SID, pointer=0) + bytes(stream))
+status = int.from_bytes(block.egress[-1].data, "big")
+check("a flipped ciphertext bit gives status CRC_ERROR", status >> 60 == model.CRC_ERROR)
+
+block = configured_block()
+send(block, model.segment_header(3, SID, pointer=0, good_hcs=False) + pdu_bytes(frame))
+check("a segment header with a wrong HCS gives one SEGMENT_ERROR and nothing else",
+      block.lines() == [model.EgressBeat(1, FLOW, CHANNEL, 1, 1, 8,
+                                         model.status_word(model.SEGMENT_ERROR).to_bytes(8, "big")).line()])
+
+block = configured_block(activate=False)
+send(block, model.segment_header(3, SID, pointer=0) + pdu_bytes(frame) + pdu_bytes(frame))
+held_silent = not block.egress
+send(block, model.command_packet(model.actkey_instruction(SAID, 2)), CFG_FLOW, cfg=1)
+statuses = [int.from_bytes(beat.data, "big") for beat in block.egress if beat.kind == model.KIND_STATUS]
+check("PDUs under an inactive key are held, then replayed after ACTKEY with bit 48 set",
+      held_silent and statuses == [model.status_word(model.OK, 2, SAID, True, SID, 64)] * 2
+      and data_of(block.egress) == frame + frame)
+
+failed = [name for name, passed in results if not passed]
+print(f"{len(results) - len(failed)} of {len(results)} checks passed")
+sys.exit(1 if failed else 0)

@@ -1,0 +1,782 @@
+#!/usr/bin/env python3
+"""Writes the top-level testbench cases in tests/cases from the reference model."""
+
+import random
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import sailor_model as model  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+CFG_FLOW = 0x1FF
+CFG_CHANNEL = 0xF
+FRAME_STREAM_BYTES = model.MAC_HEADER_BYTES
+
+
+class Flow:
+    """One flow's stream of MAC headers and PDUs, cut into segments on request."""
+
+    def __init__(self, case, index, channel, sid, said, sequence):
+        self.case = case
+        self.index = index
+        self.channel = channel
+        self.sid = sid
+        self.said = said
+        self.sequence = sequence
+        self.stream = bytearray()
+        self.starts = []
+        self.sent = 0
+
+    def add(self, pdu):
+        self.starts.append(len(self.stream))
+        self.stream += pdu
+
+    @property
+    def pending(self):
+        return len(self.stream) - self.sent
+
+    def segment(self, size=None, pointer="auto", good_hcs=True, cut=False, sid=None):
+        if size is None:
+            size = self.pending
+        if size > self.pending:
+            raise ValueError("segment beyond the end of the stream")
+        start = self.sent
+        if pointer == "auto":
+            pointer = next((offset - start for offset in self.starts
+                            if start <= offset < start + size), None)
+        header = model.segment_header(self.sequence, self.sid if sid is None else sid, pointer, good_hcs)
+        payload = bytes(self.stream[start:start + size])
+        if good_hcs:
+            self.sent += size
+            self.sequence = (self.sequence + 1) % 8192
+        self.case.burst(header + payload, self.channel, self.index, cut=cut)
+
+    def lose(self, size, segments=1):
+        """Bytes of segments that never reach the block."""
+        self.sent += size
+        self.sequence = (self.sequence + segments) % 8192
+
+
+class Case:
+    def __init__(self, name, seed, summary):
+        self.name = name
+        self.seed = seed
+        self.summary = summary
+        self.rng = random.Random(seed)
+        self.block = model.Block()
+        self.lines = []
+        self.keys = {}
+
+    # stimulus lines
+
+    def comment(self, text):
+        self.lines.append(f"# {text}")
+
+    def marker(self, text):
+        self.lines.append(f"M {text}")
+
+    def wait(self, cycles):
+        self.lines.append(f"W {cycles:x}")
+        self.block.wait(cycles)
+
+    def drain(self):
+        self.lines.append("D")
+        self.block.drain()
+
+    def beat(self, first, last, data, channel, flow, cfg=0):
+        nbytes = len(data)
+        padded = bytes(data) + bytes(8 - nbytes)
+        self.lines.append(f"B {first} {last} {nbytes:x} {channel:x} {flow:03x} {cfg} {padded.hex()}")
+        self.block.beat(first, last, nbytes, channel, flow, cfg, padded)
+
+    def burst(self, payload, channel, flow, cfg=0, cut=False):
+        beats = [payload[index:index + 8] for index in range(0, len(payload), 8)]
+        if cut and len(payload) % 8:
+            raise ValueError("a cut burst must end on a full beat")
+        for index, data in enumerate(beats):
+            last = int(index == len(beats) - 1 and not cut)
+            self.beat(int(index == 0), last, data, channel, flow, cfg)
+
+    def command(self, beats):
+        self.burst(b"".join(beats), CFG_CHANNEL, CFG_FLOW, cfg=1)
+
+    def reset(self, name):
+        pins = "rst_n and ing_rst_n together" if name == "both" else name
+        self.comment(f"apply {pins} here, low for at least 8 cycles of each clock; the block is idle")
+        self.marker(f"reset {name}")
+        if name == "ing_rst_n":
+            self.block.reset_ingress()
+        else:
+            self.block.reset_core()
+
+    # configuration
+
+    def ldkey(self, said, parity, cipher=0, segment=model.KEY_SEGMENT, beats=5, key=None, iv=None):
+        key = key or self.rng.randbytes(16)
+        iv = iv or self.rng.randbytes(16)
+        packet = model.ldkey_packet(said, parity, key, iv, cipher, segment)[:beats]
+        self.command(packet)
+        return key, iv
+
+    def load_key(self, said, parity):
+        key, iv = self.ldkey(said, parity)
+        self.keys[(said, parity)] = (model.Aes128(key), iv)
+
+    def actkey(self, said, key_sequence):
+        self.command(model.command_packet(model.actkey_instruction(said, key_sequence)))
+
+    def bind(self, flow, said, bind=True):
+        self.command(model.command_packet(model.bind_instruction(flow, said, bind)))
+
+    def set_timeout(self, units):
+        self.command(model.command_packet(model.timeout_instruction(units)))
+
+    def flow(self, index, said, channel=None, sid=None, sequence=None, bind=True):
+        channel = self.rng.randrange(16) if channel is None else channel
+        sid = self.rng.randrange(1, 0x4000) if sid is None else sid
+        sequence = self.rng.randrange(8192) if sequence is None else sequence
+        if bind:
+            self.bind(index, said)
+        return Flow(self, index, channel, sid, said, sequence)
+
+    # frames and PDUs
+
+    def frame(self, length, good_crc=True):
+        body = bytearray(self.rng.randbytes(length - 4))
+        body[0] &= 0xFE
+        body[12:14] = b"\x08\x00"
+        frame = model.with_fcs(bytes(body))
+        if not good_crc:
+            frame = frame[:-1] + bytes([frame[-1] ^ 0x5A])
+        return frame
+
+    def pdu(self, flow, length, key_sequence, good_crc=True, cipher=None, encrypt=True, **header):
+        frame = self.frame(length, good_crc)
+        if encrypt:
+            aes, iv = cipher or self.keys[(flow.said, key_sequence & 1)]
+            body = model.encrypt_pdu(frame, aes, iv)
+        else:
+            body = frame
+        header.setdefault("sid", flow.sid)
+        return model.mac_header(length, key_sequence, **header) + body
+
+    def add(self, flow, length, key_sequence, **options):
+        flow.add(self.pdu(flow, length, key_sequence, **options))
+
+    # output
+
+    def write(self):
+        CASES.mkdir(parents=True, exist_ok=True)
+        head = [f"# SAILOR-BPI case {self.name}: {self.summary}",
+                f"# Generated by tests/gen_cases.py from the reference model (seed {self.seed}); "
+                "do not edit, regenerate."]
+        expected = self.block.lines()
+        frames = sum(1 for line in expected if line.startswith("E 1 "))
+        beats = sum(1 for line in self.lines if line.startswith("B "))
+        (CASES / f"{self.name}.stim").write_text("\n".join(head + self.lines) + "\n")
+        (CASES / f"{self.name}.exp").write_text("\n".join(head + expected) + "\n")
+        return self.name, beats, len(expected), frames
+
+
+def payload_cut(frame_offset, pdu_byte):
+    """Stream offset of a PDU byte, counted from the start of its MAC header."""
+    return frame_offset + FRAME_STREAM_BYTES + pdu_byte
+
+
+# Cases
+
+def workload():
+    case = Case("workload", 101, "sustained 1518-byte frames on 64 flows for the throughput figure")
+    saids = [0x05, 0x2A, 0x41, 0x7E]
+    sequences = {0x05: (2, 3), 0x2A: (4, 1), 0x41: (0, 7), 0x7E: (6, 9)}
+    case.comment("preamble: keys of four SAIDs, both parities active, and 64 flows bound")
+    for said in saids:
+        case.load_key(said, 0)
+        case.load_key(said, 1)
+        for key_sequence in sequences[said]:
+            case.actkey(said, key_sequence)
+    even = case.rng.sample(range(0, 0x1FE, 2), 32)
+    odd = case.rng.sample(range(1, 0x1FE, 2), 32)
+    indices = even + odd
+    case.rng.shuffle(indices)
+    flows = [case.flow(index, saids[number % 4]) for number, index in enumerate(indices)]
+    flows[0].sequence = 0x1FFE
+    case.drain()
+
+    frame_counts = [4] * 8 + [3] * 56
+    case.rng.shuffle(frame_counts)
+    pdu_bytes = FRAME_STREAM_BYTES + 1518
+    queues = {}
+    for flow, count in zip(flows, frame_counts):
+        for _ in range(count):
+            case.add(flow, 1518, case.rng.choice(sequences[flow.said]))
+        sizes = []
+        remaining = flow.pending
+        while remaining:
+            size = case.rng.randint(1, 4) * pdu_bytes + case.rng.randint(-700, 700)
+            size = max(size, 59 * 8)
+            if remaining - size < 59 * 8:
+                size = remaining
+            sizes.append(size)
+            remaining -= size
+        queues[flow.index] = (flow, sizes)
+
+    case.marker("window start")
+    previous = None
+    back_to_back = 0
+    segments = 0
+    while any(sizes for _, sizes in queues.values()):
+        if previous is not None and queues[previous][1] and case.rng.random() < 0.12:
+            index = previous
+        else:
+            weights = [(key, len(sizes)) for key, (_, sizes) in queues.items() if sizes]
+            index = case.rng.choices([key for key, _ in weights], [weight for _, weight in weights])[0]
+        back_to_back += index == previous
+        flow, sizes = queues[index]
+        flow.segment(sizes.pop(0))
+        segments += 1
+        previous = index
+    case.marker("window end")
+    case.drain()
+    case.lines.insert(0, f"# {sum(frame_counts)} frames in {segments} segments, "
+                         f"{back_to_back} same-flow pairs back to back")
+    return case
+
+
+def latency():
+    case = Case("latency", 102, "block latency with free lanes; the testbench paces the beats")
+    said = 0x19
+    case.load_key(said, 0)
+    case.actkey(said, 2)
+    even = case.flow(0x0A4, said)
+    odd = case.flow(0x13B, said)
+    case.drain()
+
+    case.marker("64-byte frames back to back")
+    for _ in range(8):
+        case.add(even, 64, 2)
+    even.segment()
+
+    case.marker("one 1518-byte frame")
+    case.add(odd, 1518, 2)
+    odd.segment()
+
+    case.marker("frames under 16 encrypted bytes")
+    for length in (18, 22, 27):
+        case.add(even, length, 2)
+    even.segment()
+
+    case.marker("residual split across two segments")
+    case.add(odd, 64, 2)
+    case.add(odd, 64, 2)
+    odd.segment(payload_cut(0, 62))
+    odd.segment()
+
+    case.marker("first payload beat completes a block carried in the context")
+    case.add(even, 1518, 2)
+    even.segment(payload_cut(0, 12 + 16 * 5 + 10))
+    even.segment(payload_cut(0, 12 + 16 * 40 + 8) - payload_cut(0, 12 + 16 * 5 + 10))
+    even.segment()
+    case.add(odd, 100, 2)
+    odd.segment(payload_cut(0, 12 + 16 + 9))
+    odd.segment()
+    case.drain()
+    return case
+
+
+def errors():
+    case = Case("errors", 103, "header, segment and sequence errors, each followed by a good frame")
+    said = 0x33
+    case.load_key(said, 0)
+    case.load_key(said, 1)
+    case.actkey(said, 2)
+    case.actkey(said, 1)
+    main = case.flow(0x044, said)
+    odd = case.flow(0x0C1, said)
+    unbound = case.flow(0x0B7, said, bind=False)
+    case.drain()
+
+    def good(flow, length=64, key_sequence=2):
+        case.add(flow, length, key_sequence)
+
+    case.marker("good frame")
+    good(main)
+    main.segment()
+
+    case.marker("MAC header HCS error, then the next segment's pointer")
+    case.add(main, 100, 2, good_hcs=False)
+    good(main)
+    main.segment()
+    good(main)
+    main.segment()
+
+    for name, field in (("FC", {"fc": 0x00}), ("MAC_PARM", {"mac_parm": 6}), ("EH byte", {"extended": 0x35})):
+        case.marker(f"header error, {name}")
+        case.add(main, 80, 2, **field)
+        main.segment()
+        good(main)
+        main.segment()
+
+    for length_field in (5 + 17, 5 + 2048, 3):
+        case.marker(f"length error, LEN {length_field}")
+        case.add(main, 64, 2, length_field=length_field)
+        main.segment()
+        good(main)
+        main.segment()
+
+    case.marker("version error, PDU skipped")
+    case.add(odd, 64, 1, version=2)
+    good(odd, 64, 1)
+    odd.segment()
+
+    case.marker("SID mismatch, PDU skipped")
+    case.add(odd, 90, 1, sid=odd.sid ^ 0x0400)
+    good(odd, 70, 1)
+    odd.segment()
+
+    case.marker("EN 0, PDU skipped")
+    case.add(odd, 64, 1, enable=0, encrypt=False)
+    good(odd, 64, 1)
+    odd.segment()
+
+    case.marker("unbound flow")
+    good(unbound)
+    unbound.segment()
+    good(main)
+    main.segment()
+    case.bind(unbound.index, said)
+    good(unbound)
+    unbound.segment()
+
+    case.marker("segment header HCS error in mid-frame")
+    good(main, 1518)
+    main.segment(700)
+    case.burst(model.segment_header(main.sequence, main.sid, None, good_hcs=False)
+               + case.rng.randbytes(40), main.channel, main.index)
+    main.segment()
+
+    case.marker("first beat shorter than 8 bytes")
+    case.beat(1, 1, model.segment_header(main.sequence, main.sid, 0)[:5], main.channel, main.index)
+    good(main)
+    main.segment()
+
+    case.marker("sequence gap in mid-frame, resync at the pointer")
+    good(main, 1518)
+    good(main, 64)
+    main.segment(payload_cut(0, 12 + 32 + 8))
+    main.lose(700)
+    main.segment()
+
+    case.marker("sequence gap in the clear bytes")
+    good(main, 64)
+    good(main, 64)
+    main.segment(payload_cut(0, 7))
+    main.lose(20)
+    main.segment()
+
+    case.marker("sequence gap at a frame boundary")
+    good(odd, 64, 1)
+    good(odd, 64, 1)
+    odd.segment(FRAME_STREAM_BYTES + 64)
+    odd.lose(0, segments=3)
+    odd.segment()
+
+    case.marker("HCS error, then a segment without a pointer, then one with a pointer")
+    case.add(main, 64, 2, good_hcs=False)
+    main.segment()
+    good(main, 1518)
+    good(main, 64)
+    main.lose(300)
+    main.segment(600, pointer=None)
+    main.segment()
+
+    case.marker("CRC error")
+    case.add(odd, 200, 1, good_crc=False)
+    good(odd, 64, 1)
+    odd.segment()
+    case.drain()
+    return case
+
+
+def quarantine():
+    case = Case("quarantine", 104, "held PDUs: ACTKEY replay, timeout, overflow and LDKEY")
+    saids = {"slots": 0x11, "other": 0x12, "descriptors": 0x21, "queue": 0x31, "reload": 0x41, "timer": 0x51}
+    for said in saids.values():
+        case.load_key(said, 0)
+        case.load_key(said, 1)
+        case.actkey(said, 2)
+    case.drain()
+
+    case.marker("slot overflow: five held 1518-byte PDUs and a sixth on another flow")
+    holder = case.flow(0x062, saids["slots"])
+    other = case.flow(0x063, saids["other"])
+    case.drain()
+    case.add(holder, 1518, 3)
+    for _ in range(4):
+        case.add(holder, 1518, 2)
+    while holder.pending:
+        holder.segment(min(holder.pending, case.rng.randint(900, 2400)))
+    case.add(other, 1518, 3)
+    case.add(other, 64, 2)
+    other.segment()
+    case.actkey(saids["slots"], 3)
+    case.drain()
+
+    case.marker("descriptor overflow: sixteen held PDUs and a seventeenth on another flow")
+    holders = [case.flow(index, saids["descriptors"]) for index in (0x070, 0x071, 0x072, 0x073)]
+    late = case.flow(0x074, saids["descriptors"])
+    case.drain()
+    for flow in holders:
+        case.add(flow, 64, 5)
+        for _ in range(3):
+            case.add(flow, 64, 2)
+        flow.segment()
+    case.add(late, 64, 5)
+    case.add(late, 64, 2)
+    late.segment()
+    case.actkey(saids["descriptors"], 5)
+    case.drain()
+
+    case.marker("inactive key with valid PDUs queued behind, then ACTKEY")
+    queue = case.flow(0x085, saids["queue"])
+    case.drain()
+    case.add(queue, 64, 1)
+    case.add(queue, 100, 2)
+    case.add(queue, 1518, 2)
+    queue.segment(payload_cut(0, 30))
+    queue.segment(payload_cut(0, 64) + FRAME_STREAM_BYTES + 100 + 400 - payload_cut(0, 30))
+    queue.segment()
+    case.actkey(saids["queue"], 1)
+    case.drain()
+    case.add(queue, 64, 2)
+    queue.segment()
+
+    case.marker("LDKEY makes its parity invalid until ACTKEY")
+    reload = case.flow(0x0E6, saids["reload"])
+    case.drain()
+    case.add(reload, 64, 2)
+    reload.segment()
+    old_key = case.keys[(saids["reload"], 0)]
+    case.load_key(saids["reload"], 0)
+    case.add(reload, 64, 2, cipher=old_key)
+    case.add(reload, 64, 2)
+    case.add(reload, 200, 2)
+    reload.segment()
+    case.actkey(saids["reload"], 2)
+    case.drain()
+
+    case.marker("timeout: a held PDU dropped, the valid PDUs behind it replayed")
+    case.set_timeout(8)
+    timed = case.flow(0x0F8, saids["timer"])
+    lonely = case.flow(0x0F9, saids["timer"])
+    case.drain()
+    case.add(timed, 64, 1)
+    case.add(timed, 64, 2)
+    case.add(timed, 80, 2)
+    timed.segment()
+    case.wait(0x1000)
+    case.drain()
+    case.add(lonely, 100, 3)
+    lonely.segment()
+    case.wait(0x1000)
+    case.drain()
+    case.add(timed, 64, 2)
+    timed.segment()
+    case.set_timeout(0x400)
+    case.drain()
+
+    case.marker("held PDU cut by a sequence gap")
+    gap = case.flow(0x10A, saids["timer"])
+    case.drain()
+    case.add(gap, 1518, 1)
+    case.add(gap, 64, 2)
+    gap.segment(500)
+    gap.lose(300)
+    gap.segment(200, pointer=None)
+    gap.segment()
+    case.drain()
+    return case
+
+
+def config():
+    case = Case("config", 105, "every command with Success and Failure, BIND and unbind")
+    first_said, second_said = 0x01, 0x7F
+    case.marker("LDKEY of both parities, ACTKEY, BIND, TIMEOUT")
+    case.load_key(first_said, 0)
+    case.load_key(first_said, 1)
+    case.actkey(first_said, 6)
+    case.actkey(first_said, 9)
+    even = case.flow(0x100, first_said)
+    case.set_timeout(0x400)
+    case.drain()
+    for key_sequence in (6, 9, 6, 9):
+        case.add(even, 64, key_sequence)
+    even.segment()
+
+    case.marker("unknown opcodes")
+    for opcode in (0b0000, 0b0001, 0b0010, 0b0011, 0b0101, 0b0110, 0b1000, 0b1011, 0b1100, 0b1101,
+                   0b1110, 0b1111):
+        instruction = opcode << 28 | case.rng.getrandbits(28)
+        case.command([(instruction << 32 | case.rng.getrandbits(32)).to_bytes(8, "big")])
+
+    case.marker("LDKEY failures change nothing")
+    case.ldkey(first_said, 0, cipher=1)
+    good_segment = model.KEY_SEGMENT
+    for wrong in (good_segment ^ 0b0001 << 28, good_segment ^ 1 << 26, good_segment ^ 1 << 25,
+                  good_segment ^ 1 << 24, good_segment ^ 32 ^ 16, good_segment ^ 32 ^ 48):
+        case.ldkey(first_said, 0, segment=wrong)
+    for beats in (1, 2, 3, 4):
+        case.ldkey(first_said, 0, beats=beats)
+    case.drain()
+    case.add(even, 64, 6)
+    case.add(even, 100, 9)
+    even.segment()
+
+    case.marker("ACTKEY between data bursts")
+    case.load_key(second_said, 0)
+    case.load_key(second_said, 1)
+    case.actkey(second_said, 0)
+    odd = case.flow(0x0FF, second_said)
+    case.drain()
+    case.add(odd, 64, 0)
+    odd.segment()
+    case.actkey(second_said, 3)
+    case.add(odd, 64, 3)
+    case.add(odd, 1518, 0)
+    odd.segment(FRAME_STREAM_BYTES + 64 + 700)
+    case.set_timeout(0x400)
+    odd.segment()
+
+    case.marker("LDKEY of the parity a frame in progress uses")
+    case.add(even, 1518, 6)
+    even.segment(payload_cut(0, 12 + 16 * 30))
+    case.load_key(first_said, 0)
+    even.segment()
+    case.actkey(first_said, 6)
+    case.add(even, 64, 6)
+    even.segment()
+
+    case.marker("unbind, rebind to another SAID")
+    case.bind(even.index, first_said, bind=False)
+    case.add(even, 64, 6)
+    even.segment()
+    case.command(model.command_packet(model.bind_instruction(0x1A0, 0x55, bind=False)))
+    case.bind(even.index, second_said)
+    even.said = second_said
+    case.add(even, 64, 3)
+    case.add(even, 64, 0)
+    even.segment()
+
+    case.marker("TIMEOUT values")
+    case.set_timeout(0)
+    case.set_timeout(0xFFFF)
+    case.set_timeout(0x400)
+    case.drain()
+    return case
+
+
+def context():
+    case = Case("context", 106, "segments ending at every kind of position, flows in both banks")
+    said = 0x2C
+    case.load_key(said, 0)
+    case.load_key(said, 1)
+    case.actkey(said, 4)
+    case.actkey(said, 7)
+    bank0 = case.flow(0x010, said)
+    bank1 = case.flow(0x011, said)
+    neighbour = case.flow(0x012, said)
+    spare = case.flow(0x1FD, said)
+    case.drain()
+
+    def key_sequence():
+        return case.rng.choice((4, 7))
+
+    cuts = [("inside the MAC header", 5), ("right after the MAC header", 11),
+            ("inside the clear bytes", 11 + 7), ("right after the clear bytes", 11 + 12),
+            ("in the middle of a block", 11 + 12 + 16 + 9), ("on a block boundary", 11 + 12 + 32)]
+    for number, (name, cut) in enumerate(cuts):
+        case.marker(f"segment ends {name}")
+        first, second = (bank0, bank1) if number % 2 == 0 else (bank1, bank0)
+        case.add(first, 200, key_sequence())
+        case.add(second, 64, key_sequence())
+        first.segment(cut)
+        second.segment()
+        first.segment()
+
+    case.marker("PDUs of 60 and 61 encrypted bytes, each cut with 40 bytes remaining")
+    case.add(neighbour, 72, key_sequence())
+    case.add(neighbour, 73, key_sequence())
+    neighbour.segment(payload_cut(0, 72 - 40))
+    neighbour.segment(40 + payload_cut(0, 73 - 40))
+    neighbour.segment()
+
+    case.marker("same-flow segments of 10 beats back to back")
+    for length in (1518, 64, 64, 100, 27, 1518):
+        case.add(spare, length, key_sequence())
+    while spare.pending:
+        spare.segment(min(72, spare.pending))
+
+    case.marker("residual split at each byte")
+    for split in (1, 2, 3):
+        case.add(bank1, 64, key_sequence())
+        bank1.segment(payload_cut(0, 12 + 48 + split))
+        bank1.segment()
+    case.add(bank0, 27, key_sequence())
+    bank0.segment(payload_cut(0, 12 + 7))
+    bank0.segment()
+
+    case.marker("MAC header across three segments and an empty segment")
+    case.add(neighbour, 100, key_sequence())
+    neighbour.segment(4)
+    neighbour.segment(4)
+    neighbour.segment(0)
+    neighbour.segment()
+
+    case.marker("interleaved flows in both banks and on one address")
+    flows = [bank0, bank1, neighbour, spare]
+    for flow in flows:
+        for _ in range(3):
+            case.add(flow, case.rng.choice((64, 65, 100, 300, 1518)), key_sequence())
+    while any(flow.pending for flow in flows):
+        flow = case.rng.choice([flow for flow in flows if flow.pending])
+        flow.segment(min(flow.pending, case.rng.randint(3, 20) * 8 + case.rng.randrange(8)))
+    case.drain()
+    return case
+
+
+def resets_ingress():
+    case = Case("resets_ingress", 107, "traffic around ingress resets, a burst cut by one")
+    said = 0x48
+    case.load_key(said, 0)
+    case.load_key(said, 1)
+    case.actkey(said, 2)
+    first = case.flow(0x020, said)
+    second = case.flow(0x021, said)
+    case.drain()
+
+    case.marker("traffic before the reset")
+    case.add(first, 64, 2)
+    case.add(second, 300, 2)
+    first.segment()
+    second.segment()
+
+    case.marker("frame spanning a reset between its segments")
+    case.add(first, 1518, 2)
+    first.segment(600)
+    case.drain()
+    case.reset("ing_rst_n")
+    first.segment()
+
+    case.marker("burst cut by the reset")
+    case.add(second, 1518, 2)
+    case.add(second, 64, 2)
+    second.segment(payload_cut(0, 12 + 32 + 9), cut=True)
+    case.drain()
+    case.reset("ing_rst_n")
+    case.comment("a beat without ing_first is discarded")
+    case.beat(0, 1, case.rng.randbytes(8), second.channel, second.index)
+    second.segment()
+
+    case.marker("held PDU cut by the reset")
+    case.add(second, 200, 3)
+    case.add(second, 64, 2)
+    second.segment(152, cut=True)
+    case.drain()
+    case.reset("ing_rst_n")
+    second.segment()
+
+    case.marker("keys and bindings kept")
+    case.add(first, 64, 2)
+    case.add(second, 64, 2)
+    first.segment()
+    second.segment()
+    case.drain()
+    return case
+
+
+def resets_core(name, reset, seed):
+    case = Case(name, seed, f"traffic around {reset} resets; flows and keys set up again after each")
+    said = 0x5A
+    case.load_key(said, 0)
+    case.load_key(said, 1)
+    case.actkey(said, 2)
+    first = case.flow(0x030, said)
+    second = case.flow(0x031, said)
+    case.set_timeout(8)
+    case.drain()
+
+    case.marker("traffic before the reset, a timeout of 8 units")
+    case.add(first, 64, 2)
+    case.add(second, 200, 2)
+    first.segment()
+    second.segment()
+    case.add(second, 64, 3)
+    second.segment()
+    case.wait(0x1000)
+    case.drain()
+
+    case.marker("frame in progress at the reset")
+    case.add(first, 1518, 2)
+    first.segment(500)
+    case.drain()
+    case.reset(reset)
+    first.lose(first.pending)
+
+    case.marker("flows unbound after the reset")
+    case.add(first, 64, 2)
+    first.segment()
+    case.bind(first.index, said)
+    case.bind(second.index, said)
+
+    case.marker("keys invalid after the reset and the timeout back to 1024 units")
+    case.add(first, 64, 2)
+    first.segment()
+    case.wait(0x1000)
+    case.actkey(said, 2)
+    case.drain()
+
+    case.marker("held PDU at the reset")
+    case.add(second, 64, 3)
+    second.segment()
+    case.drain()
+    case.reset(reset)
+    case.bind(first.index, said)
+    case.bind(second.index, said)
+    case.actkey(said, 2)
+    case.add(second, 64, 2)
+    second.segment()
+
+    case.marker("burst cut by the reset")
+    case.add(first, 1518, 2)
+    first.segment(payload_cut(0, 12 + 48 + 1), cut=True)
+    case.drain()
+    case.reset(reset)
+    first.lose(first.pending)
+    case.bind(first.index, said)
+    case.bind(second.index, said)
+    case.actkey(said, 2)
+
+    case.marker("traffic after the reset")
+    case.add(first, 1518, 2)
+    case.add(second, 64, 2)
+    first.segment()
+    second.segment()
+    case.drain()
+    return case
+
+
+def main():
+    builders = [workload, latency, errors, quarantine, config, context, resets_ingress,
+                lambda: resets_core("resets_core", "rst_n", 108),
+                lambda: resets_core("resets_both", "both", 109)]
+    print(f"{'case':16} {'beats':>7} {'egress':>7} {'statuses':>8}")
+    for builder in builders:
+        name, beats, egress, statuses = builder().write()
+        print(f"{name:16} {beats:7} {egress:7} {statuses:8}")
+
+
+if __name__ == "__main__":
+    main()
