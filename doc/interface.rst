@@ -206,7 +206,7 @@ bytes before them (the check value of the CRC for ``123456789`` is 0xCBF43926).
 Frames, headers and blocks run across segment boundaries at any byte. The block keeps the state of every flow between
 its segments in its context store. Every segment that continues a frame looks the frame's key and IV up again, so a key
 loaded between two segments of a frame applies from the next segment on. The channel of each egress beat, status word
-or reply is that of the burst that carried its last byte.
+or reply is that of the burst being parsed when its clear bytes, block, residual, status word or command was complete.
 
 Parsing, in order of the checks
 -------------------------------
@@ -222,8 +222,10 @@ For each segment header the block checks, in this order:
    three header errors that resynchronize, accepts any sequence number.
 
 In the first segment after a gap, or after binding or resynchronization, parsing starts at the pointer when PFI is 1;
-when PFI is 0, or the pointer lies beyond the segment's payload, the payload is skipped and the flow waits for a
-segment with PFI 1. Reserved bits are ignored.
+when PFI is 0, or the pointer does not point at a byte of the segment's payload, the payload is skipped and the flow
+waits for a segment with PFI 1, accepting any sequence number until parsing restarts at a pointer. Reserved bits, and
+command bits outside the listed fields, are ignored. The SID check uses the segment header of the segment in which the
+MAC header ends.
 
 For each MAC header, in this order:
 
@@ -301,7 +303,8 @@ Status word (kind 1):
 A status word that closes no frame carries only its code, plus the flow's SAID for ``HCS_ERROR``,
 ``HEADER_ERROR``, ``LENGTH_ERROR`` and a ``SEQUENCE_GAP`` or ``TRUNCATED`` with no frame in progress; its other fields
 are 0. Every other status word carries all fields of its PDU, the SID being the extended header's. A frame is in
-progress from the end of its accepted MAC header until its last byte has arrived.
+progress from the end of its MAC header, once it has passed every check (decrypted or held), until its last byte has
+arrived; a PDU that is skipped or dropped at its header is never in progress.
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +392,9 @@ Every configuration packet gets one reply beat (kind 2) in egress order behind e
 ``[63:60]`` 1110 (Success) or 1111 (Failure), ``[59:56]`` the opcode, ``[55:28]`` bits ``[59:32]`` of the
 instruction, ``[27:0]`` 0. Failure is returned for an unknown opcode, an LDKEY with cipher 1, a wrong key segment
 header, fewer than 5 beats, or a beat that it needs holding fewer than 8 bytes. Beats beyond those that a command
-needs are ignored. A failed command changes nothing. A configuration packet cut by a reset gets no reply. A command takes effect for every segment that starts
+needs are ignored. A failed command changes nothing. A configuration packet acts at its last beat;
+one cut by a reset does nothing and gets no reply. A burst that is being discarded (``SEGMENT_ERROR``, ``UNBOUND``) and
+is cut by a reset gets no further status word. A command takes effect for every segment that starts
 after it on the ingress stream and for no segment before it. BIND of a flow with a frame in progress abandons that
 frame without a status word, so flows are bound and unbound while idle. A new TIMEOUT applies to every held PDU from
 then on, its wait still counted from its arrival.
@@ -404,7 +409,8 @@ A PDU whose key sequence is not valid for its SAID is held in the 8 KB quarantin
 its flow while any PDU of that flow is held, so that each flow stays in order. The buffer holds 512 slots of 16 bytes
 and 16 PDUs. A PDU takes one slot for its clear bytes, one for each full block and one for a residual (a 1518-byte
 frame takes 96 slots). The slots form a ring: a PDU's slots follow those of the PDU held before it, wrapping at 512,
-and are freed once it and every PDU held before it have left. When a PDU arrives and its slots or a descriptor are not free, it is dropped at once with
+and are freed once it and every PDU held before it have left. A descriptor is free as soon as its PDU has left.
+Unbinding a flow leaves its held PDUs to leave as usual. When a PDU arrives and its slots or a descriptor are not free, it is dropped at once with
 status ``OVERFLOW``; ingress is never stalled by the quarantine.
 
 A held PDU is replayed when its key sequence becomes valid (by ACTKEY) and every earlier held PDU of its flow has left.
@@ -472,7 +478,7 @@ exchange finishes inside it.
    * - ``rst_n`` alone
      - ``egr_valid`` falls at once. ``ing_ready`` falls within three ``ing_clk`` edges, once the reset has passed the
        synchronizer into the ingress domain; beats taken in those edges are discarded with the FIFO. The core clears its lanes, queues, quarantine, key validity and
-       timeout, and then spends 256 cycles marking every flow unbound. The FIFO is emptied; the ingress side keeps
+       timeout (frames in progress and held PDUs end without a status word), and then spends 256 cycles marking every flow unbound. The FIFO is emptied; the ingress side keeps
        ``ing_ready`` low until the core's reset has been released.
    * - both
      - as ``rst_n``

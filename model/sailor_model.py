@@ -328,8 +328,10 @@ def pdu_slots(length):
     return 1 + encrypted // 16 + (1 if encrypted % 16 else 0)
 
 
-def segment_header(sequence, sid, pointer=None, good_hcs=True):
+def segment_header(sequence, sid, pointer=None, good_hcs=True, reserved=False):
     word = (sequence & 0x1FFF) << 35 | (sid & 0x3FFF) << 16
+    if reserved:
+        word |= 1 << 62 | 0x1F << 30
     if pointer is not None:
         word |= 1 << 63 | (pointer & 0x3FFF) << 48
     head = word.to_bytes(8, "big")[:6]
@@ -413,15 +415,35 @@ QUARANTINE_DESCRIPTORS = 16
 TIMEOUT_UNIT = 256
 DEFAULT_TIMEOUT = 1024
 DRAIN_IDLE = 2000
+NEEDED_BEATS = {OP_LDKEY: 5, OP_ACTKEY: 1, OP_BIND: 1, OP_TIMEOUT: 1}
 
 # Time bounds for the quarantine timeout, in core cycles. A beat takes at least one cycle and,
-# outside the paced latency run, at most BEAT_CYCLES_MAX. The timer counts in units of 256
-# cycles from a start the interface does not fix, so the model calls a drop only outside a
-# window of TIMER_MARGIN on either side of the timeout.
+# outside the paced latency runs, at most BEAT_CYCLES_MAX. The timer counts in units of 256
+# cycles from an arrival that may be the MAC header or the last byte, so the model calls a
+# drop only outside a window of TIMER_MARGIN on either side of the timeout.
 BEAT_CYCLES_MAX = 16
 TIMER_MARGIN = 512
 
 RESYNC, POINTER, HEADER, FRAME, SKIP = range(5)
+
+
+def channel_at(channels, offset):
+    """Channel of the burst that carried byte `offset` of a PDU, from (start, channel) pairs."""
+    found = channels[0][1]
+    for start, channel in channels:
+        if start > offset:
+            break
+        found = channel
+    return found
+
+
+def unit_channel(channels, half_end, end):
+    # A block's first beat can take the channel of its own last byte or that of the block's
+    # last byte; the model writes only cases on which both readings agree.
+    channel = channel_at(channels, end)
+    if half_end is not None and channel_at(channels, half_end) != channel:
+        raise OpenPoint("a block whose first beat and last byte came on different channels")
+    return channel
 
 
 @dataclass
@@ -443,15 +465,16 @@ class EgressBeat:
 @dataclass
 class Descriptor:
     flow: int
-    channel: int
     said: int
     key_sequence: int
     sid: int
     length: int
     slots: int
+    channels: list = field(default_factory=list)
     data: bytearray = field(default_factory=bytearray)
     complete: bool = False
     aborted: int = None
+    close_channel: int = 0
     expired: bool = False
     left: bool = False
     position: int = 0
@@ -462,16 +485,21 @@ class Descriptor:
     def parity(self):
         return self.key_sequence & 1
 
+    @property
+    def wraps(self):
+        return self.position + self.slots > QUARANTINE_SLOTS
+
 
 @dataclass
 class Frame:
-    channel: int
+    header_channel: int
     said: int
     key_sequence: int
     sid: int
     length: int
     held: Descriptor = None
     received: int = 0
+    channels: list = field(default_factory=list)
     clear: bytearray = field(default_factory=bytearray)
     pending: bytearray = field(default_factory=bytearray)
     plain: bytearray = field(default_factory=bytearray)
@@ -490,6 +518,9 @@ class Frame:
     def residual(self):
         return (self.length - CLEAR_BYTES) % 16
 
+    def last_channel(self):
+        return self.channels[-1][1] if self.channels else self.header_channel
+
 
 @dataclass
 class FlowContext:
@@ -498,6 +529,9 @@ class FlowContext:
     expected: int = None
     phase: int = RESYNC
     skip: int = 0
+    skip_code: int = None
+    pointer_open: bool = False
+    after_gap: bool = False
     header: bytearray = field(default_factory=bytearray)
     header_sid: int = 0
     frame: Frame = None
@@ -527,34 +561,17 @@ class Quarantine:
         return [descriptor for descriptor in self.ring if not descriptor.left]
 
     def allocate(self, descriptor):
-        # Three readings of "its slots or a descriptor are not free": slots freed as each PDU
-        # leaves, a ring freed from its oldest entry, and that ring without wrapping. The model
-        # only predicts a request on which all three agree.
-        live = self.live()
-        fits_free = (len(live) < QUARANTINE_DESCRIPTORS
-                     and sum(entry.slots for entry in live) + descriptor.slots <= QUARANTINE_SLOTS)
-        fits_ring = (len(self.ring) < QUARANTINE_DESCRIPTORS
-                     and sum(entry.slots for entry in self.ring) + descriptor.slots <= QUARANTINE_SLOTS)
-        position = None
-        size = descriptor.slots
-        if not self.ring:
-            position = self.head if self.head + size <= QUARANTINE_SLOTS else 0
-        else:
-            tail = self.ring[0].position
-            if self.head > tail:
-                if self.head + size <= QUARANTINE_SLOTS:
-                    position = self.head
-                elif size <= tail:
-                    position = 0
-            elif self.head + size <= tail:
-                position = self.head
-        fits_flat = fits_ring and position is not None
-        if not fits_free == fits_ring == fits_flat:
-            raise OpenPoint("quarantine space: slot accounting and ring allocation disagree")
-        if not fits_free:
+        # Entries that have left keep their slots until every older entry has left too.
+        used = sum(entry.slots for entry in self.ring)
+        if used + descriptor.slots > QUARANTINE_SLOTS:
             return False
-        descriptor.position = position
-        self.head = position + size
+        in_order = len(self.ring) < QUARANTINE_DESCRIPTORS
+        if in_order != (len(self.live()) < QUARANTINE_DESCRIPTORS):
+            raise OpenPoint("a descriptor freed as its PDU leaves or only in ring order")
+        if not in_order:
+            return False
+        descriptor.position = self.head
+        self.head = (self.head + descriptor.slots) % QUARANTINE_SLOTS
         self.ring.append(descriptor)
         return True
 
@@ -589,14 +606,14 @@ class Block:
         self.beats_since_drain += 1
         self.drained = False
 
+        if self.burst is not None and first:
+            self._end_burst()
         if self.burst is None:
             if not first:
                 return
             self.burst = Burst(channel, flow, bool(cfg))
             if cfg:
                 self.burst.mode = "cfg"
-        elif first:
-            raise OpenPoint("ing_first inside an open burst")
         elif (channel, flow, bool(cfg)) != (self.burst.channel, self.burst.flow, self.burst.cfg):
             raise ValueError("sideband changed inside a burst")
         burst = self.burst
@@ -607,16 +624,20 @@ class Block:
             self._service()
             self._segment_start(burst, data, nbytes)
         elif burst.mode == "data":
-            context = self.contexts[burst.flow]
-            self._feed(burst, context, data)
+            self._feed(burst, self.contexts[burst.flow], data)
             self._service()
 
         if last:
-            if burst.mode == "cfg":
-                self._command(burst)
-            elif burst.mode == "data":
-                self._segment_end(self.contexts[burst.flow])
-            self.burst = None
+            self._end_burst()
+        self._service()
+
+    def _end_burst(self):
+        burst = self.burst
+        self.burst = None
+        if burst.mode == "cfg":
+            self._command(burst)
+        elif burst.mode == "data":
+            self._segment_end(self.contexts[burst.flow])
         self._service()
 
     def wait(self, cycles):
@@ -634,12 +655,15 @@ class Block:
         self._require_drained("ing_rst_n")
         burst = self.burst
         self.burst = None
-        if burst is None or burst.mode == "discard":
+        if burst is None:
             return
         if burst.mode == "cfg":
-            raise OpenPoint("a configuration packet cut by a reset")
+            self._command(burst, cut=True)
+            return
+        if burst.mode == "discard":
+            raise OpenPoint("a reset cutting a burst that was already discarded")
         context = self.contexts[burst.flow]
-        self._close_frame(context, burst.flow, TRUNCATED)
+        self._close_frame(burst, context, TRUNCATED)
         context.phase = RESYNC
         context.expected = None
         self._service()
@@ -669,8 +693,6 @@ class Block:
             self._discard(burst, status_word(UNBOUND))
             return
         word = int.from_bytes(data, "big")
-        if word >> 62 & 1 or word >> 30 & 0x1F:
-            raise OpenPoint("reserved bits set in a segment header")
         pointer_valid = word >> 63
         pointer = word >> 48 & 0x3FFF
         sequence = word >> 35 & 0x1FFF
@@ -684,43 +706,62 @@ class Block:
                 del self.in_flight[key]
         context.replayed_in_segment = False
 
-        if context.frame is not None and context.frame.channel != burst.channel:
-            raise OpenPoint("a frame continued on another channel")
-        if context.expected is not None and sequence != context.expected:
-            self._close_frame(context, flow, SEQUENCE_GAP)
+        # Whether "accepts any sequence number" lasts until the flow finds its pointer, and
+        # whether it covers the segment after a gap, is not decided.
+        mismatch = context.expected is not None and sequence != context.expected
+        if mismatch and (context.after_gap or context.phase == RESYNC):
+            raise OpenPoint("a sequence mismatch right after a gap or while the flow waits for a pointer")
+        context.after_gap = mismatch
+        if mismatch:
+            self._close_frame(burst, context, SEQUENCE_GAP)
             context.phase = RESYNC
         context.expected = (sequence + 1) % 8192
 
         if context.phase == RESYNC and pointer_valid:
             context.phase = POINTER if pointer else HEADER
             context.skip = pointer
+            context.pointer_open = True
         if context.phase == HEADER and context.header and context.header_sid != burst.sid:
             raise OpenPoint("a MAC header split between segments of different SID")
 
+        # Key and IV are looked up again for every segment. The IV still matters only while the
+        # first block (or a residual without one) has not been assembled.
+        frame = context.frame
+        if frame is not None and frame.held is None and frame.blocks_done == 0:
+            _, frame.chain = self._key(frame.said, frame.parity)
+
     def _discard(self, burst, word):
-        if self.quarantine.held(burst.flow):
-            raise OpenPoint("a discarded segment of a flow with held PDUs")
         burst.mode = "discard"
         self._emit(KIND_STATUS, burst.flow, burst.channel, 1, 1, word.to_bytes(8, "big"))
 
     def _segment_end(self, context):
         if context.phase == POINTER:
-            raise OpenPoint("a pointer beyond the end of its segment")
+            context.phase = RESYNC
+            context.skip = 0
+        elif context.pointer_open:
+            raise OpenPoint("a pointer equal to the length of its segment's payload")
+        context.pointer_open = False
 
-    def _close_frame(self, context, flow, code):
-        if context.phase == HEADER and context.header:
-            raise OpenPoint("a MAC header cut by a gap or a reset")
+    def _close_frame(self, burst, context, code):
+        if context.phase == SKIP and context.skip and context.skip_code == OVERFLOW:
+            raise OpenPoint("a gap or a reset inside a PDU dropped by OVERFLOW")
         frame = context.frame
         context.frame = None
         context.header = bytearray()
+        context.pointer_open = False
         if frame is None:
+            word = status_word(code, said=context.said)
+            self._emit(KIND_STATUS, burst.flow, burst.channel, 1, 1, word.to_bytes(8, "big"))
             return
+        if frame.last_channel() != burst.channel:
+            raise OpenPoint("a frame closed on a channel other than that of its last byte")
         if frame.held is not None:
             frame.held.aborted = code
+            frame.held.close_channel = burst.channel
             frame.held.complete = True
             frame.held.since_complete = [0, 0]
             return
-        self._emit_status(flow, frame.channel, code, frame, False)
+        self._emit_status(burst.flow, burst.channel, code, frame, False)
 
     def _feed(self, burst, context, data):
         position = 0
@@ -738,6 +779,7 @@ class Block:
                 take = min(MAC_HEADER_BYTES - len(context.header), remaining)
                 if not context.header:
                     context.header_sid = burst.sid
+                context.pointer_open = False
                 context.header += data[position:position + take]
                 position += take
                 if len(context.header) == MAC_HEADER_BYTES:
@@ -747,7 +789,7 @@ class Block:
             else:
                 frame = context.frame
                 take = min(frame.length - frame.received, remaining)
-                self._frame_bytes(burst.flow, frame, data[position:position + take])
+                self._frame_bytes(burst, frame, data[position:position + take])
                 position += take
                 if frame.received == frame.length:
                     context.frame = None
@@ -771,8 +813,6 @@ class Block:
         else:
             code = None
         if code is not None:
-            if held:
-                raise OpenPoint("a rejected MAC header behind a held PDU")
             self._emit(KIND_STATUS, flow, burst.channel, 1, 1,
                        status_word(code, said=context.said).to_bytes(8, "big"))
             context.phase = RESYNC
@@ -789,27 +829,21 @@ class Block:
             code = SID_ERROR
         elif not enable:
             code = NOT_ENCRYPTED
+        elif held or not self._key_valid(frame.said, frame.key_sequence):
+            descriptor = Descriptor(flow, frame.said, frame.key_sequence, frame.sid, length,
+                                    pdu_slots(length), frame.channels)
+            if self.quarantine.allocate(descriptor):
+                frame.held = descriptor
+            else:
+                code = OVERFLOW
+        else:
+            _, frame.chain = self._key(frame.said, frame.parity)
         if code is not None:
-            if held:
-                raise OpenPoint("a skipped PDU behind a held PDU")
             self._emit_status(flow, burst.channel, code, frame, False)
             context.phase = SKIP
             context.skip = length
+            context.skip_code = code
             return
-
-        if held or not self._key_valid(frame.said, frame.key_sequence):
-            descriptor = Descriptor(flow, burst.channel, frame.said, frame.key_sequence, frame.sid,
-                                    length, pdu_slots(length))
-            if not self.quarantine.allocate(descriptor):
-                if held:
-                    raise OpenPoint("an OVERFLOW drop behind a held PDU of the same flow")
-                self._emit_status(flow, burst.channel, OVERFLOW, frame, False)
-                context.phase = SKIP
-                context.skip = length
-                return
-            frame.held = descriptor
-        else:
-            _, frame.chain = self._key(frame.said, frame.parity)
         context.frame = frame
         context.phase = FRAME
 
@@ -823,8 +857,11 @@ class Block:
 
     # Frame bytes and egress beats
 
-    def _frame_bytes(self, flow, frame, chunk):
+    def _frame_bytes(self, burst, frame, chunk):
+        if not frame.channels or frame.channels[-1][1] != burst.channel:
+            frame.channels.append((frame.received, burst.channel))
         frame.received += len(chunk)
+        flow = burst.flow
         if frame.held is not None:
             frame.held.data += chunk
             if frame.received == frame.length:
@@ -838,11 +875,11 @@ class Block:
             chunk = chunk[take:]
             if len(frame.clear) == CLEAR_BYTES:
                 frame.plain += frame.clear
-                self._emit(KIND_DATA, flow, frame.channel, 1, 0, frame.clear[:8])
-                self._emit(KIND_DATA, flow, frame.channel, 0, 0, frame.clear[8:])
+                self._emit_unit(flow, frame.channels, 0, frame.clear, False)
         frame.pending += chunk
 
         while frame.blocks_done < frame.full_blocks and len(frame.pending) >= 16:
+            offset = CLEAR_BYTES + 16 * frame.blocks_done
             block = bytes(frame.pending[:16])
             del frame.pending[:16]
             cipher, _ = self._key(frame.said, frame.parity)
@@ -851,25 +888,28 @@ class Block:
             frame.blocks_done += 1
             frame.plain += plain
             final = frame.blocks_done == frame.full_blocks and not frame.residual
-            self._emit(KIND_DATA, flow, frame.channel, 0, 0, plain[:8])
-            self._emit(KIND_DATA, flow, frame.channel, 0, int(final), plain[8:])
+            self._emit_unit(flow, frame.channels, offset, plain, final)
 
         if (frame.residual and frame.blocks_done == frame.full_blocks
                 and len(frame.pending) == frame.residual):
             cipher, _ = self._key(frame.said, frame.parity)
             plain = xor_bytes(frame.pending, cipher.encrypt(frame.chain))
             frame.plain += plain
-            self._emit_tail(flow, frame.channel, plain)
+            self._emit_unit(flow, frame.channels, CLEAR_BYTES + 16 * frame.full_blocks, plain, True)
 
         if frame.received == frame.length:
             code = OK if frame_good(frame.plain) else CRC_ERROR
-            self._emit_status(flow, frame.channel, code, frame, False)
+            self._emit_status(flow, channel_at(frame.channels, frame.length - 1), code, frame, False)
 
-    def _emit_tail(self, flow, channel, plain):
-        if len(plain) > 8:
-            self._emit(KIND_DATA, flow, channel, 0, 0, plain[:8])
-            plain = plain[8:]
-        self._emit(KIND_DATA, flow, channel, 0, 1, plain)
+    def _emit_unit(self, flow, channels, offset, plain, final):
+        size = len(plain)
+        channel = unit_channel(channels, offset + 7 if size > 8 else None, offset + size - 1)
+        first = int(offset == 0)
+        if size > 8:
+            self._emit(KIND_DATA, flow, channel, first, 0, plain[:8])
+            self._emit(KIND_DATA, flow, channel, 0, int(final), plain[8:])
+        else:
+            self._emit(KIND_DATA, flow, channel, first, int(final), plain)
 
     def _emit_status(self, flow, channel, code, pdu, replay):
         word = status_word(code, pdu.key_sequence, pdu.said, replay, pdu.sid, pdu.length)
@@ -911,14 +951,15 @@ class Block:
                 if not descriptor.complete:
                     continue
                 if descriptor.aborted is not None:
-                    self._emit_status(descriptor.flow, descriptor.channel, descriptor.aborted,
+                    self._emit_status(descriptor.flow, descriptor.close_channel, descriptor.aborted,
                                       descriptor, True)
                 elif self._key_valid(descriptor.said, descriptor.key_sequence):
                     self._replay(descriptor)
                     self.in_flight.setdefault((descriptor.said, descriptor.parity),
                                               set()).add(descriptor.flow)
                 elif descriptor.expired:
-                    self._emit_status(descriptor.flow, descriptor.channel, TIMEOUT, descriptor, True)
+                    channel = channel_at(descriptor.channels, descriptor.length - 1)
+                    self._emit_status(descriptor.flow, channel, TIMEOUT, descriptor, True)
                 else:
                     continue
                 self.quarantine.release(descriptor)
@@ -931,87 +972,94 @@ class Block:
         cipher, iv = self._key(descriptor.said, descriptor.parity)
         data = descriptor.data
         plain = bytes(data[:CLEAR_BYTES]) + cbc_decrypt(cipher, iv, data[CLEAR_BYTES:])
-        flow, channel = descriptor.flow, descriptor.channel
-        self._emit(KIND_DATA, flow, channel, 1, 0, plain[:8])
-        self._emit(KIND_DATA, flow, channel, 0, 0, plain[8:12])
+        flow, channels = descriptor.flow, descriptor.channels
+        self._emit_unit(flow, channels, 0, plain[:CLEAR_BYTES], False)
         full = (descriptor.length - CLEAR_BYTES) // 16
+        tail = CLEAR_BYTES + 16 * full
         for index in range(full):
-            block = plain[CLEAR_BYTES + 16 * index:CLEAR_BYTES + 16 * index + 16]
-            final = index == full - 1 and len(plain) == CLEAR_BYTES + 16 * full
-            self._emit(KIND_DATA, flow, channel, 0, 0, block[:8])
-            self._emit(KIND_DATA, flow, channel, 0, int(final), block[8:])
-        tail = plain[CLEAR_BYTES + 16 * full:]
-        if tail:
-            self._emit_tail(flow, channel, tail)
+            offset = CLEAR_BYTES + 16 * index
+            final = index == full - 1 and tail == descriptor.length
+            self._emit_unit(flow, channels, offset, plain[offset:offset + 16], final)
+        if tail < descriptor.length:
+            self._emit_unit(flow, channels, tail, plain[tail:], True)
         code = OK if frame_good(plain) else CRC_ERROR
-        self._emit_status(flow, channel, code, descriptor, True)
+        self._emit_status(flow, channel_at(channels, descriptor.length - 1), code, descriptor, True)
 
     # Configuration packets
 
-    def _command(self, burst):
+    def _command(self, burst, cut=False):
+        # A packet cut by a reset gets no reply. Whether the beats it delivered still act is not
+        # decided, so a cut packet is taken only where acting would change nothing.
         beats = burst.beats
-        if any(nbytes != 8 for nbytes, _ in beats):
-            raise OpenPoint("a configuration beat of fewer than 8 bytes")
-        instruction = int.from_bytes(beats[0][1][:4], "big")
-        segment = int.from_bytes(beats[0][1][4:8], "big")
+        if beats[0][0] < 4:
+            raise OpenPoint("a configuration packet whose first beat holds fewer than 4 bytes")
+        head = beats[0][1] + bytes(8 - beats[0][0])
+        instruction = int.from_bytes(head[:4], "big")
+        segment = int.from_bytes(head[4:], "big")
         opcode = instruction >> 28
+        needed = NEEDED_BEATS.get(opcode)
+        complete = (needed is not None and len(beats) >= needed
+                    and all(nbytes == 8 for nbytes, _ in beats[:needed]))
+        if cut and opcode in (OP_LDKEY, OP_BIND):
+            raise OpenPoint("an LDKEY or BIND cut by a reset")
         success = False
 
-        if opcode == OP_LDKEY:
+        if complete and opcode == OP_LDKEY:
             said = instruction >> 21 & 0x7F
             parity = instruction >> 20 & 1
             cipher = instruction >> 19 & 1
             header_right = (segment >> 28 == 0b1100 and segment >> 24 & 0b111 == 0b111
                             and segment & 0xFFFF == 32)
-            success = cipher == 0 and header_right and len(beats) >= 5
+            success = cipher == 0 and header_right
             if success:
                 if instruction & 0x7FFFF or segment & 0x08FF0000:
                     raise OpenPoint("LDKEY with bits set outside its listed fields")
-                if len(beats) > 5:
-                    raise OpenPoint("LDKEY longer than 5 beats")
                 self._check_key_change(said, parity, None)
                 key = beats[1][1] + beats[2][1]
                 iv = beats[3][1] + beats[4][1]
                 self.keys[(said, parity)] = (Aes128(key), iv)
                 self.flags.pop((said, parity), None)
-        elif opcode == OP_ACTKEY:
-            self._require_single(beats, segment, instruction & 0x1FFFF)
+        elif complete and opcode == OP_ACTKEY:
+            self._require_listed(segment, instruction & 0x1FFFF)
             said = instruction >> 21 & 0x7F
             key_sequence = instruction >> 17 & 0xF
+            if cut and not self._key_valid(said, key_sequence):
+                raise OpenPoint("an ACTKEY cut by a reset that would change a key")
             self._check_key_change(said, key_sequence & 1, key_sequence)
             for descriptor in self.quarantine.live():
                 if descriptor.expired and descriptor.said == said and descriptor.key_sequence == key_sequence:
                     raise Ambiguous("ACTKEY for a held PDU that has already timed out")
             self.flags[(said, key_sequence & 1)] = key_sequence
             success = True
-        elif opcode == OP_BIND:
-            self._require_single(beats, segment, instruction & 0x7FF)
+        elif complete and opcode == OP_BIND:
+            self._require_listed(segment, instruction & 0x7FF)
             flow = instruction >> 19 & 0x1FF
             said = instruction >> 12 & 0x7F
-            context = self.contexts[flow]
-            if (context.frame is not None or context.header or context.phase in (POINTER, SKIP)
-                    or self.quarantine.held(flow)
-                    or any(flow in flows for flows in self.in_flight.values())):
-                raise OpenPoint("BIND of a flow in the middle of its stream")
+            if self.quarantine.held(flow):
+                raise OpenPoint("BIND of a flow with held PDUs")
+            # a frame in progress is abandoned without a status word
             if instruction >> 11 & 1:
                 self.contexts[flow] = FlowContext(bound=True, said=said)
             else:
                 self.contexts[flow] = FlowContext()
             success = True
-        elif opcode == OP_TIMEOUT:
-            self._require_single(beats, segment, instruction & 0x0FFF0000)
-            if self.quarantine.live():
-                raise OpenPoint("TIMEOUT changed while PDUs are held")
-            self.timeout = instruction & 0xFFFF
+        elif complete and opcode == OP_TIMEOUT:
+            self._require_listed(segment, instruction & 0x0FFF0000)
+            units = instruction & 0xFFFF
+            if cut and units != self.timeout:
+                raise OpenPoint("a TIMEOUT cut by a reset that would change the timeout")
+            if units != self.timeout and any(descriptor.expired for descriptor in self.quarantine.live()):
+                raise Ambiguous("TIMEOUT changed while a held PDU may already have timed out")
+            self.timeout = units
+            self._check_timeouts()
             success = True
 
-        word = reply_word(success, instruction)
-        self._emit(KIND_REPLY, burst.flow, burst.channel, 1, 1, word.to_bytes(8, "big"))
+        if not cut:
+            word = reply_word(success, instruction)
+            self._emit(KIND_REPLY, burst.flow, burst.channel, 1, 1, word.to_bytes(8, "big"))
 
     @staticmethod
-    def _require_single(beats, segment, unlisted):
-        if len(beats) != 1:
-            raise OpenPoint("a one-word command sent with more than one beat")
+    def _require_listed(segment, unlisted):
         if segment or unlisted:
             raise OpenPoint("a command with bits set outside its listed fields")
 
@@ -1020,11 +1068,6 @@ class Block:
             return
         if (said, parity) in self.in_flight:
             raise Ambiguous("a key command while replays of that key may still be running")
-        for context in self.contexts:
-            frame = context.frame
-            if (frame is not None and frame.held is None and frame.said == said
-                    and frame.parity == parity and frame.blocks_done == 0 and key_sequence is None):
-                raise OpenPoint("LDKEY of the parity of a frame that has not finished its first block")
 
     # Output
 

@@ -121,12 +121,12 @@ def configured_block(activate=True):
     return block
 
 
-def send(block, payload, flow=FLOW, cfg=0, channel=CHANNEL):
+def send(block, payload, flow=FLOW, cfg=0, channel=CHANNEL, last=True):
     if isinstance(payload, list):
         payload = b"".join(payload)
     beats = [payload[index:index + 8] for index in range(0, len(payload), 8)]
     for index, beat in enumerate(beats):
-        block.beat(int(index == 0), int(index == len(beats) - 1), len(beat), channel, flow, cfg, beat)
+        block.beat(int(index == 0), int(last and index == len(beats) - 1), len(beat), channel, flow, cfg, beat)
 
 
 def pdu_bytes(frame, key_sequence=2):
@@ -208,6 +208,162 @@ statuses = [int.from_bytes(beat.data, "big") for beat in block.egress if beat.ki
 check("PDUs under an inactive key are held, then replayed after ACTKEY with bit 48 set",
       held_silent and statuses == [model.status_word(model.OK, 2, SAID, True, SID, 64)] * 2
       and data_of(block.egress) == frame + frame)
+
+
+
+def words(block, kind=model.KIND_STATUS):
+    return [int.from_bytes(beat.data, "big") for beat in block.egress if beat.kind == kind]
+
+
+def refuses(action):
+    try:
+        action()
+    except model.OpenPoint:
+        return True
+    return False
+
+
+# Sequence gaps and ingress resets
+stream = pdu_bytes(frame) + pdu_bytes(frame)
+block = configured_block()
+send(block, model.segment_header(1, SID, pointer=0) + stream[:5])
+send(block, model.segment_header(3, SID, pointer=75 - 5 - 20) + stream[5 + 20:])
+check("a gap cutting a MAC header gives one SEQUENCE_GAP with code and SAID, then the next frame",
+      words(block) == [model.status_word(model.SEQUENCE_GAP, said=SAID),
+                       model.status_word(model.OK, 2, SAID, False, SID, 64)])
+
+block = configured_block()
+send(block, model.segment_header(1, SID, pointer=0) + stream[:75])
+send(block, model.segment_header(4, SID, pointer=0) + stream[75:])
+check("a gap at a frame boundary gives one SEQUENCE_GAP with code and SAID",
+      words(block)[1:] == [model.status_word(model.SEQUENCE_GAP, said=SAID),
+                           model.status_word(model.OK, 2, SAID, False, SID, 64)])
+
+block = configured_block()
+send(block, model.segment_header(1, SID, pointer=0) + stream[:75])
+send(block, model.segment_header(5, SID, pointer=None) + stream[75:80])
+check("a second mismatch while the flow waits for its pointer is refused as open",
+      refuses(lambda: send(block, model.segment_header(9, SID, pointer=0) + stream[75:])))
+
+block = configured_block()
+send(block, model.segment_header(1, SID, pointer=0) + stream[:75] + bytes(5), last=False)
+block.drain()
+block.reset_ingress()
+block.drain()
+block.reset_ingress()
+check("an ingress reset in mid-segment gives one TRUNCATED with code and SAID, between bursts nothing",
+      words(block)[1:] == [model.status_word(model.TRUNCATED, said=SAID)])
+
+block = configured_block()
+three = stream + pdu_bytes(frame)
+send(block, model.segment_header(1, SID, pointer=200) + three[:120])
+send(block, model.segment_header(2, SID, pointer=150 - 120) + three[120:])
+check("a pointer beyond the payload skips it and the flow waits for the next pointer",
+      words(block) == [model.status_word(model.OK, 2, SAID, False, SID, 64)])
+
+lines = []
+for last in (False, True):
+    block = configured_block()
+    send(block, model.segment_header(1, SID, pointer=0) + stream[:70], last=last)
+    send(block, model.command_packet(model.timeout_instruction(model.DEFAULT_TIMEOUT)), CFG_FLOW, cfg=1, last=last)
+    send(block, model.segment_header(2, SID) + stream[70:])
+    lines.append(block.lines())
+check("ing_first in an open burst ends it as if its last beat had come", lines[0] == lines[1] and len(lines[0]) == 21)
+
+# Ordering behind held PDUs
+block = configured_block(activate=False)
+send(block, model.segment_header(1, SID, pointer=0) + pdu_bytes(frame)
+     + model.mac_header(64, 2, SID, version=2) + bytes(64) + pdu_bytes(frame))
+send(block, model.segment_header(2, SID, pointer=0, good_hcs=False) + bytes(16))
+send(block, model.segment_header(2, SID, pointer=0) + model.mac_header(64, 2, SID, good_hcs=False) + bytes(64))
+parser_first = [word >> 60 for word in words(block)] == [model.VERSION_ERROR, model.SEGMENT_ERROR, model.HCS_ERROR]
+send(block, model.command_packet(model.actkey_instruction(SAID, 2)), CFG_FLOW, cfg=1)
+check("parser status words leave at once, ahead of the held PDUs of their flow",
+      parser_first and [word >> 60 for word in words(block)][3:] == [model.OK, model.OK]
+      and all(word >> 48 & 1 for word in words(block)[3:]))
+
+# Quarantine ring
+block = configured_block(activate=False)
+block.quarantine.head = 400
+big = frame_of(1518)
+odd_frame = frame_of(12 + 16 * 30 + 1)
+for sequence in range(5):
+    send(block, model.segment_header(sequence, SID, pointer=0) + pdu_bytes(big))
+send(block, model.segment_header(5, SID, pointer=0) + pdu_bytes(odd_frame) + pdu_bytes(frame))
+full = (sum(entry.slots for entry in block.quarantine.ring) == 512
+        and words(block) == [model.status_word(model.OVERFLOW, 2, SAID, False, SID, 64)])
+send(block, model.command_packet(model.actkey_instruction(SAID, 2)), CFG_FLOW, cfg=1)
+check("a ring filled from slot 400 takes 512 slots across its wrap, overflows the next PDU and replays whole",
+      full and data_of(block.egress) == big * 5 + odd_frame)
+
+other = 0x0A4
+block = configured_block(activate=False)
+for packet in (model.ldkey_packet(0x16, 1, key, key_iv), model.command_packet(model.bind_instruction(other, 0x16)),
+               model.command_packet(model.actkey_instruction(SAID, 3))):
+    send(block, packet, CFG_FLOW, cfg=1)
+send(block, model.segment_header(0, SID, pointer=0) + pdu_bytes(big))
+for sequence in range(4):
+    send(block, model.segment_header(sequence, SID, pointer=0) + model.mac_header(1518, 1, SID)
+         + model.encrypt_pdu(big, model.Aes128(key), key_iv), other)
+send(block, model.command_packet(model.actkey_instruction(0x16, 1)), CFG_FLOW, cfg=1)
+block.drain()
+before = len(words(block))
+send(block, model.segment_header(4, SID, pointer=0) + model.mac_header(1518, 3, SID)
+     + model.encrypt_pdu(big, model.Aes128(key), key_iv), other)
+check("slots of PDUs that left stay taken until every older PDU has left",
+      words(block)[before:] == [model.status_word(model.OVERFLOW, 3, 0x16, False, SID, 1518)])
+
+# Channels, keys and IVs between segments
+block = configured_block()
+long_frame = frame_of(100)
+stream = pdu_bytes(long_frame)
+send(block, model.segment_header(1, SID, pointer=0) + stream[:11 + 12 + 16 + 3], channel=2)
+send(block, model.segment_header(2, SID) + stream[11 + 12 + 16 + 3:], channel=9)
+channels = [beat.channel for beat in block.egress]
+check("a frame continued on another channel: each beat and the status take the channel of their last byte",
+      channels == [2, 2, 2, 2] + [9] * (len(channels) - 4) and data_of(block.egress) == long_frame)
+
+block = configured_block()
+send(block, model.segment_header(1, SID, pointer=0) + stream[:11 + 12 + 16 + 10], channel=2)
+check("a block whose halves came on different channels is refused as open",
+      refuses(lambda: send(block, model.segment_header(2, SID) + stream[11 + 12 + 16 + 10:], channel=9)))
+
+new_iv = bytes(reversed(key_iv))
+plains = []
+for cut in (11 + 12 + 5, 11 + 12 + 16 + 5):
+    block = configured_block()
+    send(block, model.segment_header(1, SID, pointer=0) + stream[:cut])
+    send(block, model.ldkey_packet(SAID, 0, key, new_iv), CFG_FLOW, cfg=1)
+    send(block, model.segment_header(2, SID) + stream[cut:])
+    plains.append(data_of(block.egress))
+check("a new IV between two segments changes the first block only while it is incomplete",
+      plains[0][:12] == long_frame[:12] and plains[0][12:28] != long_frame[12:28]
+      and plains[0][28:] == long_frame[28:] and plains[1] == long_frame)
+
+block = configured_block()
+send(block, model.segment_header(1, SID, pointer=0) + stream[:11 + 12 + 16 + 5])
+send(block, model.ldkey_packet(SAID, 0, bytes(reversed(key)), key_iv), CFG_FLOW, cfg=1)
+send(block, model.segment_header(2, SID) + stream[11 + 12 + 16 + 5:])
+plain = data_of(block.egress)
+check("a new key between two segments applies to the rest of the frame",
+      plain[:28] == long_frame[:28] and plain[28:44] != long_frame[28:44])
+
+# Configuration beats
+block = configured_block()
+act = model.command_packet(model.actkey_instruction(SAID, 2))[0]
+send(block, [act, bytes(8), bytes(3)], CFG_FLOW, cfg=1)
+send(block, [act[:6]], CFG_FLOW, cfg=1)
+send(block, model.ldkey_packet(SAID, 1, key, key_iv)[:4] + [key_iv[8:15]], CFG_FLOW, cfg=1)
+send(block, model.ldkey_packet(SAID, 1, key, key_iv) + [bytes(8), bytes(2)], CFG_FLOW, cfg=1)
+send(block, model.command_packet(model.timeout_instruction(model.DEFAULT_TIMEOUT)), CFG_FLOW, cfg=1, last=False)
+block.drain()
+block.reset_ingress()
+check("beats beyond those needed are ignored, a short needed beat fails, a cut packet gets no reply",
+      [word >> 60 for word in words(block, model.KIND_REPLY)] == [0xE, 0xF, 0xF, 0xE]
+      and (SAID, 1) in block.keys)
+
+check("bytes of egr_data beyond egr_bytes are written as 0",
+      all(line.endswith("00" * (8 - int(line.split()[6], 16))) for line in block.lines()))
 
 failed = [name for name, passed in results if not passed]
 print(f"{len(results) - len(failed)} of {len(results)} checks passed")

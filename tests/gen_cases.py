@@ -38,7 +38,7 @@ class Flow:
     def pending(self):
         return len(self.stream) - self.sent
 
-    def segment(self, size=None, pointer="auto", good_hcs=True, cut=False, sid=None):
+    def segment(self, size=None, pointer="auto", good_hcs=True, cut=False, sid=None, reserved=False):
         if size is None:
             size = self.pending
         if size > self.pending:
@@ -47,7 +47,8 @@ class Flow:
         if pointer == "auto":
             pointer = next((offset - start for offset in self.starts
                             if start <= offset < start + size), None)
-        header = model.segment_header(self.sequence, self.sid if sid is None else sid, pointer, good_hcs)
+        header = model.segment_header(self.sequence, self.sid if sid is None else sid, pointer, good_hcs,
+                                      reserved)
         payload = bytes(self.stream[start:start + size])
         if good_hcs:
             self.sent += size
@@ -129,6 +130,9 @@ class Case:
         self.command(model.command_packet(model.actkey_instruction(said, key_sequence)))
 
     def bind(self, flow, said, bind=True):
+        context = self.block.contexts[flow]
+        if context.frame is not None or context.header:
+            raise ValueError(f"BIND of flow {flow:#x} in the middle of a frame")
         self.command(model.command_packet(model.bind_instruction(flow, said, bind)))
 
     def set_timeout(self, units):
@@ -287,6 +291,31 @@ def latency():
     return case
 
 
+def latency_split():
+    case = Case("latency_split", 110, "block latency where a segment resumes a PDU at its last block or residual")
+    said = 0x1D
+    case.load_key(said, 0)
+    case.actkey(said, 2)
+    even = case.flow(0x0A6, said)
+    odd = case.flow(0x13D, said)
+    case.drain()
+
+    case.marker("residual in the segment after the last full block")
+    for length, flow in ((64, even), (72, odd), (1518, even), (27, odd)):
+        case.add(flow, length, 2)
+        flow.segment(payload_cut(0, 12 + 16 * ((length - 12) // 16)))
+        flow.segment()
+
+    case.marker("first payload beats complete the last full block and the residual")
+    for length, flow, into in ((64, even, 10), (100, odd, 5), (1518, even, 9), (73, odd, 15)):
+        case.add(flow, length, 2)
+        full = (length - 12) // 16
+        flow.segment(payload_cut(0, 12 + 16 * (full - 1) + into))
+        flow.segment()
+    case.drain()
+    return case
+
+
 def errors():
     case = Case("errors", 103, "header, segment and sequence errors, each followed by a good frame")
     said = 0x33
@@ -397,8 +426,34 @@ def errors():
     case.add(odd, 200, 1, good_crc=False)
     good(odd, 64, 1)
     odd.segment()
+
+    case.marker("sequence gap cutting a MAC header")
+    good(main)
+    good(main)
+    main.segment(5)
+    main.lose(30)
+    main.segment()
+
+    case.marker("pointer beyond the payload, then the next segment's pointer")
+    good(main, 1518)
+    good(main)
+    main.segment(200)
+    main.lose(100)
+    main.segment(120, pointer=150)
+    main.segment()
+
+    case.marker("reserved bits set in segment headers")
+    good(odd, 64, 1)
+    odd.segment(reserved=True)
+    good(odd, 100, 1)
+    odd.segment(reserved=True)
     case.drain()
     return case
+
+
+def require_empty(case):
+    if case.block.quarantine.live():
+        raise RuntimeError(f"{case.name}: the quarantine still holds PDUs")
 
 
 def quarantine():
@@ -498,6 +553,81 @@ def quarantine():
     gap.segment(200, pointer=None)
     gap.segment()
     case.drain()
+
+    case.marker("parser status words leave ahead of the held PDUs of their flow")
+    said = 0x61
+    case.load_key(said, 0)
+    case.load_key(said, 1)
+    case.actkey(said, 2)
+    busy = case.flow(0x120, said)
+    case.drain()
+    require_empty(case)
+    case.add(busy, 64, 3)
+    case.add(busy, 100, 2)
+    case.add(busy, 64, 2, version=2)
+    case.add(busy, 64, 2)
+    busy.segment()
+    case.add(busy, 90, 2, sid=busy.sid ^ 0x0400)
+    case.add(busy, 64, 2, enable=0, encrypt=False)
+    case.add(busy, 80, 2)
+    busy.segment()
+    case.burst(model.segment_header(busy.sequence, busy.sid, 0, good_hcs=False) + case.rng.randbytes(64),
+               busy.channel, busy.index)
+    case.add(busy, 64, 2, good_hcs=False)
+    case.add(busy, 64, 2)
+    busy.segment()
+    case.add(busy, 70, 2)
+    busy.segment()
+    busy.lose(0, segments=2)
+    for _ in range(12):
+        case.add(busy, 64, 2)
+    busy.segment()
+    case.comment("the last PDU above finds no descriptor free")
+    case.actkey(said, 3)
+    case.drain()
+
+    case.marker("quarantine ring: slots freed from the oldest PDU, then PDUs across the wrap")
+    oldest_said, middle_said, ring_said = 0x62, 0x63, 0x64
+    for said in (oldest_said, middle_said, ring_said):
+        case.load_key(said, 0)
+        case.load_key(said, 1)
+        case.actkey(said, 2)
+    oldest = case.flow(0x130, oldest_said)
+    middle = case.flow(0x131, middle_said)
+    late = case.flow(0x132, ring_said)
+    wrap = case.flow(0x133, ring_said)
+    case.drain()
+    require_empty(case)
+    case.add(oldest, 1518, 3)
+    oldest.segment()
+    for _ in range(3):
+        case.add(middle, 1518, 3)
+    while middle.pending:
+        middle.segment(min(middle.pending, 1200))
+    case.add(wrap, 1518, 3)
+    wrap.segment()
+    case.actkey(middle_said, 3)
+    case.drain()
+    case.comment("the three replayed PDUs keep their slots behind the oldest, so 1518 bytes overflow")
+    case.add(late, 1518, 3)
+    case.add(late, 64, 2)
+    late.segment()
+    case.actkey(oldest_said, 3)
+    case.drain()
+    case.comment("with 96 slots still held, these PDUs fill the ring across its wrap and the last one overflows")
+    for _ in range(4):
+        case.add(wrap, 1518, 3)
+    case.add(wrap, 12 + 16 * 30 + 1, 3)
+    case.add(wrap, 64, 3)
+    while wrap.pending:
+        wrap.segment(min(wrap.pending, 1400))
+    held = case.block.quarantine.live()
+    if len(held) != 6 or not any(descriptor.wraps for descriptor in held[1:]):
+        raise RuntimeError("the ring section does not fill the ring across its wrap")
+    case.add(late, 64, 2)
+    late.segment()
+    case.actkey(ring_said, 3)
+    case.drain()
     return case
 
 
@@ -575,6 +705,57 @@ def config():
     case.set_timeout(0xFFFF)
     case.set_timeout(0x400)
     case.drain()
+
+    case.marker("key loaded between two segments of a frame")
+    case.comment("same key, new IV, before the first block is complete")
+    aes, _ = case.keys[(second_said, 0)]
+    case.add(odd, 200, 0)
+    odd.segment(payload_cut(0, 10))
+    _, iv = case.ldkey(second_said, 0, key=aes.key)
+    case.keys[(second_said, 0)] = (aes, iv)
+    odd.segment()
+    case.actkey(second_said, 0)
+    case.add(odd, 64, 0)
+    odd.segment()
+    case.comment("new key and IV after the first block")
+    case.add(odd, 200, 3)
+    odd.segment(payload_cut(0, 12 + 16 + 5))
+    case.load_key(second_said, 1)
+    odd.segment()
+    case.actkey(second_said, 3)
+    case.add(odd, 64, 3)
+    odd.segment()
+    case.comment("same key, new IV, inside a residual without a full block")
+    case.add(odd, 20, 0)
+    odd.segment(payload_cut(0, 14))
+    _, iv = case.ldkey(second_said, 0, key=aes.key)
+    case.keys[(second_said, 0)] = (aes, iv)
+    odd.segment()
+    case.actkey(second_said, 0)
+    case.add(odd, 20, 0)
+    odd.segment()
+
+    case.marker("beats beyond those a command needs, and short beats")
+    later = case.flow(0x102, first_said)
+    case.command(model.command_packet(model.actkey_instruction(second_said, 0)) + [case.rng.randbytes(8)])
+    case.command(model.command_packet(model.bind_instruction(0x1A0, 0x55, bind=False))
+                 + [case.rng.randbytes(8), case.rng.randbytes(5)])
+    case.command(model.command_packet(model.timeout_instruction(0x400)) + [case.rng.randbytes(3)])
+    case.command([model.command_packet(model.actkey_instruction(first_said, 9))[0][:6]])
+    short = model.ldkey_packet(first_said, 1, case.rng.randbytes(16), case.rng.randbytes(16))
+    short[4] = short[4][:7]
+    case.command(short)
+    case.drain()
+    case.add(later, 64, 9)
+    later.segment()
+    key, iv = case.rng.randbytes(16), case.rng.randbytes(16)
+    case.command(model.ldkey_packet(first_said, 1, key, iv) + [case.rng.randbytes(8), case.rng.randbytes(3)])
+    case.keys[(first_said, 1)] = (model.Aes128(key), iv)
+    case.actkey(first_said, 9)
+    case.add(later, 64, 9)
+    case.add(later, 100, 6)
+    later.segment()
+    case.drain()
     return case
 
 
@@ -643,6 +824,39 @@ def context():
     while any(flow.pending for flow in flows):
         flow = case.rng.choice([flow for flow in flows if flow.pending])
         flow.segment(min(flow.pending, case.rng.randint(3, 20) * 8 + case.rng.randrange(8)))
+
+    case.marker("frame continued on other channels")
+    case.add(bank0, 301, 4)
+    case.add(bank0, 64, 7)
+    cuts = [5, payload_cut(0, 5), payload_cut(0, 12 + 32), payload_cut(0, 12 + 80 + 3), payload_cut(0, 301 - 1)]
+    for start, end in zip([0] + cuts, cuts + [None]):
+        bank0.segment(None if end is None else end - start)
+        bank0.channel = (bank0.channel + 5) % 16
+
+    case.marker("ing_first while a burst is open")
+    case.add(bank0, 64, 7)
+    case.add(bank0, 100, 4)
+    bank0.segment(64, cut=True)
+    bank0.segment()
+    case.add(neighbour, 1518, 7)
+    neighbour.segment(400, cut=True)
+    case.add(spare, 64, 4)
+    spare.segment()
+    neighbour.segment()
+    fresh = case.flow(0x1A3, said, bind=False)
+    case.burst(model.command_packet(model.bind_instruction(fresh.index, said))[0], CFG_CHANNEL, CFG_FLOW,
+               cfg=1, cut=True)
+    case.add(fresh, 64, 7)
+    fresh.segment()
+
+    case.marker("held PDU continued on other channels, replayed after ACTKEY")
+    case.add(bank1, 200, 2)
+    case.add(bank1, 64, 7)
+    cuts = [payload_cut(0, 3), payload_cut(0, 12 + 32 + 4)]
+    for start, end in zip([0] + cuts, cuts + [None]):
+        bank1.segment(None if end is None else end - start)
+        bank1.channel = (bank1.channel + 7) % 16
+    case.actkey(said, 2)
     case.drain()
     return case
 
@@ -693,6 +907,32 @@ def resets_ingress():
     case.add(second, 64, 2)
     first.segment()
     second.segment()
+
+    case.marker("MAC header cut by the reset")
+    case.add(first, 64, 2)
+    case.add(first, 64, 2)
+    first.segment(8, cut=True)
+    case.drain()
+    case.reset("ing_rst_n")
+    first.segment()
+
+    case.marker("burst cut by the reset at a frame boundary")
+    case.add(second, 69, 2)
+    case.add(second, 64, 2)
+    second.segment(80, cut=True)
+    case.drain()
+    case.reset("ing_rst_n")
+    second.segment()
+
+    case.marker("configuration packet cut by the reset")
+    case.comment("TIMEOUT of the value in force, so that it changes nothing whether it acts or not")
+    case.burst(model.command_packet(model.timeout_instruction(model.DEFAULT_TIMEOUT))[0], CFG_CHANNEL, CFG_FLOW,
+               cfg=1, cut=True)
+    case.drain()
+    case.reset("ing_rst_n")
+    case.actkey(said, 2)
+    case.add(first, 64, 2)
+    first.segment()
     case.drain()
     return case
 
@@ -769,7 +1009,7 @@ def resets_core(name, reset, seed):
 
 
 def main():
-    builders = [workload, latency, errors, quarantine, config, context, resets_ingress,
+    builders = [workload, latency, latency_split, errors, quarantine, config, context, resets_ingress,
                 lambda: resets_core("resets_core", "rst_n", 108),
                 lambda: resets_core("resets_both", "both", 109)]
     print(f"{'case':16} {'beats':>7} {'egress':>7} {'statuses':>8}")
