@@ -1,0 +1,663 @@
+`timescale 1ns / 1ps
+// Unit testbench of the ingress FIFO: traffic across clock ratios, and both resets
+module ing_fifo_tb;
+  import sailor_pkg::*;
+
+  localparam longint WATCHDOG_PS = 64'd5_000_000_000;
+
+  // Half periods in ps. They are even, so every clock edge falls on an even ps,
+  // and every reset pin moves on an odd ps, never at an edge.
+  int write_half = 4882;
+  int read_half = 3846;
+
+  logic ing_clk = 1'b0;
+  logic clk = 1'b0;
+  logic ing_rst_pin_n = 1'b1;
+  logic rst_pin_n = 1'b1;
+  logic ing_rst_n;
+  logic rst_n;
+
+  logic        ing_valid = 1'b0;
+  logic        ing_ready;
+  logic [63:0] ing_data = '0;
+  logic        ing_first = 1'b0;
+  logic        ing_last = 1'b0;
+  logic [3:0]  ing_bytes = '0;
+  logic [3:0]  ing_channel = '0;
+  logic [8:0]  ing_flow = '0;
+  logic        ing_cfg = 1'b0;
+  logic        head_valid;
+  beat_t       head;
+  logic        pop = 1'b0;
+  logic        cut;
+
+  always begin
+    #(write_half * 1ps);
+    ing_clk = ~ing_clk;
+  end
+
+  always begin
+    #(read_half * 1ps);
+    clk = ~clk;
+  end
+
+  reset_sync u_ing_reset_sync (
+    .clk       (ing_clk),
+    .rst_n_in  (ing_rst_pin_n),
+    .scan_mode (1'b0),
+    .rst_n_out (ing_rst_n)
+  );
+
+  reset_sync u_core_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_pin_n),
+    .scan_mode (1'b0),
+    .rst_n_out (rst_n)
+  );
+
+  ing_fifo u_dut (
+    .ing_clk     (ing_clk),
+    .ing_rst_n   (ing_rst_n),
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .ing_valid   (ing_valid),
+    .ing_ready   (ing_ready),
+    .ing_data    (ing_data),
+    .ing_first   (ing_first),
+    .ing_last    (ing_last),
+    .ing_bytes   (ing_bytes),
+    .ing_channel (ing_channel),
+    .ing_flow    (ing_flow),
+    .ing_cfg     (ing_cfg),
+    .head_valid  (head_valid),
+    .head        (head),
+    .pop         (pop),
+    .cut         (cut)
+  );
+
+  // Bench state
+  typedef struct {
+    beat_t beat;
+    int    epoch;
+  } entry_t;
+
+  int     errors = 0;
+  bit     checking = 1'b0;
+  bit     writing = 1'b0;
+  bit     reading = 1'b0;
+  int     offer_percent = 100;
+  int     pop_percent = 100;
+  int     serial = 0;
+  int     written = 0;
+  int     popped = 0;
+  int     discarded = 0;
+  entry_t expected [$];
+
+  // Beats accepted before the write side resumes after a reset belong to the
+  // old epoch and may be dropped with the FIFO. Those of the current epoch must
+  // all come out. The write side resumes at the first ing_ready after both
+  // resets end, since ing_ready is low from the fourth edge of a reset on.
+  int     epoch = 0;
+  bit     reset_since_epoch = 1'b1;
+  int     write_edges_since_reset = 0;
+
+  // Visibility probe
+  bit     probing = 1'b0;
+  bit     probe_armed = 1'b0;
+  realtime probe_time;
+  int     probe_edges = 0;
+  int     probes = 0;
+
+  // Reset event bookkeeping
+  bit     ingress_in_reset = 1'b1;
+  bit     core_in_reset = 1'b1;
+  int     write_edges_since_core_reset = 0;
+  int     cut_pulses = 0;
+  bit     cut_seen = 1'b0;
+  bit     write_own_cleared = 1'b0;
+  bit     write_answered = 1'b0;
+  bit     read_own_cleared = 1'b0;
+  bit     read_answered = 1'b0;
+  int     resets = 0;
+  int     first_edge_accepts = 0;
+  bit     await_first_ready = 1'b0;
+  realtime release_time;
+  realtime longest_recovery = 0;
+
+  string  phase = "power-up";
+
+  function automatic void fail(input string message);
+    if (errors < 20) begin
+      $display("ERROR at %0t in %s: %s", $realtime, phase, message);
+    end
+    errors++;
+  endfunction
+
+  function automatic int slow_period();
+    return 2 * ((write_half > read_half) ? write_half : read_half);
+  endfunction
+
+  function automatic void purge_old_epochs();
+    while (expected.size() > 0 && expected[0].epoch < epoch) begin
+      void'(expected.pop_front());
+      discarded++;
+    end
+  endfunction
+
+  // Write side: record what is taken, then offer the next beat
+  always @(posedge ing_clk) begin
+    beat_t offered;
+    if (reset_since_epoch && ing_ready && !ingress_in_reset && !core_in_reset && write_edges_since_reset > 3) begin
+      epoch++;
+      reset_since_epoch = 1'b0;
+      purge_old_epochs();
+    end
+    write_edges_since_reset++;
+    if (ing_ready && await_first_ready) begin
+      await_first_ready = 1'b0;
+      if (($realtime - release_time) > longest_recovery) begin
+        longest_recovery = $realtime - release_time;
+      end
+      if (ing_valid) begin
+        first_edge_accepts++;
+      end
+    end
+    if (checking && ing_ready && ingress_in_reset) begin
+      fail("ing_ready high while the ingress reset is asserted");
+    end
+    if (checking && ing_ready && core_in_reset && write_edges_since_core_reset >= 3) begin
+      fail("ing_ready high three edges into a core reset");
+    end
+    if (core_in_reset) begin
+      write_edges_since_core_reset++;
+    end
+    if (ing_valid && ing_ready) begin
+      offered.data = ing_data;
+      offered.first = ing_first;
+      offered.last = ing_last;
+      offered.bytes = ing_bytes;
+      offered.channel = ing_channel;
+      offered.flow = ing_flow;
+      offered.cfg = ing_cfg;
+      if (probing && expected.size() == 0 && !head_valid) begin
+        probe_armed = 1'b1;
+        probe_time = $realtime;
+        probe_edges = 0;
+      end
+      expected.push_back('{offered, epoch});
+      written++;
+    end
+    if (writing && !(probing && (ing_valid || expected.size() > 0)) && $urandom_range(99, 0) < offer_percent) begin
+      serial++;
+      ing_valid <= 1'b1;
+      ing_data <= {32'(serial), $urandom()};
+      ing_first <= 1'($urandom_range(1, 0));
+      ing_last <= 1'($urandom_range(1, 0));
+      ing_bytes <= 4'($urandom_range(15, 0));
+      ing_channel <= 4'($urandom_range(15, 0));
+      ing_flow <= 9'($urandom_range(511, 0));
+      ing_cfg <= 1'($urandom_range(1, 0));
+    end else begin
+      ing_valid <= 1'b0;
+    end
+  end
+
+  // Read side: every head is the oldest beat not yet taken, then pop at random
+  always @(posedge clk) begin
+    if (probe_armed && $realtime > probe_time) begin
+      probe_edges++;
+      if (probe_edges == 2 && head_valid) begin
+        fail("beat visible after the first clk edge following its write");
+      end
+      if (probe_edges == 3) begin
+        if (!head_valid) begin
+          fail("beat not visible after the second clk edge following its write");
+        end
+        probe_armed = 1'b0;
+        probes++;
+      end
+    end
+    if (checking && $isunknown({head_valid, cut})) begin
+      fail("unknown head_valid or cut");
+    end
+    if (checking && head_valid && core_in_reset) begin
+      fail("head_valid high while the core reset is asserted");
+    end
+    if (checking && head_valid) begin
+      if (expected.size() == 0) begin
+        fail("head_valid with no beat written");
+      end else if (head !== expected[0].beat) begin
+        fail($sformatf("head %h, expected %h of epoch %0d in epoch %0d, %0d queued", head, expected[0].beat,
+                       expected[0].epoch, epoch, expected.size()));
+      end
+    end
+    if (head_valid && pop && expected.size() > 0) begin
+      void'(expected.pop_front());
+      popped++;
+    end
+    if (checking && cut) begin
+      if (cut_seen) begin
+        fail("cut longer than one cycle");
+      end
+      cut_pulses++;
+    end
+    cut_seen = cut;
+    pop <= reading && ($urandom_range(99, 0) < pop_percent);
+  end
+
+  // Pointer jumps. A pointer may move by more than one Gray step only while the
+  // far side is stopped, and the far side must clear its copy after the jump
+  // before it runs again.
+  logic [4:0] last_write_gray = 'x;
+  logic [4:0] last_read_gray = 'x;
+  bit         write_jump_pending = 1'b0;
+  bit         read_jump_pending = 1'b0;
+  int         write_jumps = 0;
+  int         read_jumps = 0;
+
+  always @(posedge ing_clk) begin
+    #1ps;
+    if (checking && ($isunknown(last_write_gray ^ u_dut.write_gray) || $countones(last_write_gray ^ u_dut.write_gray) > 1)) begin
+      if (u_dut.read_run !== 1'b0) begin
+        fail("write pointer jumped while the read side runs");
+      end
+      write_jump_pending = 1'b1;
+      write_jumps++;
+    end
+    last_write_gray = u_dut.write_gray;
+  end
+
+  always @(posedge clk) begin
+    #1ps;
+    if (checking && ($isunknown(last_read_gray ^ u_dut.read_gray) || $countones(last_read_gray ^ u_dut.read_gray) > 1)) begin
+      if (u_dut.write_run !== 1'b0) begin
+        fail("read pointer jumped while the write side runs");
+      end
+      read_jump_pending = 1'b1;
+      read_jumps++;
+    end
+    last_read_gray = u_dut.read_gray;
+  end
+
+  always @(posedge clk) begin
+    if (checking && write_jump_pending && u_dut.read_run) begin
+      fail("read side runs on a copy taken across a write pointer jump");
+    end
+    if (u_dut.read_clear) begin
+      write_jump_pending = 1'b0;
+    end
+    if (u_dut.write_request_seen) begin
+      read_answered = 1'b1;
+    end
+    if (u_dut.read_request && u_dut.write_answer_seen) begin
+      read_own_cleared = 1'b1;
+    end
+  end
+
+  always @(posedge ing_clk) begin
+    if (checking && read_jump_pending && u_dut.write_run) begin
+      fail("write side runs on a copy taken across a read pointer jump");
+    end
+    if (u_dut.write_clear) begin
+      read_jump_pending = 1'b0;
+    end
+    if (u_dut.read_request_seen) begin
+      write_answered = 1'b1;
+    end
+    if (u_dut.write_request && u_dut.read_answer_seen) begin
+      write_own_cleared = 1'b1;
+    end
+  end
+
+  task automatic wait_ps(input int count);
+    #(count * 1ps);
+  endtask
+
+  // Move to the next odd ps, away from every clock edge
+  task automatic step_off_edges();
+    wait_ps(longint'($realtime / 1ps) % 2 == 0 ? 1 : 2);
+  endtask
+
+  task automatic set_clocks(input int write_period_ps, input int read_period_ps);
+    write_half = write_period_ps / 2 + (write_period_ps / 2) % 2;
+    read_half = read_period_ps / 2 + (read_period_ps / 2) % 2;
+    repeat (2) @(posedge ing_clk);
+    repeat (2) @(posedge clk);
+  endtask
+
+  task automatic wait_drained(input string what);
+    int     waited;
+    bit     saved_writing;
+    saved_writing = writing;
+    writing = 1'b0;
+    reading = 1'b1;
+    waited = 0;
+    while ((expected.size() > 0 || ing_valid || reset_since_epoch) && waited < 400 * slow_period()) begin
+      wait_ps(slow_period());
+      waited += slow_period();
+    end
+    if (expected.size() > 0 || reset_since_epoch) begin
+      fail($sformatf("%s: %0d beats never came out", what, expected.size()));
+      expected.delete();
+    end
+    repeat (4) @(posedge clk);
+    if (head_valid) begin
+      fail($sformatf("%s: head_valid with every beat taken", what));
+    end
+    writing = saved_writing;
+  endtask
+
+  // Check that the exchange has ended, and at the end of a reset that the
+  // pointers are still zero
+  task automatic check_cleared(input bit ingress, input bit core, input string what, input bit pointers = 1'b1);
+    if (ingress && !(write_own_cleared && read_answered)) begin
+      fail($sformatf("%s: exchange of the ingress reset not finished (own clear %b, answer %b)",
+                     what, write_own_cleared, read_answered));
+    end
+    if (core && !(read_own_cleared && write_answered)) begin
+      fail($sformatf("%s: exchange of the core reset not finished (own clear %b, answer %b)",
+                     what, read_own_cleared, write_answered));
+    end
+    if (pointers && (u_dut.write_gray !== 5'd0 || u_dut.read_gray !== 5'd0
+        || u_dut.read_gray_seen !== 5'd0 || u_dut.write_gray_seen !== 5'd0)) begin
+      fail($sformatf("%s: pointers not cleared at the end of the reset", what));
+    end
+  endtask
+
+  task automatic assert_resets(input bit ingress, input bit core);
+    step_off_edges();
+    if (ingress) begin
+      write_own_cleared = 1'b0;
+      read_answered = 1'b0;
+      ing_rst_pin_n = 1'b0;
+      ingress_in_reset = 1'b1;
+    end
+    if (core) begin
+      read_own_cleared = 1'b0;
+      write_answered = 1'b0;
+      rst_pin_n = 1'b0;
+      core_in_reset = 1'b1;
+      write_edges_since_core_reset = 0;
+    end
+    reset_since_epoch = 1'b1;
+    write_edges_since_reset = 0;
+    resets++;
+    #1ps;
+    if (ingress && ing_ready) begin
+      fail("ing_ready still high after the ingress reset was asserted");
+    end
+    if (core && head_valid) begin
+      fail("head_valid still high after the core reset was asserted");
+    end
+  endtask
+
+  task automatic release_resets(input bit ingress, input bit core);
+    step_off_edges();
+    if (ingress) begin
+      ing_rst_pin_n = 1'b1;
+      ingress_in_reset = 1'b0;
+    end
+    if (core) begin
+      rst_pin_n = 1'b1;
+      core_in_reset = 1'b0;
+    end
+    release_time = $realtime;
+    await_first_ready = 1'b1;
+  endtask
+
+  // One reset at the minimum length, with the expected number of cut pulses
+  task automatic reset_pulse(input bit ingress, input bit core, input bit count_cuts, input string what);
+    int cuts_before;
+    cuts_before = cut_pulses;
+    phase = what;
+    assert_resets(ingress, core);
+    wait_ps(8 * slow_period());
+    check_cleared(ingress, core, what);
+    release_resets(ingress, core);
+    wait_ps(24 * slow_period());
+    if (count_cuts && ingress && !core && cut_pulses != cuts_before + 1) begin
+      fail($sformatf("%s: %0d cut pulses, expected 1", what, cut_pulses - cuts_before));
+    end
+    if (count_cuts && core && cut_pulses != cuts_before) begin
+      fail($sformatf("%s: %0d cut pulses, expected none", what, cut_pulses - cuts_before));
+    end
+  endtask
+
+  function automatic string kind_name(input int kind);
+    return kind == 0 ? "ingress reset" : (kind == 1 ? "core reset" : "both resets");
+  endfunction
+
+  // Resets swept over the pointer transfers that follow one edge of the given
+  // clock, in steps of a fraction of the slower period.
+  task automatic reset_sweep(input bit after_write, input string label);
+    int span;
+    int step;
+    int sweeps;
+    span = 3 * slow_period();
+    step = slow_period() / 7 + 1;
+    sweeps = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 1; offset < span; offset += step) begin
+        writing = 1'b1;
+        reading = 1'b1;
+        offer_percent = 100;
+        pop_percent = 100;
+        wait_ps(6 * slow_period());
+        if (after_write) begin
+          @(posedge ing_clk);
+        end else begin
+          @(posedge clk);
+        end
+        wait_ps(offset);
+        reset_pulse(kind != 1, kind != 0, 1'b1, $sformatf("%s, %s %0d ps after an edge", label, kind_name(kind), offset));
+        sweeps++;
+      end
+    end
+    wait_drained(label);
+    $display("%s: %0d resets", label, sweeps);
+  endtask
+
+  // Random traffic with back-pressure on both sides
+  task automatic traffic(input int beats, input string label);
+    int target;
+    target = written + beats;
+    writing = 1'b1;
+    reading = 1'b1;
+    while (written < target) begin
+      offer_percent = $urandom_range(100, 10);
+      pop_percent = $urandom_range(100, 10);
+      wait_ps($urandom_range(60, 10) * slow_period());
+    end
+    wait_drained(label);
+  endtask
+
+  initial begin
+    int write_period;
+    int read_period;
+
+    // Power-up. The reset pins start high until both reset synchronizers have
+    // left their initial values, because a simulated flop only resets on a
+    // falling edge of its reset. Every other flop keeps its initial value (random
+    // or unknown) until both resets are asserted together.
+    wait_ps(3 * slow_period());
+    step_off_edges();
+    ing_rst_pin_n = 1'b0;
+    rst_pin_n = 1'b0;
+    checking = 1'b1;
+    wait_ps(8 * slow_period());
+    check_cleared(1'b1, 1'b1, "power-up");
+    release_resets(1'b1, 1'b1);
+    writing = 1'b1;
+    reading = 1'b1;
+    wait_ps(30 * slow_period());
+    wait_drained("power-up");
+    if (first_edge_accepts != 1) begin
+      fail("first beat after power-up not taken at the first ready edge");
+    end
+    $display("power-up: cleared within the minimum reset, %0d beats through", popped);
+
+    // Second-edge visibility at several ratios
+    for (int ratio = 0; ratio < 6; ratio++) begin
+      write_period = (ratio == 0) ? 9765 : $urandom_range(20000, 3000);
+      read_period = (ratio == 0) ? 7692 : $urandom_range(20000, 3000);
+      set_clocks(write_period, read_period);
+      probing = 1'b1;
+      offer_percent = 40;
+      pop_percent = 100;
+      writing = 1'b1;
+      reading = 1'b1;
+      wait_ps(200 * slow_period());
+      wait_drained("visibility");
+      probing = 1'b0;
+    end
+    if (probes < 100) begin
+      fail($sformatf("only %0d visibility probes", probes));
+    end
+    $display("visibility: %0d beats seen from exactly the second clk edge after their write", probes);
+
+    // Traffic across clock ratios
+    for (int ratio = 0; ratio < 14; ratio++) begin
+      case (ratio)
+        0: set_clocks(9765, 7692);
+        1: set_clocks(7692, 9765);
+        2: set_clocks(8000, 8000);
+        3: set_clocks(3000, 19000);
+        4: set_clocks(19000, 3000);
+        default: set_clocks($urandom_range(20000, 3000), $urandom_range(20000, 3000));
+      endcase
+      traffic(1500, $sformatf("traffic at %0d/%0d ps", 2 * write_half, 2 * read_half));
+    end
+    $display("traffic: %0d beats written, %0d taken, %0d dropped", written, popped, discarded);
+    if (discarded != 0) begin
+      fail("beats dropped without a reset");
+    end
+
+    // Each reset alone and both, in every cycle of a pointer transfer
+    set_clocks(9765, 7692);
+    reset_sweep(1'b1, "nominal clocks, after a write");
+    reset_sweep(1'b0, "nominal clocks, after a read");
+    set_clocks(4000, 13000);
+    reset_sweep(1'b1, "fast ingress, after a write");
+    reset_sweep(1'b0, "fast ingress, after a read");
+    set_clocks(13000, 4000);
+    reset_sweep(1'b1, "fast core, after a write");
+    reset_sweep(1'b0, "fast core, after a read");
+    set_clocks(8000, 8000);
+    reset_sweep(1'b1, "equal clocks, after a write");
+
+    // A second reset while the answer to the first is still on its way back
+    set_clocks(9765, 7692);
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int gap = 1; gap < 10 * slow_period(); gap += slow_period() / 3 + 1) begin
+        writing = 1'b1;
+        reading = 1'b1;
+        wait_ps(4 * slow_period());
+        assert_resets(kind != 1, kind != 0);
+        wait_ps(8 * slow_period());
+        check_cleared(kind != 1, kind != 0, "first of two resets");
+        release_resets(kind != 1, kind != 0);
+        wait_ps(gap);
+        reset_pulse(kind != 1, kind != 0, 1'b0, $sformatf("%s again %0d ps after release", kind_name(kind), gap));
+      end
+    end
+    wait_drained("reset after reset");
+    $display("reset after reset: checked");
+
+    // Overlapping resets, either one first
+    for (int trial = 0; trial < 40; trial++) begin
+      bit ingress_first;
+      int gap;
+      set_clocks($urandom_range(16000, 4000), $urandom_range(16000, 4000));
+      ingress_first = 1'($urandom_range(1, 0));
+      gap = $urandom_range(12 * slow_period(), 1);
+      writing = 1'b1;
+      reading = 1'b1;
+      offer_percent = $urandom_range(100, 30);
+      pop_percent = $urandom_range(100, 30);
+      wait_ps($urandom_range(20, 4) * slow_period());
+      assert_resets(ingress_first, !ingress_first);
+      wait_ps(gap);
+      assert_resets(!ingress_first, ingress_first);
+      wait_ps(8 * slow_period());
+      check_cleared(1'b1, 1'b1, "overlapping resets");
+      if ($urandom_range(1, 0) == 1) begin
+        release_resets(1'b1, 1'b0);
+        wait_ps($urandom_range(6 * slow_period(), 1));
+        release_resets(1'b0, 1'b1);
+      end else begin
+        release_resets(1'b0, 1'b1);
+        wait_ps($urandom_range(6 * slow_period(), 1));
+        release_resets(1'b1, 1'b0);
+      end
+      wait_ps(24 * slow_period());
+    end
+    wait_drained("overlapping resets");
+
+    // Resets shorter than the minimum, each alone. The specification does not
+    // ask for them, but the request is held until it is answered, so the FIFO
+    // must still be cleared as one unit.
+    for (int ratio = 0; ratio < 3; ratio++) begin
+      case (ratio)
+        0: set_clocks(9765, 7692);
+        1: set_clocks(4000, 13000);
+        default: set_clocks(13000, 4000);
+      endcase
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int length = 1; length < 6 * slow_period(); length += slow_period() / 2 + 1) begin
+          int cuts_before;
+          phase = $sformatf("short %s of %0d ps", kind_name(kind), length);
+          cuts_before = cut_pulses;
+          writing = 1'b1;
+          reading = 1'b1;
+          offer_percent = 100;
+          pop_percent = 100;
+          wait_ps(6 * slow_period());
+          assert_resets(kind != 1, kind != 0);
+          wait_ps(length);
+          release_resets(kind != 1, kind != 0);
+          wait_ps(30 * slow_period());
+          check_cleared(kind != 1, kind != 0, phase, 1'b0);
+          if (kind == 0 && cut_pulses != cuts_before + 1) begin
+            fail($sformatf("%0d cut pulses, expected 1", cut_pulses - cuts_before));
+          end
+        end
+      end
+    end
+    wait_drained("short resets");
+    $display("short resets: checked");
+
+    // Random resets in random traffic
+    for (int trial = 0; trial < 60; trial++) begin
+      int kind;
+      set_clocks($urandom_range(20000, 3000), $urandom_range(20000, 3000));
+      kind = $urandom_range(2, 0);
+      writing = 1'b1;
+      reading = 1'b1;
+      offer_percent = $urandom_range(100, 10);
+      pop_percent = $urandom_range(100, 10);
+      wait_ps($urandom_range(40, 1) * slow_period() + $urandom_range(slow_period(), 0));
+      reset_pulse(kind != 1, kind != 0, 1'b1, $sformatf("random %s", kind_name(kind)));
+    end
+    wait_drained("random resets");
+
+    checking = 1'b0;
+    $display("resets: %0d, longest release to ing_ready %0.1f ns, first beat taken at the first ready edge %0d times",
+             resets, longest_recovery, first_edge_accepts);
+    $display("pointer jumps: %0d write, %0d read, each with the far side stopped", write_jumps, read_jumps);
+    $display("%0d beats written, %0d taken, %0d dropped by resets, %0d errors", written, popped, discarded, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  initial begin
+    #(WATCHDOG_PS * 1ps);
+    $display("watchdog: bench stalled at %0t", $realtime);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
