@@ -1,0 +1,97 @@
+# SAILOR-BPI build
+#
+#   make synth | floorplan | place | cts | grt | route | flow
+#   make report | picture
+#
+# The design comes from design.json. FLOW_VARIANT names the build folder
+# under build/flow/, and the tool commands come from tools/tools.mk.
+
+DESIGN_JSON ?= design.json
+FLOW_VARIANT ?= base
+THREADS ?= 8
+
+BUILD := build/flow/$(FLOW_VARIANT)
+DESIGN_MK := $(BUILD)/design.mk
+
+.PHONY: all synth floorplan place cts grt route picture report flow layout_inputs clean_layout
+all: flow
+
+# Design description
+$(DESIGN_MK): $(DESIGN_JSON) flow/design.tcl
+	mkdir -p $(dir $@)
+	tclsh flow/design.tcl $< $@.new
+	cmp -s $@.new $@ || mv $@.new $@
+
+-include $(DESIGN_MK)
+
+# Kit views, the slow corner for synthesis
+KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
+MACROS := $(DESIGN_MACROS)
+KIT_SLOW_LIBS := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(MACROS),$(KIT)/lib/$(macro)_slow_1p08V_125C.lib)
+KIT_LEFS := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(MACROS),$(KIT)/lef/$(macro).lef)
+
+# Scan flops come in after the floorplan, and the clock gates only where the
+# RTL instantiates them.
+KIT_DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* \
+	sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+
+# Constraints, as the design description lists them for the flow
+FLOW_SDC := $(DESIGN_SDC)
+SIGNOFF_SDC_DIR := /opt/signoff
+
+# Synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
+SYNTH_KEEP_MODULES := sailor_lane
+
+# Layout
+LAYOUT_DIR := $(BUILD)/layout
+
+include tools/tools.mk
+
+synth: $(SYNTH_NETLIST)
+
+# Each stage reruns when its own scripts change, and the stages after it
+# follow by their databases.
+$(LAYOUT_RESULTS)/1_synth.odb: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc flow/config.mk
+	$(LAYOUT_MAKE) do-1_synth
+
+$(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_RESULTS)/1_synth.odb flow/config.mk \
+		flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl flow/pdn.tcl flow/tracks.tcl flow/routing.tcl
+	$(LAYOUT_MAKE) do-floorplan
+
+$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/place.tcl
+	$(LAYOUT_MAKE) do-place
+
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb flow/config.mk flow/cts.tcl
+	$(LAYOUT_MAKE) do-cts
+
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb flow/config.mk
+	$(LAYOUT_MAKE) do-5_1_grt
+
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb flow/config.mk
+	$(LAYOUT_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_RESULTS)/2_floorplan.def
+
+place: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_RESULTS)/3_place.def
+
+cts: $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_RESULTS)/4_cts.def
+
+grt: $(LAYOUT_RESULTS)/5_1_grt.odb
+
+route: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/5_route.def
+
+# Placed layout and its figures
+picture: $(BUILD)/3_place.png
+
+report: place
+	$(MAKE) report_3_place REPORT_CONGESTION=1
+
+# The whole flow, which stops at the first stage that fails
+flow: route
+
+clean_layout:
+	rm -rf $(LAYOUT_DIR)
