@@ -55,6 +55,63 @@ module sailor_bpi #(
     .rst_n_out (ing_side_rst_n)
   );
 
+  // A stage pair for each unit takes the core reset to the unit's own flops,
+  // so that no reset net spans the die. Every pair releases in the same cycle
+  // because its input is already synchronous to clk.
+  logic parser_rst_n;
+
+  reset_sync u_parser_reset (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (parser_rst_n)
+  );
+
+  logic ctx_rst_n;
+
+  reset_sync u_ctx_store_reset (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (ctx_rst_n)
+  );
+
+  logic key_table_rst_n;
+
+  reset_sync u_key_table_reset (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (key_table_rst_n)
+  );
+
+  logic quarantine_rst_n;
+
+  reset_sync u_quarantine_reset (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (quarantine_rst_n)
+  );
+
+  logic scheduler_rst_n;
+
+  reset_sync u_scheduler_reset (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (scheduler_rst_n)
+  );
+
+  logic egress_rst_n;
+
+  reset_sync u_egress_reset (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (egress_rst_n)
+  );
+
   // Ingress FIFO
   logic  head_valid;
   beat_t head;
@@ -162,7 +219,7 @@ module sailor_bpi #(
 
   parser u_parser (
     .clk                   (clk),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (parser_rst_n),
     .head_valid            (head_valid),
     .head                  (head),
     .pop                   (head_pop),
@@ -219,7 +276,7 @@ module sailor_bpi #(
 
   ctx_store u_ctx_store (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (ctx_rst_n),
     .req_valid  (ctx_req_valid),
     .req_ready  (ctx_req_ready),
     .req_write  (ctx_req_write),
@@ -236,7 +293,7 @@ module sailor_bpi #(
 
   key_table u_key_table (
     .clk                    (clk),
-    .rst_n                  (core_rst_n),
+    .rst_n                  (key_table_rst_n),
     .scan_mode              (scan_mode),
     .a_req_valid            (kta_req_valid),
     .a_req_ready            (kta_req_ready),
@@ -275,7 +332,7 @@ module sailor_bpi #(
 
   quarantine u_quarantine (
     .clk                    (clk),
-    .rst_n                  (core_rst_n),
+    .rst_n                  (quarantine_rst_n),
     .query_flow             (q_query_flow),
     .flow_held              (q_flow_held),
     .flow_replayable        (q_flow_replayable),
@@ -327,7 +384,7 @@ module sailor_bpi #(
     .LANES (LANES)
   ) u_scheduler (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (scheduler_rst_n),
     .p_job_valid      (parser_job_valid),
     .p_job_ready      (parser_job_ready),
     .p_job            (parser_job),
@@ -346,9 +403,18 @@ module sailor_bpi #(
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic lane_rst_n;
+
+    reset_sync u_lane_reset (
+      .clk       (clk),
+      .rst_n_in  (core_rst_n),
+      .scan_mode (scan_mode),
+      .rst_n_out (lane_rst_n)
+    );
+
     sailor_lane u_lane (
       .clk         (clk),
-      .rst_n       (core_rst_n),
+      .rst_n       (lane_rst_n),
       .scan_mode   (scan_mode),
       .job_valid   (lane_job_valid[lane]),
       .job_ready   (lane_job_ready[lane]),
@@ -366,7 +432,7 @@ module sailor_bpi #(
     .LANES (LANES)
   ) u_egress (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (egress_rst_n),
     .ord_valid      (ord_valid),
     .ord_ready      (ord_ready),
     .ord            (ord),
