@@ -32,18 +32,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.692, "target_ns": 7.692},
-    {"port": "ing_clk", "period_ns": 9.765, "target_ns": 9.765}
+    {
+      "port": "clk",
+      "period_ns": 7.692,
+      "target_ns": 7.692
+    },
+    {
+      "port": "ing_clk",
+      "period_ns": 9.765,
+      "target_ns": 9.765
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ing_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ing_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "sailor_bpi_tb",
-    "files": ["tb/sailor_bpi_tb.sv"],
+    "files": [
+      "tb/sailor_bpi_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -62,9 +82,28 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/sailor_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/sailor_bpi.sdc"]},
-  "goal": {"figure": "bench_throughput_mbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Hardware API for Lightweight Cryptography"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/sailor_bpi.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_mbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Hardware API for Lightweight Cryptography"
+    ]
+  },
+  "defines": [
+    "FUNCTIONAL"
+  ]
 }
