@@ -183,9 +183,10 @@ flow's next segment can hold an old CRC. Two mechanisms close this loop without 
 2. Egress's CRC. Egress counts its write-backs (``wb_count``, 4 bits) and keeps its last 8 in a window (flow, CRC,
    count). The parser samples ``wb_count`` in the cycle its context read is accepted and puts it into the
    segment-start job (``tag``). Egress takes the CRC of the newest window entry of the same flow whose count is at or
-   after the tag, and the CRC from the job otherwise. The parser keeps at most 7 segment-end jobs outstanding (sent but
-   not yet written back by egress) and holds a new segment start while 7 are, so the window always covers every
-   write-back between the read and the segment-start job.
+   after the tag, and the CRC from the job otherwise. The parser holds a new segment's context read while 7 segment-end jobs
+   are outstanding (sent but not yet written back by egress). The segment in progress can add one more in the cycle its
+   read is accepted, so at most 8 are outstanding and the window of 8 covers every write-back between the read and the
+   segment-start job. The pipeline model shows that a limit one above the window loses a CRC.
 
 On a bank, egress's write-back wins and the parser's access follows a cycle later; the two banks serve a read and a
 write-back in the same cycle when the flows differ in parity.
@@ -247,10 +248,12 @@ write with a stale generation is discarded. A PDU cut by a gap or a reset is clo
 as its status word alone.
 
 A descriptor is replayable when its PDU is complete, its key is valid (or it was aborted) and no older descriptor of
-its flow remains. ACTKEY and LDKEY events from the key table set and clear the key-valid bit of the descriptors of
+its flow remains. A descriptor counts as held, for its flow, until the last job of its replay or drop has been taken. ACTKEY and LDKEY events from the key table set and clear the key-valid bit of the descriptors of
 their SAID. The replay engine takes the oldest replayable descriptor, looks up its key through the key table's second
-port, reads its slots (two cycles a slot) and sends clear, block and residual jobs with ``replay`` set. A complete
-descriptor whose key is still not valid after the timeout is dropped with status ``TIMEOUT``. Slots are freed when
+port, reads its slots (two cycles a slot) and sends clear, block and residual jobs with ``replay`` set. The key is checked again when the replay's lookup answers: if an LDKEY made it invalid meanwhile, the
+descriptor waits again. A complete descriptor whose key is still not valid after the timeout, and which has no older
+descriptor of its flow, is dropped with status ``TIMEOUT``; without that last condition a newer PDU of a flow could
+time out ahead of an older one that is still arriving. Slots are freed when
 the oldest descriptor has left.
 
 Key table

@@ -5,22 +5,22 @@ const
   PDUS: 2;
   DESCS: 2;
   SLOTS: 3;
-  SEQS: 3;
+  SEQS: 3;       -- sequences 0 and 2 share parity 0
   CONFIGS: 3;
   GAPS: 1;
-  QUEUE: 4;
 
   -- readings of the specification, see README.rst
   OVERFLOW_BEHIND_HELD: true;
   TIMEOUT_IN_FLOW_ORDER: true;
   ACTKEY_CLEARS_OTHER: true;
   REPLAY_RECHECKS_KEY: true;
+  TAKEN_COUNTS_AS_HELD: true;
 
   -- fault for make model-broken
   BROKEN_HOLD: false;
 
 type
-  flow_t: 0..FLOWS-1;
+  flow_t: scalarset(FLOWS);
   pdu_t: 0..PDUS-1;
   pdu_n: 0..PDUS;
   desc_t: 0..DESCS-1;
@@ -29,20 +29,16 @@ type
   size_t: 1..2;
   seq_t: 0..SEQS-1;
   parity_t: 0..1;
-  material_t: 0..CONFIGS;
-  queue_t: 0..QUEUE-1;
-  queue_n: 0..QUEUE;
 
-  place_t: enum { WAITING, PARSING, HELD, LANES, OUT };
+  place_t: enum { WAITING, IN_FLIGHT, HELD, DELIVERED, DROPPED };
   code_t: enum { OK, CRC_ERROR, SEQUENCE_GAP, TIMEOUT, OVERFLOW };
   frame_t: enum { NO_FRAME, LIVE, QUARANTINED, SKIPPED };
   segment_t: enum { NO_SEGMENT, AT_HEAD, IN_SEGMENT };
-  engine_t: enum { IDLE, TAKEN, LOOKED_UP };
+  engine_t: enum { IDLE, TAKEN };
 
   pdu_r: record
     place: place_t;
     seq: seq_t;
-    code: code_t;
     key_good: boolean;
   end;
 
@@ -51,11 +47,10 @@ type
     frame: frame_t;
     next: pdu_n;
     current: pdu_t;
-    material: material_t;
     desc: desc_t;
-    generation: boolean;
   end;
 
+  -- descriptors are kept oldest first
   desc_r: record
     flow: flow_t;
     pdu: pdu_t;
@@ -65,13 +60,7 @@ type
     aborted: boolean;
     expired: boolean;
     gone: boolean;
-    trailing: 0..PDUS-1;
-    generation: boolean;
-  end;
-
-  entry_r: record
-    flow: flow_t;
-    pdu: pdu_t;
+    trailing: 0..PDUS-1;    -- OVERFLOW drops of its flow that leave right behind it
   end;
 
 var
@@ -80,24 +69,20 @@ var
 
   segment: segment_t;
   segment_flow: flow_t;
-  segment_gap: boolean;
-  segment_pieces: boolean;
+  segment_cut: boolean;
+  segment_empty: boolean;
   configs: 0..CONFIGS;
   gaps: 0..GAPS;
 
   key_valid: array [parity_t] of boolean;
   key_seq: array [parity_t] of seq_t;
-  key_material: array [parity_t] of material_t;
 
   desc: array [desc_t] of desc_r;
-  head: desc_t;
   count: desc_n;
   slots_used: slot_n;
   engine: engine_t;
   engine_desc: desc_t;
 
-  queue: array [queue_t] of entry_r;
-  queue_length: queue_n;
   egress_next: array [flow_t] of pdu_n;
 
 -- key table
@@ -112,26 +97,11 @@ begin
   return key_valid[parity(s)] & key_seq[parity(s)] = s;
 end;
 
--- descriptor ring
-
-function position(d: desc_t): desc_t;
-begin
-  return (d + DESCS - head) % DESCS;
-end;
-
-function in_ring(d: desc_t): boolean;
-begin
-  return position(d) < count;
-end;
+-- quarantine
 
 function present(d: desc_t): boolean;
 begin
-  return in_ring(d) & !desc[d].gone;
-end;
-
-function older(a: desc_t; b: desc_t): boolean;
-begin
-  return position(a) < position(b);
+  return d < count & !desc[d].gone;
 end;
 
 function seq_of(d: desc_t): seq_t;
@@ -141,9 +111,7 @@ end;
 
 function oldest_of_flow(d: desc_t): boolean;
 begin
-  return forall e: desc_t do
-    !(present(e) & older(e, d) & desc[e].flow = desc[d].flow)
-  end;
+  return forall e: desc_t do !(e < d & present(e) & desc[e].flow = desc[d].flow) end;
 end;
 
 function replayable(d: desc_t): boolean;
@@ -159,7 +127,9 @@ end;
 
 function flow_has_held(f: flow_t): boolean;
 begin
-  return exists d: desc_t do present(d) & desc[d].flow = f end;
+  return exists d: desc_t do
+    present(d) & desc[d].flow = f & (TAKEN_COUNTS_AS_HELD | !(engine = TAKEN & engine_desc = d))
+  end;
 end;
 
 function hold(f: flow_t): boolean;
@@ -173,12 +143,10 @@ end;
 function youngest_of_flow(f: flow_t): desc_t;
 var
   found: desc_t;
-  d: desc_t;
 begin
-  for i: desc_t do
-    if i < count then
-      d := (head + i) % DESCS;
-      if !desc[d].gone & desc[d].flow = f then
+  for d: desc_t do
+    if present(d) then
+      if desc[d].flow = f then
         found := d;
       endif;
     endif;
@@ -192,7 +160,7 @@ var
 begin
   total := 0;
   for d: desc_t do
-    if in_ring(d) then
+    if d < count then
       total := total + desc[d].size;
     endif;
   end;
@@ -214,63 +182,41 @@ begin
   return n;
 end;
 
-function queued(f: flow_t; p: pdu_t): queue_n;
-var
-  n: queue_n;
+-- status word into the order queue
+
+-- Egress releases jobs strictly in order-queue order and nothing here waits on it, so the order
+-- of a flow is checked when its status word enters the queue.
+procedure release(f: flow_t; p: pdu_t; c: code_t);
 begin
-  n := 0;
-  for i: queue_t do
-    if i < queue_length then
-      if queue[i].flow = f & queue[i].pdu = p then
-        n := n + 1;
-      endif;
-    endif;
-  end;
-  return n;
-end;
-
--- order queue into egress
-
-procedure push(f: flow_t; p: pdu_t; c: code_t);
-begin
-  assert queue_length < QUEUE "order queue overflow";
-  pdu[f][p].code := c;
-  pdu[f][p].place := LANES;
-  queue[queue_length].flow := f;
-  queue[queue_length].pdu := p;
-  queue_length := queue_length + 1;
-end;
-
--- quarantine bookkeeping
-
-procedure wipe(d: desc_t);
-var
-  g: boolean;
-begin
-  g := desc[d].generation;
-  undefine desc[d];
-  desc[d].generation := g;
+  assert pdu[f][p].place = IN_FLIGHT | pdu[f][p].place = HELD
+    "status word for a PDU neither in flight nor held";
+  assert p = egress_next[f] "status words of a flow out of arrival order";
+  if c = OK then
+    assert pdu[f][p].key_good "PDU delivered with a key that was not valid at its lookup";
+  endif;
+  undefine pdu[f][p];
+  if c = OK | c = CRC_ERROR then
+    pdu[f][p].place := DELIVERED;
+  else
+    pdu[f][p].place := DROPPED;
+  endif;
+  egress_next[f] := p + 1;
 end;
 
 procedure allocate(f: flow_t; p: pdu_t; size: size_t; valid: boolean);
-var
-  d: desc_t;
 begin
-  d := (head + count) % DESCS;
-  desc[d].generation := !desc[d].generation;
-  desc[d].flow := f;
-  desc[d].pdu := p;
-  desc[d].size := size;
-  desc[d].complete := false;
-  desc[d].key_valid := valid;
-  desc[d].aborted := false;
-  desc[d].expired := false;
-  desc[d].gone := false;
-  desc[d].trailing := 0;
+  desc[count].flow := f;
+  desc[count].pdu := p;
+  desc[count].size := size;
+  desc[count].complete := false;
+  desc[count].key_valid := valid;
+  desc[count].aborted := false;
+  desc[count].expired := false;
+  desc[count].gone := false;
+  desc[count].trailing := 0;
+  context[f].desc := count;
   count := count + 1;
   slots_used := slots_used + size;
-  context[f].desc := d;
-  context[f].generation := desc[d].generation;
 end;
 
 procedure write_desc(f: flow_t; abort: boolean);
@@ -278,15 +224,12 @@ var
   d: desc_t;
 begin
   d := context[f].desc;
-  if in_ring(d) & desc[d].generation = context[f].generation then
-    assert !desc[d].gone & desc[d].flow = f & desc[d].pdu = context[f].current
-      "descriptor write reached another PDU";
-    desc[d].complete := true;
-    if abort then
-      desc[d].aborted := true;
-    endif;
-  else
-    error "descriptor write discarded, PDU lost";
+  assert present(d) "descriptor write to a descriptor that has left";
+  assert desc[d].flow = f & desc[d].pdu = context[f].current "descriptor write reached another PDU";
+  assert !desc[d].complete "descriptor closed twice";
+  desc[d].complete := true;
+  if abort then
+    desc[d].aborted := true;
   endif;
 end;
 
@@ -295,22 +238,35 @@ var
   f: flow_t;
   p: pdu_t;
 begin
+  assert present(d) & desc[d].complete "an open descriptor left the quarantine";
   f := desc[d].flow;
   p := desc[d].pdu;
-  push(f, p, c);
+  release(f, p, c);
   for i: pdu_t do
     if 0 < i & i <= desc[d].trailing then
-      push(f, p + i, OVERFLOW);
+      release(f, p + i, OVERFLOW);
     endif;
   end;
   desc[d].gone := true;
 
-  -- slots and descriptors are freed in ring order only
-  while count > 0 & desc[head].gone do
-    slots_used := slots_used - desc[head].size;
-    wipe(head);
-    head := (head + 1) % DESCS;
+  -- slots and descriptors are freed oldest first
+  while count > 0 & desc[0].gone do
+    slots_used := slots_used - desc[0].size;
+    for e: desc_t do
+      if e + 1 < count then
+        desc[e] := desc[e + 1];
+      endif;
+    end;
     count := count - 1;
+    undefine desc[count];
+    for g: flow_t do
+      if context[g].frame = QUARANTINED then
+        context[g].desc := context[g].desc - 1;
+      endif;
+    end;
+    if engine = TAKEN then
+      engine_desc := engine_desc - 1;
+    endif;
   end;
 end;
 
@@ -318,63 +274,74 @@ procedure close_frame(f: flow_t);
 begin
   context[f].frame := NO_FRAME;
   undefine context[f].current;
-  undefine context[f].material;
   undefine context[f].desc;
-  undefine context[f].generation;
 end;
 
--- ingress stream
-
-ruleset f: flow_t; cut: boolean do
-  rule "segment reaches the FIFO head"
-    segment = NO_SEGMENT
-    & (context[f].next < PDUS | context[f].frame != NO_FRAME)
-    & (!cut | (gaps < GAPS & context[f].frame != NO_FRAME))
-  ==>
-  begin
-    segment := AT_HEAD;
-    segment_flow := f;
-    segment_gap := cut;
-  end;
-end;
-
-rule "segment starts"
-  segment = AT_HEAD & !hold(segment_flow)
-==>
-var
-  f: flow_t;
-  p: pdu_t;
+procedure start(f: flow_t; cut: boolean; empty: boolean);
 begin
-  f := segment_flow;
-  if context[f].frame != NO_FRAME then
-    p := context[f].current;
-  endif;
-
   -- sequence gap closes the frame in progress
-  if segment_gap then
+  if cut then
     gaps := gaps + 1;
     switch context[f].frame
     case LIVE:
-      push(f, p, SEQUENCE_GAP);
+      release(f, context[f].current, SEQUENCE_GAP);
     case QUARANTINED:
       write_desc(f, true);
     else
     endswitch;
     close_frame(f);
-
-  -- open frame fetches its key again
-  elsif context[f].frame = LIVE then
-    if key_material[parity(pdu[f][p].seq)] != context[f].material then
-      pdu[f][p].key_good := false;
-    endif;
   endif;
 
-  segment := IN_SEGMENT;
-  segment_pieces := segment_gap;
-  undefine segment_gap;
+  if empty then
+    segment := NO_SEGMENT;
+    undefine segment_flow;
+  else
+    segment := IN_SEGMENT;
+    segment_flow := f;
+  endif;
+  undefine segment_cut;
+  undefine segment_empty;
 end;
 
-ruleset s: seq_t; size: size_t do
+procedure end_piece(last: boolean);
+begin
+  if last then
+    segment := NO_SEGMENT;
+    undefine segment_flow;
+  endif;
+end;
+
+-- ingress stream
+
+-- A segment cut by a gap may hold no header after its pointer (empty).
+ruleset f: flow_t; cut: boolean; empty: boolean do
+  rule "segment reaches the parser"
+    segment = NO_SEGMENT
+    & (context[f].next < PDUS | context[f].frame != NO_FRAME)
+    & (!cut | (gaps < GAPS & context[f].frame != NO_FRAME))
+    & (!empty | cut)
+    & (empty | !cut | context[f].next < PDUS)
+  ==>
+  begin
+    if hold(f) then
+      segment := AT_HEAD;
+      segment_flow := f;
+      segment_cut := cut;
+      segment_empty := empty;
+    else
+      start(f, cut, empty);
+    endif;
+  end;
+end;
+
+rule "held segment starts"
+  segment = AT_HEAD & !hold(segment_flow)
+==>
+begin
+  start(segment_flow, segment_cut, segment_empty);
+end;
+
+ruleset s: seq_t; size: size_t; last: boolean do
   rule "MAC header"
     segment = IN_SEGMENT & context[segment_flow].frame = NO_FRAME & context[segment_flow].next < PDUS
   ==>
@@ -388,68 +355,63 @@ ruleset s: seq_t; size: size_t do
     p := context[f].next;
     context[f].next := p + 1;
     context[f].current := p;
-    pdu[f][p].seq := s;
-    segment_pieces := true;
+    pdu[f][p].place := IN_FLIGHT;
     valid := key_good_for(s);
 
     if valid & !flow_has_held(f) then
-      pdu[f][p].place := PARSING;
+      pdu[f][p].seq := s;
       pdu[f][p].key_good := true;
       context[f].frame := LIVE;
-      context[f].material := key_material[parity(s)];
 
     elsif count < DESCS & slots_used + size <= SLOTS then
       allocate(f, p, size, valid);
       pdu[f][p].place := HELD;
+      pdu[f][p].seq := s;
       context[f].frame := QUARANTINED;
 
     else
-      assert count = DESCS | ring_slots() + size > SLOTS "OVERFLOW while a descriptor and its slots were free";
+      assert count = DESCS | ring_slots() + size > SLOTS
+        "OVERFLOW while a descriptor and its slots were free";
       context[f].frame := SKIPPED;
       if OVERFLOW_BEHIND_HELD & flow_has_held(f) then
         d := youngest_of_flow(f);
         assert p = desc[d].pdu + desc[d].trailing + 1 "overflow drop not next behind its descriptor";
         desc[d].trailing := desc[d].trailing + 1;
         pdu[f][p].place := HELD;
-        pdu[f][p].code := OVERFLOW;
       else
-        push(f, p, OVERFLOW);
+        release(f, p, OVERFLOW);
       endif;
     endif;
+
+    end_piece(last);
   end;
 end;
 
-rule "PDU ends"
-  segment = IN_SEGMENT & context[segment_flow].frame != NO_FRAME
-==>
-var
-  f: flow_t;
-  p: pdu_t;
-begin
-  f := segment_flow;
-  p := context[f].current;
-  switch context[f].frame
-  case LIVE:
-    if pdu[f][p].key_good then
-      push(f, p, OK);
+ruleset last: boolean do
+  rule "PDU ends"
+    segment = IN_SEGMENT & context[segment_flow].frame != NO_FRAME
+    & (last | context[segment_flow].next < PDUS)
+  ==>
+  var
+    f: flow_t;
+    p: pdu_t;
+  begin
+    f := segment_flow;
+    p := context[f].current;
+    switch context[f].frame
+    case LIVE:
+      if pdu[f][p].key_good then
+        release(f, p, OK);
+      else
+        release(f, p, CRC_ERROR);
+      endif;
+    case QUARANTINED:
+      write_desc(f, false);
     else
-      push(f, p, CRC_ERROR);
-    endif;
-  case QUARANTINED:
-    write_desc(f, false);
-  else
-  endswitch;
-  close_frame(f);
-  segment_pieces := true;
-end;
-
-rule "segment ends"
-  segment = IN_SEGMENT & segment_pieces
-==>
-begin
-  segment := NO_SEGMENT;
-  undefine segment_flow;
-  undefine segment_pieces;
+    endswitch;
+    close_frame(f);
+    end_piece(last);
+  end;
 end;
 
 -- configuration packets between bursts
@@ -482,7 +444,16 @@ ruleset q: parity_t do
     configs := configs + 1;
     key_valid[q] := false;
     undefine key_seq[q];
-    key_material[q] := key_material[q] + 1;
+
+    -- an open frame of this parity fetches the new key at its next segment
+    for f: flow_t do
+      if context[f].frame = LIVE then
+        if parity(pdu[f][context[f].current].seq) = q then
+          pdu[f][context[f].current].key_good := false;
+        endif;
+      endif;
+    end;
+
     for d: desc_t do
       if present(d) then
         if parity(seq_of(d)) = q then
@@ -499,12 +470,10 @@ rule "replay takes the oldest replayable descriptor"
   engine = IDLE & exists d: desc_t do replayable(d) end
 ==>
 var
-  d: desc_t;
   found: boolean;
 begin
   found := false;
-  for i: desc_t do
-    d := (head + i) % DESCS;
+  for d: desc_t do
     if !found & replayable(d) then
       engine_desc := d;
       found := true;
@@ -513,7 +482,7 @@ begin
   engine := TAKEN;
 end;
 
-rule "replay looks up the key"
+rule "replay looks up the key and sends the PDU"
   engine = TAKEN
 ==>
 var
@@ -521,10 +490,14 @@ var
 begin
   d := engine_desc;
   if desc[d].aborted then
-    engine := LOOKED_UP;
+    engine := IDLE;
+    undefine engine_desc;
+    leave(d, SEQUENCE_GAP);
   elsif key_good_for(seq_of(d)) then
     pdu[desc[d].flow][desc[d].pdu].key_good := true;
-    engine := LOOKED_UP;
+    engine := IDLE;
+    undefine engine_desc;
+    leave(d, OK);
   elsif REPLAY_RECHECKS_KEY then
     desc[d].key_valid := false;
     engine := IDLE;
@@ -534,64 +507,24 @@ begin
   endif;
 end;
 
-rule "replay sends the PDU"
-  engine = LOOKED_UP
-==>
-begin
-  if desc[engine_desc].aborted then
-    leave(engine_desc, SEQUENCE_GAP);
-  else
-    leave(engine_desc, OK);
-  endif;
-  engine := IDLE;
-  undefine engine_desc;
-end;
-
--- timeout
+-- timeout, oldest descriptor first
 
 ruleset d: desc_t do
   rule "timer expires"
     present(d) & !desc[d].expired
-    & forall e: desc_t do !(present(e) & older(e, d) & !desc[e].expired) end
+    & forall e: desc_t do !(e < d & present(e) & !desc[e].expired) end
   ==>
   begin
     desc[d].expired := true;
   end;
 
   rule "timeout drop"
-    droppable(d) & !(engine != IDLE & engine_desc = d)
+    droppable(d) & !(engine = TAKEN & engine_desc = d)
   ==>
   begin
     assert !key_good_for(seq_of(d)) "TIMEOUT while the key is valid";
     leave(d, TIMEOUT);
   end;
-end;
-
--- egress
-
-rule "egress sends a status word"
-  queue_length > 0
-==>
-var
-  f: flow_t;
-  p: pdu_t;
-begin
-  f := queue[0].flow;
-  p := queue[0].pdu;
-  assert p = egress_next[f] "status words of a flow out of arrival order";
-  if pdu[f][p].code = OK then
-    assert pdu[f][p].key_good "PDU delivered with a key that was not valid at its lookup";
-  endif;
-  pdu[f][p].place := OUT;
-  egress_next[f] := p + 1;
-
-  for i: queue_t do
-    if i + 1 < queue_length then
-      queue[i] := queue[i + 1];
-    endif;
-  end;
-  queue_length := queue_length - 1;
-  undefine queue[queue_length];
 end;
 
 rule "everything has left"
@@ -615,8 +548,8 @@ begin
 
   segment := NO_SEGMENT;
   undefine segment_flow;
-  undefine segment_gap;
-  undefine segment_pieces;
+  undefine segment_cut;
+  undefine segment_empty;
   configs := 0;
   gaps := 0;
 
@@ -624,21 +557,13 @@ begin
   for q: parity_t do
     key_valid[q] := false;
     undefine key_seq[q];
-    key_material[q] := 0;
   end;
 
-  for d: desc_t do
-    undefine desc[d];
-    desc[d].generation := false;
-  end;
-  head := 0;
+  undefine desc;
   count := 0;
   slots_used := 0;
   engine := IDLE;
   undefine engine_desc;
-
-  undefine queue;
-  queue_length := 0;
 end;
 
 -- checks
@@ -646,19 +571,17 @@ end;
 invariant "every PDU is in exactly one place"
   forall f: flow_t do forall p: pdu_t do
     (pdu[f][p].place = WAITING) = (p >= context[f].next)
-    & (pdu[f][p].place = PARSING) = (context[f].frame = LIVE & context[f].current = p)
+    & (pdu[f][p].place = IN_FLIGHT) = (context[f].frame = LIVE & context[f].current = p)
     & holders(f, p) <= 1
     & (pdu[f][p].place = HELD) = (holders(f, p) = 1)
-    & queued(f, p) <= 1
-    & (pdu[f][p].place = LANES) = (queued(f, p) = 1)
-    & (pdu[f][p].place = OUT) = (p < egress_next[f])
+    & (pdu[f][p].place = DELIVERED | pdu[f][p].place = DROPPED) = (p < egress_next[f])
   end end;
 
-invariant "slot count matches the ring"
+invariant "slot count matches the descriptors"
   slots_used = ring_slots();
 
 liveness "a segment held at the parser starts"
   segment != AT_HEAD;
 
-liveness "every PDU leaves egress"
+liveness "every PDU leaves through egress"
   forall f: flow_t do egress_next[f] = PDUS end;
