@@ -207,6 +207,7 @@ Frames, headers and blocks run across segment boundaries at any byte. The block 
 its segments in its context store. Every segment that continues a frame looks the frame's key and IV up again, so a key
 loaded between two segments of a frame applies from the next segment on. The channel of each egress beat, status word
 or reply is that of the burst being parsed when its clear bytes, block, residual, status word or command was complete.
+A frame held in quarantine leaves, beats and status word, with the channel of the burst in which its MAC header ended.
 
 Parsing, in order of the checks
 -------------------------------
