@@ -2,8 +2,8 @@
 //
 // One job is taken a cycle, from the parser when it offers one and otherwise
 // from the quarantine's replay engine. A cipher block or residual pass goes to
-// the first free lane after the last one used, through the dispatch register
-// at the lanes' inputs, and every job, lane or not, enters the 16-entry order
+// the first free lane after the last one used, straight into the lane's
+// state register, and every job, lane or not, enters the 16-entry order
 // queue that egress releases in order. A job waits while its lane or a queue
 // entry is missing. The head of the queue is a register of its own, so that
 // egress starts its decisions from flops.
@@ -60,9 +60,8 @@ module scheduler
   logic [4:0]         next_count;
   logic               pop;
 
-  // Free lanes. A lane that holds a dispatched job takes it at the coming edge,
-  // and its ready flop falls after that, so it is not free in this cycle.
-  assign free = lane_job_ready & ~lane_job_valid;
+  // Free lanes
+  assign free = lane_job_ready;
   assign any_free = |free;
 
   // Rotation: the lowest free lane above the last one used, else the lowest
@@ -99,39 +98,20 @@ module scheduler
   assign take = (p_job_valid && p_job_ready) || (q_job_valid && q_job_ready);
   assign dispatch = take && job_uses_lane;
 
-  // Dispatch register at the lanes' inputs
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lane_job_valid <= '0;
-      after_last <= '0;
-    end else begin
-      lane_job_valid <= dispatch ? next_lanes : '0;
-      if (dispatch) begin
-        after_last <= ~((next_lanes << 1) - LANES'(1));
-      end
-    end
-  end
+  // Dispatch. The job goes from the parser's or the quarantine's output
+  // register straight into the lane's state register, which adds the first
+  // round key, because the latency budget has one cycle for both.
+  assign lane_job_valid = dispatch ? next_lanes : '0;
+  assign lane_job_key = job.key;
+  assign lane_job_encrypt = (job.kind == JOB_RESIDUAL);
+  assign lane_job_data = (job.kind == JOB_RESIDUAL) ? job.chain : job.data;
+  assign lane_job_mask = (job.kind == JOB_RESIDUAL) ? job.data : job.chain;
 
-  // The lane takes its job in the cycle after dispatch, so the data may load
-  // with every offered lane job, taken or not. This keeps the lane handshake
-  // off the enables of these 385 flops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lane_job_encrypt <= 1'b0;
-      lane_job_data <= '0;
-      lane_job_key <= '0;
-      lane_job_mask <= '0;
-    end else if (offered && job_uses_lane) begin
-      lane_job_key <= job.key;
-      if (job.kind == JOB_RESIDUAL) begin
-        lane_job_encrypt <= 1'b1;
-        lane_job_data <= job.chain;
-        lane_job_mask <= job.data;
-      end else begin
-        lane_job_encrypt <= 1'b0;
-        lane_job_data <= job.data;
-        lane_job_mask <= job.chain;
-      end
+      after_last <= '0;
+    end else if (dispatch) begin
+      after_last <= ~((next_lanes << 1) - LANES'(1));
     end
   end
 
