@@ -437,15 +437,6 @@ def channel_at(channels, offset):
     return found
 
 
-def unit_channel(channels, half_end, end):
-    # A block's first beat can take the channel of its own last byte or that of the block's
-    # last byte; the model writes only cases on which both readings agree.
-    channel = channel_at(channels, end)
-    if half_end is not None and channel_at(channels, half_end) != channel:
-        raise OpenPoint("a block whose first beat and last byte came on different channels")
-    return channel
-
-
 @dataclass
 class EgressBeat:
     kind: int
@@ -470,11 +461,10 @@ class Descriptor:
     sid: int
     length: int
     slots: int
-    channels: list = field(default_factory=list)
+    channel: int
     data: bytearray = field(default_factory=bytearray)
     complete: bool = False
     aborted: int = None
-    close_channel: int = 0
     expired: bool = False
     left: bool = False
     position: int = 0
@@ -492,7 +482,6 @@ class Descriptor:
 
 @dataclass
 class Frame:
-    header_channel: int
     said: int
     key_sequence: int
     sid: int
@@ -518,9 +507,6 @@ class Frame:
     def residual(self):
         return (self.length - CLEAR_BYTES) % 16
 
-    def last_channel(self):
-        return self.channels[-1][1] if self.channels else self.header_channel
-
 
 @dataclass
 class FlowContext:
@@ -529,11 +515,8 @@ class FlowContext:
     expected: int = None
     phase: int = RESYNC
     skip: int = 0
-    skip_code: int = None
     pointer_open: bool = False
-    after_gap: bool = False
     header: bytearray = field(default_factory=bytearray)
-    header_sid: int = 0
     frame: Frame = None
     replayed_in_segment: bool = False
 
@@ -561,14 +544,12 @@ class Quarantine:
         return [descriptor for descriptor in self.ring if not descriptor.left]
 
     def allocate(self, descriptor):
-        # Entries that have left keep their slots until every older entry has left too.
+        # Entries that have left keep their slots until every older entry has left too, but
+        # their descriptors are free at once.
         used = sum(entry.slots for entry in self.ring)
         if used + descriptor.slots > QUARANTINE_SLOTS:
             return False
-        in_order = len(self.ring) < QUARANTINE_DESCRIPTORS
-        if in_order != (len(self.live()) < QUARANTINE_DESCRIPTORS):
-            raise OpenPoint("a descriptor freed as its PDU leaves or only in ring order")
-        if not in_order:
+        if len(self.live()) >= QUARANTINE_DESCRIPTORS:
             return False
         descriptor.position = self.head
         self.head = (self.head + descriptor.slots) % QUARANTINE_SLOTS
@@ -657,11 +638,9 @@ class Block:
         self.burst = None
         if burst is None:
             return
-        if burst.mode == "cfg":
-            self._command(burst, cut=True)
+        # a cut configuration packet does nothing, a cut discarded burst says nothing more
+        if burst.mode in ("cfg", "discard"):
             return
-        if burst.mode == "discard":
-            raise OpenPoint("a reset cutting a burst that was already discarded")
         context = self.contexts[burst.flow]
         self._close_frame(burst, context, TRUNCATED)
         context.phase = RESYNC
@@ -706,13 +685,8 @@ class Block:
                 del self.in_flight[key]
         context.replayed_in_segment = False
 
-        # Whether "accepts any sequence number" lasts until the flow finds its pointer, and
-        # whether it covers the segment after a gap, is not decided.
-        mismatch = context.expected is not None and sequence != context.expected
-        if mismatch and (context.after_gap or context.phase == RESYNC):
-            raise OpenPoint("a sequence mismatch right after a gap or while the flow waits for a pointer")
-        context.after_gap = mismatch
-        if mismatch:
+        # any sequence number is taken until parsing restarts at a pointer
+        if context.phase != RESYNC and sequence != context.expected:
             self._close_frame(burst, context, SEQUENCE_GAP)
             context.phase = RESYNC
         context.expected = (sequence + 1) % 8192
@@ -721,8 +695,6 @@ class Block:
             context.phase = POINTER if pointer else HEADER
             context.skip = pointer
             context.pointer_open = True
-        if context.phase == HEADER and context.header and context.header_sid != burst.sid:
-            raise OpenPoint("a MAC header split between segments of different SID")
 
         # Key and IV are looked up again for every segment. The IV still matters only while the
         # first block (or a residual without one) has not been assembled.
@@ -735,16 +707,13 @@ class Block:
         self._emit(KIND_STATUS, burst.flow, burst.channel, 1, 1, word.to_bytes(8, "big"))
 
     def _segment_end(self, context):
-        if context.phase == POINTER:
+        # a pointer at or past the end of the payload points at no byte of it
+        if context.phase == POINTER or context.pointer_open:
             context.phase = RESYNC
             context.skip = 0
-        elif context.pointer_open:
-            raise OpenPoint("a pointer equal to the length of its segment's payload")
         context.pointer_open = False
 
     def _close_frame(self, burst, context, code):
-        if context.phase == SKIP and context.skip and context.skip_code == OVERFLOW:
-            raise OpenPoint("a gap or a reset inside a PDU dropped by OVERFLOW")
         frame = context.frame
         context.frame = None
         context.header = bytearray()
@@ -753,11 +722,8 @@ class Block:
             word = status_word(code, said=context.said)
             self._emit(KIND_STATUS, burst.flow, burst.channel, 1, 1, word.to_bytes(8, "big"))
             return
-        if frame.last_channel() != burst.channel:
-            raise OpenPoint("a frame closed on a channel other than that of its last byte")
         if frame.held is not None:
             frame.held.aborted = code
-            frame.held.close_channel = burst.channel
             frame.held.complete = True
             frame.held.since_complete = [0, 0]
             return
@@ -777,8 +743,6 @@ class Block:
                     context.phase = HEADER
             elif context.phase == HEADER:
                 take = min(MAC_HEADER_BYTES - len(context.header), remaining)
-                if not context.header:
-                    context.header_sid = burst.sid
                 context.pointer_open = False
                 context.header += data[position:position + take]
                 position += take
@@ -819,8 +783,7 @@ class Block:
             context.expected = None
             return
 
-        frame = Frame(burst.channel, context.said, header[5] >> 4, (header[6] & 0x3F) << 8 | header[7],
-                      length)
+        frame = Frame(context.said, header[5] >> 4, (header[6] & 0x3F) << 8 | header[7], length)
         version = header[5] & 0xF
         enable = header[6] >> 7
         if version != 1:
@@ -830,8 +793,10 @@ class Block:
         elif not enable:
             code = NOT_ENCRYPTED
         elif held or not self._key_valid(frame.said, frame.key_sequence):
+            # a held frame leaves on the channel of the burst that ended its MAC header, whatever
+            # bursts carry its bytes
             descriptor = Descriptor(flow, frame.said, frame.key_sequence, frame.sid, length,
-                                    pdu_slots(length), frame.channels)
+                                    pdu_slots(length), burst.channel)
             if self.quarantine.allocate(descriptor):
                 frame.held = descriptor
             else:
@@ -842,7 +807,6 @@ class Block:
             self._emit_status(flow, burst.channel, code, frame, False)
             context.phase = SKIP
             context.skip = length
-            context.skip_code = code
             return
         context.frame = frame
         context.phase = FRAME
@@ -875,7 +839,7 @@ class Block:
             chunk = chunk[take:]
             if len(frame.clear) == CLEAR_BYTES:
                 frame.plain += frame.clear
-                self._emit_unit(flow, frame.channels, 0, frame.clear, False)
+                self._emit_unit(flow, channel_at(frame.channels, CLEAR_BYTES - 1), 0, frame.clear, False)
         frame.pending += chunk
 
         while frame.blocks_done < frame.full_blocks and len(frame.pending) >= 16:
@@ -888,24 +852,23 @@ class Block:
             frame.blocks_done += 1
             frame.plain += plain
             final = frame.blocks_done == frame.full_blocks and not frame.residual
-            self._emit_unit(flow, frame.channels, offset, plain, final)
+            self._emit_unit(flow, channel_at(frame.channels, offset + 15), offset, plain, final)
 
         if (frame.residual and frame.blocks_done == frame.full_blocks
                 and len(frame.pending) == frame.residual):
             cipher, _ = self._key(frame.said, frame.parity)
             plain = xor_bytes(frame.pending, cipher.encrypt(frame.chain))
             frame.plain += plain
-            self._emit_unit(flow, frame.channels, CLEAR_BYTES + 16 * frame.full_blocks, plain, True)
+            self._emit_unit(flow, channel_at(frame.channels, frame.length - 1),
+                            CLEAR_BYTES + 16 * frame.full_blocks, plain, True)
 
         if frame.received == frame.length:
             code = OK if frame_good(frame.plain) else CRC_ERROR
             self._emit_status(flow, channel_at(frame.channels, frame.length - 1), code, frame, False)
 
-    def _emit_unit(self, flow, channels, offset, plain, final):
-        size = len(plain)
-        channel = unit_channel(channels, offset + 7 if size > 8 else None, offset + size - 1)
+    def _emit_unit(self, flow, channel, offset, plain, final):
         first = int(offset == 0)
-        if size > 8:
+        if len(plain) > 8:
             self._emit(KIND_DATA, flow, channel, first, 0, plain[:8])
             self._emit(KIND_DATA, flow, channel, 0, int(final), plain[8:])
         else:
@@ -951,15 +914,13 @@ class Block:
                 if not descriptor.complete:
                     continue
                 if descriptor.aborted is not None:
-                    self._emit_status(descriptor.flow, descriptor.close_channel, descriptor.aborted,
-                                      descriptor, True)
+                    self._emit_status(descriptor.flow, descriptor.channel, descriptor.aborted, descriptor, True)
                 elif self._key_valid(descriptor.said, descriptor.key_sequence):
                     self._replay(descriptor)
                     self.in_flight.setdefault((descriptor.said, descriptor.parity),
                                               set()).add(descriptor.flow)
                 elif descriptor.expired:
-                    channel = channel_at(descriptor.channels, descriptor.length - 1)
-                    self._emit_status(descriptor.flow, channel, TIMEOUT, descriptor, True)
+                    self._emit_status(descriptor.flow, descriptor.channel, TIMEOUT, descriptor, True)
                 else:
                     continue
                 self.quarantine.release(descriptor)
@@ -972,24 +933,22 @@ class Block:
         cipher, iv = self._key(descriptor.said, descriptor.parity)
         data = descriptor.data
         plain = bytes(data[:CLEAR_BYTES]) + cbc_decrypt(cipher, iv, data[CLEAR_BYTES:])
-        flow, channels = descriptor.flow, descriptor.channels
-        self._emit_unit(flow, channels, 0, plain[:CLEAR_BYTES], False)
+        flow, channel = descriptor.flow, descriptor.channel
+        self._emit_unit(flow, channel, 0, plain[:CLEAR_BYTES], False)
         full = (descriptor.length - CLEAR_BYTES) // 16
         tail = CLEAR_BYTES + 16 * full
         for index in range(full):
             offset = CLEAR_BYTES + 16 * index
             final = index == full - 1 and tail == descriptor.length
-            self._emit_unit(flow, channels, offset, plain[offset:offset + 16], final)
+            self._emit_unit(flow, channel, offset, plain[offset:offset + 16], final)
         if tail < descriptor.length:
-            self._emit_unit(flow, channels, tail, plain[tail:], True)
+            self._emit_unit(flow, channel, tail, plain[tail:], True)
         code = OK if frame_good(plain) else CRC_ERROR
-        self._emit_status(flow, channel_at(channels, descriptor.length - 1), code, descriptor, True)
+        self._emit_status(flow, channel, code, descriptor, True)
 
     # Configuration packets
 
-    def _command(self, burst, cut=False):
-        # A packet cut by a reset gets no reply. Whether the beats it delivered still act is not
-        # decided, so a cut packet is taken only where acting would change nothing.
+    def _command(self, burst):
         beats = burst.beats
         if beats[0][0] < 4:
             raise OpenPoint("a configuration packet whose first beat holds fewer than 4 bytes")
@@ -1000,8 +959,6 @@ class Block:
         needed = NEEDED_BEATS.get(opcode)
         complete = (needed is not None and len(beats) >= needed
                     and all(nbytes == 8 for nbytes, _ in beats[:needed]))
-        if cut and opcode in (OP_LDKEY, OP_BIND):
-            raise OpenPoint("an LDKEY or BIND cut by a reset")
         success = False
 
         if complete and opcode == OP_LDKEY:
@@ -1012,19 +969,14 @@ class Block:
                             and segment & 0xFFFF == 32)
             success = cipher == 0 and header_right
             if success:
-                if instruction & 0x7FFFF or segment & 0x08FF0000:
-                    raise OpenPoint("LDKEY with bits set outside its listed fields")
                 self._check_key_change(said, parity, None)
                 key = beats[1][1] + beats[2][1]
                 iv = beats[3][1] + beats[4][1]
                 self.keys[(said, parity)] = (Aes128(key), iv)
                 self.flags.pop((said, parity), None)
         elif complete and opcode == OP_ACTKEY:
-            self._require_listed(segment, instruction & 0x1FFFF)
             said = instruction >> 21 & 0x7F
             key_sequence = instruction >> 17 & 0xF
-            if cut and not self._key_valid(said, key_sequence):
-                raise OpenPoint("an ACTKEY cut by a reset that would change a key")
             self._check_key_change(said, key_sequence & 1, key_sequence)
             for descriptor in self.quarantine.live():
                 if descriptor.expired and descriptor.said == said and descriptor.key_sequence == key_sequence:
@@ -1032,36 +984,30 @@ class Block:
             self.flags[(said, key_sequence & 1)] = key_sequence
             success = True
         elif complete and opcode == OP_BIND:
-            self._require_listed(segment, instruction & 0x7FF)
             flow = instruction >> 19 & 0x1FF
             said = instruction >> 12 & 0x7F
-            if self.quarantine.held(flow):
+            bind = instruction >> 11 & 1
+            frame = self.contexts[flow].frame
+            if frame is not None and frame.held is not None:
+                raise OpenPoint("BIND of a flow whose held PDU is still arriving")
+            if bind and self.quarantine.held(flow):
                 raise OpenPoint("BIND of a flow with held PDUs")
-            # a frame in progress is abandoned without a status word
-            if instruction >> 11 & 1:
+            # a frame in progress is abandoned without a status word, held PDUs leave as usual
+            if bind:
                 self.contexts[flow] = FlowContext(bound=True, said=said)
             else:
                 self.contexts[flow] = FlowContext()
             success = True
         elif complete and opcode == OP_TIMEOUT:
-            self._require_listed(segment, instruction & 0x0FFF0000)
             units = instruction & 0xFFFF
-            if cut and units != self.timeout:
-                raise OpenPoint("a TIMEOUT cut by a reset that would change the timeout")
             if units != self.timeout and any(descriptor.expired for descriptor in self.quarantine.live()):
                 raise Ambiguous("TIMEOUT changed while a held PDU may already have timed out")
             self.timeout = units
             self._check_timeouts()
             success = True
 
-        if not cut:
-            word = reply_word(success, instruction)
-            self._emit(KIND_REPLY, burst.flow, burst.channel, 1, 1, word.to_bytes(8, "big"))
-
-    @staticmethod
-    def _require_listed(segment, unlisted):
-        if segment or unlisted:
-            raise OpenPoint("a command with bits set outside its listed fields")
+        word = reply_word(success, instruction)
+        self._emit(KIND_REPLY, burst.flow, burst.channel, 1, 1, word.to_bytes(8, "big"))
 
     def _check_key_change(self, said, parity, key_sequence):
         if key_sequence is not None and self.flags.get((said, parity)) == key_sequence:

@@ -242,8 +242,25 @@ check("a gap at a frame boundary gives one SEQUENCE_GAP with code and SAID",
 block = configured_block()
 send(block, model.segment_header(1, SID, pointer=0) + stream[:75])
 send(block, model.segment_header(5, SID, pointer=None) + stream[75:80])
-check("a second mismatch while the flow waits for its pointer is refused as open",
-      refuses(lambda: send(block, model.segment_header(9, SID, pointer=0) + stream[75:])))
+send(block, model.segment_header(9, SID, pointer=0) + stream[75:])
+waiting_quiet = words(block)[1:] == [model.status_word(model.SEQUENCE_GAP, said=SAID),
+                                     model.status_word(model.OK, 2, SAID, False, SID, 64)]
+block = configured_block()
+send(block, model.segment_header(1, SID, pointer=0) + stream[:75 + 30])
+send(block, model.segment_header(4, SID, pointer=0) + stream[:75])
+send(block, model.segment_header(8, SID, pointer=0) + stream[:75])
+check("after a gap any sequence number is taken until a pointer is found, then a mismatch is a gap again",
+      waiting_quiet and [word >> 60 for word in words(block)]
+      == [model.OK, model.SEQUENCE_GAP, model.OK, model.SEQUENCE_GAP, model.OK])
+
+block = configured_block()
+send(block, model.segment_header(1, SID, pointer=0) + model.mac_header(64, 2, SID, good_hcs=False))
+send(block, model.segment_header(2, SID, pointer=16) + stream[:16])
+send(block, model.segment_header(3, SID) + stream[16:75])
+send(block, model.segment_header(4, SID, pointer=0))
+send(block, model.segment_header(5, SID, pointer=8) + stream[64:72] + stream[:75])
+check("a pointer equal to the payload length, or 0 in an empty segment, points at no byte and is skipped",
+      [word >> 60 for word in words(block)] == [model.HCS_ERROR, model.OK])
 
 block = configured_block()
 send(block, model.segment_header(1, SID, pointer=0) + stream[:75] + bytes(5), last=False)
@@ -313,6 +330,53 @@ send(block, model.segment_header(4, SID, pointer=0) + model.mac_header(1518, 3, 
 check("slots of PDUs that left stay taken until every older PDU has left",
       words(block)[before:] == [model.status_word(model.OVERFLOW, 3, 0x16, False, SID, 1518)])
 
+others = (0x0A4, 0x0A5, 0x0A6)
+block = configured_block(activate=False)
+send(block, model.ldkey_packet(0x16, 1, key, key_iv), CFG_FLOW, cfg=1)
+for flow in others:
+    send(block, model.command_packet(model.bind_instruction(flow, 0x16)), CFG_FLOW, cfg=1)
+send(block, model.segment_header(0, SID, pointer=0) + pdu_bytes(frame))
+for flow in others:
+    send(block, model.segment_header(0, SID, pointer=0) + pdu_bytes(frame, 1) * 5, flow)
+send(block, model.command_packet(model.actkey_instruction(0x16, 1)), CFG_FLOW, cfg=1)
+block.drain()
+before = len(words(block))
+for flow in others:
+    send(block, model.segment_header(1, SID, pointer=0) + pdu_bytes(frame, 3) * (6 if flow == others[-1] else 5), flow)
+check("a descriptor is free once its PDU has left, while its slots wait behind the oldest PDU",
+      words(block)[before:] == [model.status_word(model.OVERFLOW, 3, 0x16, False, SID, 64)]
+      and len(block.quarantine.live()) == 16 and len(block.quarantine.ring) == 31)
+
+block = configured_block(activate=False)
+send(block, model.segment_header(1, SID, pointer=0) + pdu_bytes(frame))
+send(block, model.command_packet(model.bind_instruction(FLOW, SAID, bind=False)), CFG_FLOW, cfg=1)
+send(block, model.segment_header(2, SID, pointer=0) + pdu_bytes(frame))
+send(block, model.command_packet(model.actkey_instruction(SAID, 2)), CFG_FLOW, cfg=1)
+unbound_left = (words(block) == [model.status_word(model.UNBOUND), model.status_word(model.OK, 2, SAID, True, SID, 64)]
+                and data_of(block.egress) == frame)
+block = configured_block(activate=False)
+send(block, model.segment_header(1, SID, pointer=0) + pdu_bytes(frame))
+check("unbinding a flow leaves its held PDUs to replay, binding it again is refused as open",
+      unbound_left and refuses(lambda: send(block, model.command_packet(model.bind_instruction(FLOW, SAID)),
+                                            CFG_FLOW, cfg=1)))
+
+closes = []
+for cut_by_reset in (False, True):
+    block = configured_block(activate=False)
+    send(block, model.segment_header(1, SID, pointer=0) + pdu_bytes(frame) * 16 + pdu_bytes(big)[:300],
+         last=not cut_by_reset)
+    if cut_by_reset:
+        block.drain()
+        block.reset_ingress()
+    else:
+        send(block, model.segment_header(3, SID) + bytes(8))
+    closes += words(block)
+check("a gap or a reset inside a PDU dropped by OVERFLOW carries the code and the SAID only",
+      closes == [model.status_word(model.OVERFLOW, 2, SAID, False, SID, 1518),
+                 model.status_word(model.SEQUENCE_GAP, said=SAID),
+                 model.status_word(model.OVERFLOW, 2, SAID, False, SID, 1518),
+                 model.status_word(model.TRUNCATED, said=SAID)])
+
 # Channels, keys and IVs between segments
 block = configured_block()
 long_frame = frame_of(100)
@@ -324,9 +388,53 @@ check("a frame continued on another channel: each beat and the status take the c
       channels == [2, 2, 2, 2] + [9] * (len(channels) - 4) and data_of(block.egress) == long_frame)
 
 block = configured_block()
-send(block, model.segment_header(1, SID, pointer=0) + stream[:11 + 12 + 16 + 10], channel=2)
-check("a block whose halves came on different channels is refused as open",
-      refuses(lambda: send(block, model.segment_header(2, SID) + stream[11 + 12 + 16 + 10:], channel=9)))
+send(block, model.segment_header(1, SID, pointer=0) + stream[:11 + 10], channel=2)
+send(block, model.segment_header(2, SID) + stream[11 + 10:11 + 12 + 16 + 10], channel=4)
+send(block, model.segment_header(3, SID) + stream[11 + 12 + 16 + 10:], channel=9)
+channels = [beat.channel for beat in block.egress]
+check("clear bytes and a block split inside their first beat take the channel where they completed, both beats",
+      channels == [4, 4, 4, 4] + [9] * (len(channels) - 4) and data_of(block.egress) == long_frame)
+
+block = configured_block()
+send(block, model.segment_header(1, SID, pointer=0) + stream[:11 + 40], channel=2)
+send(block, model.segment_header(3, SID, pointer=None) + stream[11 + 40:11 + 48], channel=7)
+send(block, model.segment_header(4, SID, pointer=0) + stream[:11 + 40], channel=8)
+send(block, model.segment_header(5, SID), channel=10, last=False)
+block.drain()
+block.reset_ingress()
+closing = [(beat.channel, int.from_bytes(beat.data, "big") >> 60) for beat in block.egress
+           if beat.kind == model.KIND_STATUS]
+check("a live frame closed by a gap or a reset: the status word takes the channel of the burst being parsed",
+      closing == [(7, model.SEQUENCE_GAP), (10, model.TRUNCATED)])
+
+# Held frames leave on the channel of the burst in which their MAC header ended
+held_channels = []
+block = configured_block(activate=False)
+send(block, model.segment_header(1, SID, pointer=0) + stream[:5], channel=2)
+send(block, model.segment_header(2, SID) + stream[5:40], channel=3)
+send(block, model.segment_header(3, SID) + stream[40:], channel=9)
+send(block, model.command_packet(model.actkey_instruction(SAID, 2)), CFG_FLOW, cfg=1)
+held_channels.append({beat.channel for beat in block.egress if beat.flow == FLOW} == {3}
+                     and data_of(block.egress) == long_frame and words(block)[0] >> 48 & 1)
+block = configured_block(activate=False)
+send(block, model.command_packet(model.timeout_instruction(8)), CFG_FLOW, cfg=1)
+send(block, model.segment_header(1, SID, pointer=0) + stream[:30], channel=4)
+send(block, model.segment_header(2, SID) + stream[30:], channel=5)
+block.wait(0x1000)
+held_channels.append([(beat.channel, int.from_bytes(beat.data, "big") >> 60) for beat in block.egress
+                      if beat.flow == FLOW] == [(4, model.TIMEOUT)])
+block = configured_block(activate=False)
+send(block, model.segment_header(1, SID, pointer=0) + stream[:60], channel=6)
+send(block, model.segment_header(3, SID, pointer=None) + stream[60:64], channel=7)
+send(block, model.segment_header(4, SID, pointer=0) + stream[:50], channel=8)
+send(block, model.segment_header(5, SID) + stream[50:60], channel=10, last=False)
+block.drain()
+block.reset_ingress()
+held_channels.append([(beat.channel, word >> 60, word >> 48 & 1) for beat, word in
+                      ((beat, int.from_bytes(beat.data, "big")) for beat in block.egress)]
+                     == [(6, model.SEQUENCE_GAP, 1), (8, model.TRUNCATED, 1)])
+check("a held frame leaves (replay, TIMEOUT, closed by a gap or a reset) on its MAC header's channel",
+      all(held_channels), f"replay, timeout, closed: {held_channels}")
 
 new_iv = bytes(reversed(key_iv))
 plains = []
@@ -339,6 +447,14 @@ for cut in (11 + 12 + 5, 11 + 12 + 16 + 5):
 check("a new IV between two segments changes the first block only while it is incomplete",
       plains[0][:12] == long_frame[:12] and plains[0][12:28] != long_frame[12:28]
       and plains[0][28:] == long_frame[28:] and plains[1] == long_frame)
+
+block = configured_block()
+header = model.mac_header(len(long_frame), 2, SID)
+send(block, model.segment_header(1, SID ^ 0x0101, pointer=0) + header[:6])
+send(block, model.segment_header(2, SID) + stream[6:] + header[:6])
+send(block, model.segment_header(3, SID ^ 0x0101) + header[6:] + stream[11:])
+check("the SID check uses the segment in which the MAC header ends",
+      [word >> 60 for word in words(block)] == [model.OK, model.SID_ERROR] and data_of(block.egress) == long_frame)
 
 block = configured_block()
 send(block, model.segment_header(1, SID, pointer=0) + stream[:11 + 12 + 16 + 5])
@@ -361,6 +477,48 @@ block.reset_ingress()
 check("beats beyond those needed are ignored, a short needed beat fails, a cut packet gets no reply",
       [word >> 60 for word in words(block, model.KIND_REPLY)] == [0xE, 0xF, 0xF, 0xE]
       and (SAID, 1) in block.keys)
+
+check("a configuration packet whose first beat holds under 4 bytes is refused as open",
+      refuses(lambda: send(block, [act[:3]], CFG_FLOW, cfg=1)))
+
+block = configured_block(activate=False)
+for packet in (model.command_packet(model.actkey_instruction(SAID, 2)),
+               model.ldkey_packet(SAID, 0, bytes(reversed(key)), key_iv),
+               model.command_packet(model.bind_instruction(FLOW, SAID, bind=False))):
+    send(block, packet, CFG_FLOW, cfg=1, last=False)
+    block.drain()
+    block.reset_ingress()
+send(block, model.segment_header(1, SID, pointer=0) + pdu_bytes(frame))
+held_quiet = not block.egress
+send(block, model.command_packet(model.actkey_instruction(SAID, 2)), CFG_FLOW, cfg=1)
+check("cut ACTKEY, LDKEY and BIND packets do nothing",
+      held_quiet and words(block) == [model.status_word(model.OK, 2, SAID, True, SID, 64)]
+      and data_of(block.egress) == frame and len(words(block, model.KIND_REPLY)) == 1)
+
+block = configured_block()
+send(block, model.segment_header(3, SID, pointer=0, good_hcs=False) + bytes(16), last=False)
+block.drain()
+block.reset_ingress()
+send(block, model.segment_header(1, SID, pointer=0) + pdu_bytes(frame), 0x0B0, last=False)
+block.drain()
+block.reset_ingress()
+send(block, model.segment_header(3, SID, pointer=0) + pdu_bytes(frame))
+check("a discarded burst cut by a reset gets no further status word",
+      [word >> 60 for word in words(block)] == [model.SEGMENT_ERROR, model.UNBOUND, model.OK])
+
+block = model.Block()
+noise = rng.getrandbits(32)
+noisy_ldkey = model.ldkey_packet(SAID, 0, key, key_iv)
+noisy_ldkey[0] = ((model.ldkey_instruction(SAID, 0) | 0x7FFFF) << 32
+                  | model.KEY_SEGMENT | 1 << 27 | 0xFF << 16).to_bytes(8, "big")
+for instruction in (None, model.bind_instruction(FLOW, SAID) | 0x7FF, model.actkey_instruction(SAID, 2) | 0x1FFFF,
+                    model.timeout_instruction(model.DEFAULT_TIMEOUT) | 0xFFF << 16):
+    packet = noisy_ldkey if instruction is None else [(instruction << 32 | noise).to_bytes(8, "big")]
+    send(block, packet, CFG_FLOW, cfg=1)
+send(block, model.segment_header(1, SID, pointer=0) + pdu_bytes(frame))
+check("command bits outside the listed fields are ignored",
+      [word >> 60 for word in words(block, model.KIND_REPLY)] == [0xE] * 4 and block.timeout == model.DEFAULT_TIMEOUT
+      and words(block) == [model.status_word(model.OK, 2, SAID, False, SID, 64)] and data_of(block.egress) == frame)
 
 check("bytes of egr_data beyond egr_bytes are written as 0",
       all(line.endswith("00" * (8 - int(line.split()[6], 16))) for line in block.lines()))

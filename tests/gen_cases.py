@@ -447,6 +447,44 @@ def errors():
     odd.segment(reserved=True)
     good(odd, 100, 1)
     odd.segment(reserved=True)
+
+    case.marker("any sequence number after a gap until parsing restarts at a pointer")
+    good(main, 1518)
+    good(main, 1518)
+    good(main)
+    main.segment(payload_cut(0, 100))
+    main.lose(200)
+    main.segment(300, pointer=None)
+    main.lose(100, segments=5)
+    main.segment(400, pointer=None)
+    main.lose(50, segments=2)
+    main.segment()
+
+    case.marker("sequence gap in the segment after the one that found its pointer")
+    good(main)
+    good(main, 300)
+    main.lose(0, segments=3)
+    main.segment(payload_cut(FRAME_STREAM_BYTES + 64, 40))
+    main.lose(0, segments=2)
+    good(main)
+    main.segment()
+
+    case.marker("pointer equal to the payload length, then pointer 0 in an empty segment")
+    case.add(main, 64, 2, good_hcs=False)
+    main.segment()
+    good(main, 300)
+    good(main)
+    main.segment(120, pointer=120)
+    main.segment(0, pointer=0)
+    main.segment()
+
+    case.marker("MAC headers split between segments of different SID")
+    for _ in range(3):
+        good(odd, 64, 1)
+    odd.segment(6, sid=odd.sid ^ 0x0011)
+    odd.segment(FRAME_STREAM_BYTES + 64)
+    odd.segment(FRAME_STREAM_BYTES + 64 - 6, sid=odd.sid ^ 0x0011)
+    odd.segment()
     case.drain()
     return case
 
@@ -628,6 +666,104 @@ def quarantine():
     late.segment()
     case.actkey(ring_said, 3)
     case.drain()
+
+    case.marker("held PDUs leave on the channel of the burst in which their MAC header ended")
+    roam_said = 0x65
+    case.load_key(roam_said, 0)
+    case.load_key(roam_said, 1)
+    case.actkey(roam_said, 2)
+    roamer = case.flow(0x140, roam_said, channel=3)
+    case.drain()
+    require_empty(case)
+    case.comment("replayed PDU whose MAC header ends on channel 4, continued on channel 5")
+    case.add(roamer, 200, 3)
+    case.add(roamer, 64, 2)
+    roamer.segment(5)
+    roamer.channel = 4
+    roamer.segment(payload_cut(0, 20) - 5)
+    roamer.channel = 5
+    roamer.segment()
+    case.actkey(roam_said, 3)
+    case.drain()
+    case.comment("held PDU on channel 6 closed by a gap in a segment on channel 7")
+    case.add(roamer, 1518, 1)
+    case.add(roamer, 64, 3)
+    roamer.channel = 6
+    roamer.segment(400)
+    roamer.lose(300)
+    roamer.channel = 7
+    roamer.segment(200, pointer=None)
+    roamer.channel = 8
+    roamer.segment()
+    case.drain()
+    case.comment("held PDU on channels 9 and 10 dropped by the timeout, the valid PDU behind it replayed")
+    case.set_timeout(8)
+    case.add(roamer, 64, 1)
+    case.add(roamer, 64, 3)
+    roamer.channel = 9
+    roamer.segment(payload_cut(0, 30))
+    roamer.channel = 10
+    roamer.segment()
+    case.wait(0x1000)
+    case.drain()
+    case.set_timeout(0x400)
+    case.drain()
+
+    case.marker("descriptors free as soon as their PDUs leave, their slots still behind the oldest PDU")
+    keeper_said, crowd_said = 0x66, 0x67
+    for said in (keeper_said, crowd_said):
+        case.load_key(said, 0)
+        case.load_key(said, 1)
+        case.actkey(said, 2)
+    keeper = case.flow(0x150, keeper_said)
+    crowd = [case.flow(index, crowd_said) for index in (0x151, 0x152, 0x153)]
+    case.drain()
+    require_empty(case)
+    case.add(keeper, 64, 3)
+    keeper.segment()
+    for flow in crowd:
+        for _ in range(5):
+            case.add(flow, 64, 3)
+        flow.segment()
+    case.actkey(crowd_said, 3)
+    case.drain()
+    case.comment("fifteen descriptors are free again, so fifteen PDUs are held and the sixteenth overflows")
+    for flow in crowd:
+        for _ in range(5):
+            case.add(flow, 64, 1)
+    for flow in crowd[:-1]:
+        flow.segment()
+    case.add(crowd[-1], 1518, 1)
+    crowd[-1].segment(5 * (FRAME_STREAM_BYTES + 64) + payload_cut(0, 300))
+    ring = case.block.quarantine
+    if len(ring.live()) != 16 or len(ring.ring) != 31:
+        raise RuntimeError("the descriptor section does not free descriptors ahead of slots")
+    case.comment("a gap inside the PDU dropped by OVERFLOW, which was never in progress")
+    crowd[-1].lose(300)
+    crowd[-1].segment(pointer=None)
+    case.actkey(keeper_said, 3)
+    case.actkey(crowd_said, 1)
+    case.drain()
+
+    case.marker("unbinding a flow leaves its held PDUs to leave as usual")
+    loner_said = 0x68
+    case.load_key(loner_said, 0)
+    case.load_key(loner_said, 1)
+    case.actkey(loner_said, 2)
+    loner = case.flow(0x160, loner_said)
+    case.drain()
+    case.add(loner, 64, 3)
+    case.add(loner, 100, 2)
+    loner.segment()
+    case.bind(loner.index, loner_said, bind=False)
+    case.add(loner, 64, 2)
+    loner.segment()
+    case.actkey(loner_said, 3)
+    case.drain()
+    case.bind(loner.index, loner_said)
+    case.add(loner, 64, 2)
+    loner.segment()
+    case.drain()
     return case
 
 
@@ -756,6 +892,25 @@ def config():
     case.add(later, 100, 6)
     later.segment()
     case.drain()
+
+    case.marker("command bits outside the listed fields are ignored")
+    noisy = case.flow(0x103, first_said, bind=False)
+    bind = model.bind_instruction(noisy.index, first_said) | 0x7FF
+    case.command([(bind << 32 | case.rng.getrandbits(32)).to_bytes(8, "big")])
+    key, iv = case.rng.randbytes(16), case.rng.randbytes(16)
+    packet = model.ldkey_packet(first_said, 0, key, iv)
+    packet[0] = ((model.ldkey_instruction(first_said, 0) | 0x7FFFF) << 32
+                 | model.KEY_SEGMENT | 1 << 27 | 0xFF << 16).to_bytes(8, "big")
+    case.command(packet)
+    case.keys[(first_said, 0)] = (model.Aes128(key), iv)
+    for instruction in (model.actkey_instruction(first_said, 4) | 0x1FFFF,
+                        model.timeout_instruction(0x400) | 0xFFF << 16):
+        case.command([(instruction << 32 | case.rng.getrandbits(32)).to_bytes(8, "big")])
+    case.drain()
+    case.add(noisy, 64, 4)
+    case.add(noisy, 100, 9)
+    noisy.segment()
+    case.drain()
     return case
 
 
@@ -858,6 +1013,22 @@ def context():
         bank1.channel = (bank1.channel + 7) % 16
     case.actkey(said, 2)
     case.drain()
+
+    case.marker("clear bytes, a block and a residual completed on another channel than their first beat")
+    case.add(bank0, 12 + 32 + 13, 7)
+    cuts = [payload_cut(0, 10), payload_cut(0, 12 + 16 + 10), payload_cut(0, 12 + 32 + 10)]
+    for start, end in zip([0] + cuts, cuts + [None]):
+        bank0.segment(None if end is None else end - start)
+        bank0.channel = (bank0.channel + 3) % 16
+
+    case.marker("frame closed by a gap on another channel")
+    case.add(spare, 300, 7)
+    case.add(spare, 64, 7)
+    spare.segment(payload_cut(0, 50))
+    spare.lose(30)
+    spare.channel = (spare.channel + 6) % 16
+    spare.segment()
+    case.drain()
     return case
 
 
@@ -933,6 +1104,54 @@ def resets_ingress():
     case.actkey(said, 2)
     case.add(first, 64, 2)
     first.segment()
+    case.drain()
+
+    case.marker("frames cut by the reset in a burst on another channel")
+    case.add(first, 300, 2)
+    case.add(first, 64, 2)
+    first.segment(payload_cut(0, 100))
+    first.channel = (first.channel + 4) % 16
+    first.segment(0, cut=True)
+    case.drain()
+    case.reset("ing_rst_n")
+    first.segment()
+    case.add(second, 200, 3)
+    case.add(second, 64, 2)
+    second.segment(payload_cut(0, 40))
+    second.channel = (second.channel + 3) % 16
+    second.segment(24, cut=True)
+    case.drain()
+    case.reset("ing_rst_n")
+    second.segment()
+
+    case.marker("discarded bursts cut by the reset")
+    stray = case.flow(0x022, said, bind=False)
+    case.add(stray, 64, 2)
+    stray.segment(16, cut=True)
+    case.drain()
+    case.reset("ing_rst_n")
+    case.burst(model.segment_header(first.sequence, first.sid, None, good_hcs=False) + case.rng.randbytes(24),
+               first.channel, first.index, cut=True)
+    case.drain()
+    case.reset("ing_rst_n")
+    case.add(first, 64, 2)
+    first.segment()
+
+    case.marker("configuration packets cut by the reset do nothing")
+    cut_packets = [model.command_packet(model.actkey_instruction(said, 3)),
+                   model.ldkey_packet(said, 0, case.rng.randbytes(16), case.rng.randbytes(16)),
+                   model.command_packet(model.bind_instruction(stray.index, said))]
+    for packet in cut_packets:
+        case.burst(b"".join(packet), CFG_CHANNEL, CFG_FLOW, cfg=1, cut=True)
+        case.drain()
+        case.reset("ing_rst_n")
+    case.add(second, 64, 3)
+    case.add(second, 64, 2)
+    second.segment()
+    stray.lose(stray.pending)
+    case.add(stray, 64, 2)
+    stray.segment()
+    case.actkey(said, 3)
     case.drain()
     return case
 

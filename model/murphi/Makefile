@@ -77,12 +77,14 @@ model-pipeline-wide:
 
 model-broken:
 	$(call murphi_check,messages_broken,messages.m,stuck,deadlock,BROKEN_HOLD=true,)
+	$(call murphi_check,messages_broken_live,messages.m,stuck,out of arrival order,BROKEN_LIVE=true,)
 	$(call murphi_check,pipeline_broken,pipeline.m,stuttering,previous segment,WINDOW=3 BROKEN_FORWARD=true,)
 
 # other readings of the specification, with the outcome that README.rst records
 
 model-findings:
-	$(call murphi_check,overflow_at_once,messages.m,stuck,out of arrival order,OVERFLOW_BEHIND_HELD=false,)
+	$(call murphi_check,overflow_strict_order,messages.m,stuck,out of arrival order,STRICT_ORDER=true,)
+	$(call murphi_check,overflow_behind_held,messages.m,stuck,pass,STRICT_ORDER=true OVERFLOW_BEHIND_HELD=true,)
 	$(call murphi_check,timeout_any_order,messages.m,stuck,out of arrival order,TIMEOUT_IN_FLOW_ORDER=false,)
 	$(call murphi_check,replay_no_recheck,messages.m,stuck,key that is not valid,REPLAY_RECHECKS_KEY=false,)
 	$(call murphi_check,taken_not_held,messages.m,stuck,out of arrival order,TAKEN_COUNTS_AS_HELD=false,)

@@ -10,14 +10,16 @@ const
   GAPS: 1;
 
   -- readings of the specification, see README.rst
-  OVERFLOW_BEHIND_HELD: true;
+  STRICT_ORDER: false;
+  OVERFLOW_BEHIND_HELD: false;
   TIMEOUT_IN_FLOW_ORDER: true;
   ACTKEY_CLEARS_OTHER: true;
   REPLAY_RECHECKS_KEY: true;
   TAKEN_COUNTS_AS_HELD: true;
 
-  -- fault for make model-broken
+  -- faults for make model-broken
   BROKEN_HOLD: false;
+  BROKEN_LIVE: false;
 
 type
   flow_t: scalarset(FLOWS);
@@ -60,7 +62,7 @@ type
     aborted: boolean;
     expired: boolean;
     gone: boolean;
-    trailing: 0..PDUS-1;    -- OVERFLOW drops of its flow that leave right behind it
+    trailing: 0..PDUS-1;    -- OVERFLOW drops kept behind it (OVERFLOW_BEHIND_HELD)
   end;
 
 var
@@ -82,8 +84,6 @@ var
   slots_used: slot_n;
   engine: engine_t;
   engine_desc: desc_t;
-
-  egress_next: array [flow_t] of pdu_n;
 
 -- key table
 
@@ -184,13 +184,22 @@ end;
 
 -- status word into the order queue
 
+function has_left(f: flow_t; p: pdu_t): boolean;
+begin
+  return pdu[f][p].place = DELIVERED | pdu[f][p].place = DROPPED;
+end;
+
 -- Egress releases jobs strictly in order-queue order and nothing here waits on it, so the order
--- of a flow is checked when its status word enters the queue.
+-- of a flow is checked when its status word enters the queue. OVERFLOW leaves where the parser
+-- makes it, also ahead of held PDUs, so only STRICT_ORDER holds it to arrival order.
 procedure release(f: flow_t; p: pdu_t; c: code_t);
 begin
   assert pdu[f][p].place = IN_FLIGHT | pdu[f][p].place = HELD
     "status word for a PDU neither in flight nor held";
-  assert p = egress_next[f] "status words of a flow out of arrival order";
+  if STRICT_ORDER | c != OVERFLOW then
+    assert forall q: pdu_t do q >= p | has_left(f, q) end
+      "status words of a flow out of arrival order";
+  endif;
   if c = OK then
     assert pdu[f][p].key_good "PDU delivered with a key that was not valid at its lookup";
   endif;
@@ -200,7 +209,6 @@ begin
   else
     pdu[f][p].place := DROPPED;
   endif;
-  egress_next[f] := p + 1;
 end;
 
 procedure allocate(f: flow_t; p: pdu_t; size: size_t; valid: boolean);
@@ -358,7 +366,7 @@ ruleset s: seq_t; size: size_t; last: boolean do
     pdu[f][p].place := IN_FLIGHT;
     valid := key_good_for(s);
 
-    if valid & !flow_has_held(f) then
+    if valid & (BROKEN_LIVE | !flow_has_held(f)) then
       pdu[f][p].seq := s;
       pdu[f][p].key_good := true;
       context[f].frame := LIVE;
@@ -528,7 +536,7 @@ ruleset d: desc_t do
 end;
 
 rule "everything has left"
-  segment = NO_SEGMENT & forall f: flow_t do egress_next[f] = PDUS end
+  segment = NO_SEGMENT & forall f: flow_t do forall p: pdu_t do has_left(f, p) end end
 ==>
 begin
 end;
@@ -543,7 +551,6 @@ begin
     undefine context[f];
     context[f].frame := NO_FRAME;
     context[f].next := 0;
-    egress_next[f] := 0;
   end;
 
   segment := NO_SEGMENT;
@@ -574,7 +581,6 @@ invariant "every PDU is in exactly one place"
     & (pdu[f][p].place = IN_FLIGHT) = (context[f].frame = LIVE & context[f].current = p)
     & holders(f, p) <= 1
     & (pdu[f][p].place = HELD) = (holders(f, p) = 1)
-    & (pdu[f][p].place = DELIVERED | pdu[f][p].place = DROPPED) = (p < egress_next[f])
   end end;
 
 invariant "slot count matches the descriptors"
@@ -584,4 +590,4 @@ liveness "a segment held at the parser starts"
   segment != AT_HEAD;
 
 liveness "every PDU leaves through egress"
-  forall f: flow_t do egress_next[f] = PDUS end;
+  forall f: flow_t do forall p: pdu_t do has_left(f, p) end end;
