@@ -710,10 +710,11 @@ module sailor_bpi_tb;
         continue;
       if (beat_burst[item_arg[i]] != next_burst || burst_first_beat[next_burst] != item_arg[i])
         continue;
-      if (burst_cfg[next_burst])
-        track_config_burst(next_burst);
-      else
+      // A configuration packet cut by a reset does nothing
+      if (!burst_cfg[next_burst])
         track_data_burst(next_burst);
+      else if (!burst_cut[next_burst])
+        track_config_burst(next_burst);
       next_burst++;
     end
   endfunction
