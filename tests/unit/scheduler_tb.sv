@@ -79,10 +79,15 @@ module scheduler_tb;
     logic [127:0]     mask;
   } dispatch_t;
 
+  typedef struct packed {
+    logic [2:0]   lane;
+    logic [127:0] value;
+  } result_t;
+
   // Reference model
-  int        model_last = LANES - 1;
-  order_t    model_queue [$];
-  dispatch_t model_dispatch = '0;
+  int           model_last = LANES - 1;
+  order_t       model_queue [$];
+  result_t      model_results [$];
 
   int errors = 0;
   int cycle = 0;
@@ -94,6 +99,7 @@ module scheduler_tb;
   int waited_for_queue = 0;
   int replay_held_back = 0;
   int popped = 0;
+  int results = 0;
 
   // Stimulus settings
   int parser_percent = 50;
@@ -172,33 +178,20 @@ module scheduler_tb;
     job_t             job;
     bit               taken;
     int               lane;
-    dispatch_t        next_dispatch;
+    dispatch_t        expected;
+    int               pending;
     cycle <= cycle + 1;
     if (!rst_n) begin
       model_last = LANES - 1;
       model_queue.delete();
-      model_dispatch = '0;
+      model_results.delete();
     end else begin
       if ($isunknown({p_job_ready, q_job_ready, lane_job_valid, ord_valid})) begin
         fail("unknown value on a control output");
       end
 
-      // Dispatch register, as the model expects it
-      if (lane_job_valid !== model_dispatch.valid) begin
-        fail($sformatf("lane_job_valid %b, expected %b", lane_job_valid, model_dispatch.valid));
-      end else if (model_dispatch.valid != '0) begin
-        if ({lane_job_encrypt, lane_job_data, lane_job_key, lane_job_mask}
-            !== {model_dispatch.encrypt, model_dispatch.data, model_dispatch.key, model_dispatch.mask}) begin
-          fail("dispatched job differs");
-        end
-      end
-      if ((lane_job_valid & ~lane_job_ready) != '0) begin
-        fail($sformatf("job dispatched to a lane that is not ready: valid %b ready %b",
-                       lane_job_valid, lane_job_ready));
-      end
-
       // Ready, as the model expects it
-      free = lane_job_ready & ~lane_job_valid;
+      free = lane_job_ready;
       any_free = (free != '0);
       space = (model_queue.size() < DEPTH);
       expected_p_ready = space && (!uses_lane(p_job.kind) || any_free);
@@ -231,6 +224,30 @@ module scheduler_tb;
         popped++;
       end
 
+      // Lane results, in the order each lane took its jobs. One queue holds
+      // every lane's, because Verilator 5.046 mixes up pushes with a variable
+      // index into an array of queues.
+      for (int index = 0; index < LANES; index++) begin
+        if (lane_res_valid[index] && lane_res_taken[index]) begin
+          pending = -1;
+          for (int entry = model_results.size() - 1; entry >= 0; entry--) begin
+            if (model_results[entry].lane == 3'(index)) begin
+              pending = entry;
+            end
+          end
+          if (pending < 0) begin
+            fail($sformatf("lane %0d gives a result without a job", index));
+          end else begin
+            if (lane_res_data[index] !== model_results[pending].value) begin
+              fail($sformatf("lane %0d result %h, expected %h", index, lane_res_data[index],
+                             model_results[pending].value));
+            end
+            model_results.delete(pending);
+          end
+          results++;
+        end
+      end
+
       // The job taken at this edge
       taken = 1'b0;
       if (p_job_valid && expected_p_ready) begin
@@ -242,25 +259,40 @@ module scheduler_tb;
         taken = 1'b1;
         replay_jobs++;
       end
-      next_dispatch = '0;
-      if (taken) begin
-        lane = -1;
-        if (uses_lane(job.kind)) begin
-          lane = rotation(model_last, free);
-          if (lane != (model_last + 1) % LANES) begin
-            skipped_busy++;
-          end
-          model_last = lane;
-          lane_jobs++;
-          next_dispatch.valid[lane] = 1'b1;
-          next_dispatch.key = job.key;
-          next_dispatch.encrypt = (job.kind == JOB_RESIDUAL);
-          next_dispatch.data = (job.kind == JOB_RESIDUAL) ? job.chain : job.data;
-          next_dispatch.mask = (job.kind == JOB_RESIDUAL) ? job.data : job.chain;
+      lane = -1;
+      expected = '0;
+      if (taken && uses_lane(job.kind)) begin
+        lane = rotation(model_last, free);
+        if (lane != (model_last + 1) % LANES) begin
+          skipped_busy++;
         end
+        model_last = lane;
+        lane_jobs++;
+        expected.valid[lane] = 1'b1;
+        expected.key = job.key;
+        expected.encrypt = (job.kind == JOB_RESIDUAL);
+        expected.data = (job.kind == JOB_RESIDUAL) ? job.chain : job.data;
+        expected.mask = (job.kind == JOB_RESIDUAL) ? job.data : job.chain;
+        model_results.push_back({3'(lane), expected.data ^ expected.key ^ expected.mask
+                                 ^ {127'd0, expected.encrypt}});
+      end
+      if (taken) begin
         model_queue.push_back(expected_entry(job, lane));
       end
-      model_dispatch = next_dispatch;
+
+      // The lane takes its job at the same edge as the scheduler
+      if (lane_job_valid !== expected.valid) begin
+        fail($sformatf("lane_job_valid %b, expected %b", lane_job_valid, expected.valid));
+      end else if (expected.valid != '0) begin
+        if ({lane_job_encrypt, lane_job_data, lane_job_key, lane_job_mask}
+            !== {expected.encrypt, expected.data, expected.key, expected.mask}) begin
+          fail("dispatched job differs");
+        end
+      end
+      if ((lane_job_valid & ~lane_job_ready) != '0) begin
+        fail($sformatf("job dispatched to a lane that is not ready: valid %b ready %b",
+                       lane_job_valid, lane_job_ready));
+      end
     end
   end
 
@@ -316,11 +348,14 @@ module scheduler_tb;
 
     $display("lanes %0d: parser jobs %0d, replay jobs %0d, lane jobs %0d, busy lanes skipped %0d", LANES,
              parser_jobs, replay_jobs, lane_jobs, skipped_busy);
-    $display("waits for a lane %0d, for a queue entry %0d, replay held back %0d, entries popped %0d",
-             waited_for_lane, waited_for_queue, replay_held_back, popped);
+    $display("waits for a lane %0d, for a queue entry %0d, replay held back %0d, entries popped %0d, lane results %0d",
+             waited_for_lane, waited_for_queue, replay_held_back, popped, results);
     if (parser_jobs < 1000 || replay_jobs < 1000 || skipped_busy < 100 || waited_for_lane < 100
-        || waited_for_queue < 100 || replay_held_back < 100) begin
+        || waited_for_queue < 100 || replay_held_back < 100 || results < 1000) begin
       fail("too few events of some kind");
+    end
+    if (model_results.size() != 0) begin
+      fail($sformatf("%0d lane jobs gave no result", model_results.size()));
     end
     if (errors == 0) begin
       $display("BENCH PASS");
