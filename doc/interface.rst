@@ -303,7 +303,11 @@ Status word (kind 1):
 
 A status word that closes no frame carries only its code, plus the flow's SAID for ``HCS_ERROR``,
 ``HEADER_ERROR``, ``LENGTH_ERROR`` and a ``SEQUENCE_GAP`` or ``TRUNCATED`` with no frame in progress; its other fields
-are 0. Every other status word carries all fields of its PDU, the SID being the extended header's. A frame is in
+are 0. Every other status word carries all fields of its PDU, the SID being the extended header's, except that a
+frame whose MAC header ended in an earlier segment carries only the parity of its key sequence (bit 56, with bits 59
+to 57 at 0) and a PDU length of 0, in its status word and in a ``SEQUENCE_GAP`` or ``TRUNCATED`` that closes it. The
+context word has no room for them between segments (the specification's context word); a held frame keeps them in its
+descriptor and always carries them. A frame is in
 progress from the end of its MAC header, once it has passed every check (decrypted or held), until its last byte has
 arrived; a PDU that is skipped or dropped at its header is never in progress.
 

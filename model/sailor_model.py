@@ -494,6 +494,7 @@ class Frame:
     plain: bytearray = field(default_factory=bytearray)
     chain: bytes = b""
     blocks_done: int = 0
+    continued: bool = False
 
     @property
     def parity(self):
@@ -684,6 +685,8 @@ class Block:
             if not self.in_flight[key]:
                 del self.in_flight[key]
         context.replayed_in_segment = False
+        if context.frame is not None:
+            context.frame.continued = True
 
         # any sequence number is taken until parsing restarts at a pointer
         if context.phase != RESYNC and sequence != context.expected:
@@ -875,7 +878,12 @@ class Block:
             self._emit(KIND_DATA, flow, channel, first, int(final), plain)
 
     def _emit_status(self, flow, channel, code, pdu, replay):
-        word = status_word(code, pdu.key_sequence, pdu.said, replay, pdu.sid, pdu.length)
+        # The context word keeps only the key parity and no PDU length between segments, so a live
+        # frame that went on past the segment of its MAC header reports the parity and length 0.
+        key_sequence, length = pdu.key_sequence, pdu.length
+        if isinstance(pdu, Frame) and pdu.continued:
+            key_sequence, length = pdu.parity, 0
+        word = status_word(code, key_sequence, pdu.said, replay, pdu.sid, length)
         self._emit(KIND_STATUS, flow, channel, 1, 1, word.to_bytes(8, "big"))
 
     def _emit(self, kind, flow, channel, first, last, data):

@@ -148,6 +148,18 @@ def expected_sizes(length):
     return [8, 4] + [8, 8] * (encrypted // 16) + ([tail] if 0 < tail <= 8 else [8, tail - 8] if tail else [])
 
 
+def words(block, kind=model.KIND_STATUS):
+    return [int.from_bytes(beat.data, "big") for beat in block.egress if beat.kind == kind]
+
+
+def refuses(action):
+    try:
+        action()
+    except model.OpenPoint:
+        return True
+    return False
+
+
 good_sizes = True
 good_data = True
 good_status = True
@@ -169,16 +181,23 @@ check("status word OK with key sequence, SAID, SID and length", good_status)
 
 frame = frame_of(64)
 every_cut_same = True
+cut_statuses = True
 reference = None
 for cut in range(1, 11 + 64):
     block = configured_block()
     stream = pdu_bytes(frame)
     send(block, model.segment_header(7, SID, pointer=0) + stream[:cut])
     send(block, model.segment_header(8, SID) + stream[cut:])
-    lines = block.lines()
+    lines = [beat.line() for beat in block.egress if beat.kind == model.KIND_DATA]
     reference = reference or lines
     every_cut_same &= lines == reference
-check("a 64-byte frame cut at each of its 74 byte positions gives the same egress", every_cut_same)
+    if cut < 11:
+        expected = model.status_word(model.OK, 2, SAID, False, SID, 64)
+    else:
+        expected = model.status_word(model.OK, 0, SAID, False, SID, 0)
+    cut_statuses &= words(block) == [expected] and block.egress[-1].kind == model.KIND_STATUS
+check("a 64-byte frame cut at each of its 74 byte positions gives the same data beats", every_cut_same)
+check("its status word is whole for a cut in the MAC header, parity and length 0 for any later cut", cut_statuses)
 
 crc_fails = True
 for bit in range(0, 64 * 8, 7):
@@ -208,20 +227,6 @@ statuses = [int.from_bytes(beat.data, "big") for beat in block.egress if beat.ki
 check("PDUs under an inactive key are held, then replayed after ACTKEY with bit 48 set",
       held_silent and statuses == [model.status_word(model.OK, 2, SAID, True, SID, 64)] * 2
       and data_of(block.egress) == frame + frame)
-
-
-
-def words(block, kind=model.KIND_STATUS):
-    return [int.from_bytes(beat.data, "big") for beat in block.egress if beat.kind == kind]
-
-
-def refuses(action):
-    try:
-        action()
-    except model.OpenPoint:
-        return True
-    return False
-
 
 # Sequence gaps and ingress resets
 stream = pdu_bytes(frame) + pdu_bytes(frame)
@@ -376,6 +381,108 @@ check("a gap or a reset inside a PDU dropped by OVERFLOW carries the code and th
                  model.status_word(model.SEQUENCE_GAP, said=SAID),
                  model.status_word(model.OVERFLOW, 2, SAID, False, SID, 1518),
                  model.status_word(model.TRUNCATED, said=SAID)])
+
+# Status words of live frames that go on past the segment of their MAC header
+other = 0x0A4
+
+
+def two_parity_block(activate=True):
+    block = configured_block(activate)
+    packets = [model.ldkey_packet(SAID, 1, key, key_iv), model.command_packet(model.bind_instruction(other, SAID))]
+    if activate:
+        packets.append(model.command_packet(model.actkey_instruction(SAID, 0xB)))
+    for packet in packets:
+        send(block, packet, CFG_FLOW, cfg=1)
+    block.egress.clear()
+    return block
+
+
+def flow_words(block, flow=FLOW):
+    return [int.from_bytes(beat.data, "big") for beat in block.egress
+            if beat.kind == model.KIND_STATUS and beat.flow == flow]
+
+
+continued = {}
+for key_sequence in (2, 0xB):
+    stream = pdu_bytes(frame, key_sequence)
+    whole = {code: model.status_word(code, key_sequence, SAID, False, SID, 64)
+             for code in (model.OK, model.TRUNCATED, model.VERSION_ERROR)}
+    parity = {code: model.status_word(code, key_sequence & 1, SAID, False, SID, 0)
+              for code in (model.OK, model.SEQUENCE_GAP, model.TRUNCATED)}
+    outcomes = []
+
+    block = two_parity_block()
+    send(block, model.segment_header(1, SID, pointer=0) + stream)
+    outcomes.append(("one segment", flow_words(block) == [whole[model.OK]]))
+
+    block = two_parity_block()
+    send(block, model.segment_header(1, SID, pointer=0) + stream[:6])
+    send(block, model.segment_header(2, SID) + stream[6:])
+    outcomes.append(("MAC header split", flow_words(block) == [whole[model.OK]]))
+
+    block = two_parity_block()
+    send(block, model.segment_header(1, SID, pointer=0) + stream[:40])
+    send(block, model.segment_header(6, SID, pointer=0) + stream, other)
+    send(block, model.segment_header(2, SID) + stream[40:])
+    outcomes.append(("another flow between", flow_words(block) == [parity[model.OK]]
+                     and flow_words(block, other) == [whole[model.OK]]
+                     and all(data_of(beat for beat in block.egress if beat.flow == flow) == frame
+                             for flow in (FLOW, other))))
+
+    block = two_parity_block()
+    send(block, model.segment_header(1, SID, pointer=0) + stream[:40])
+    send(block, model.segment_header(2, SID) + stream[40:])
+    outcomes.append(("back to back", flow_words(block) == [parity[model.OK]] and data_of(block.egress) == frame))
+
+    block = two_parity_block()
+    send(block, model.segment_header(1, SID, pointer=0) + stream[:11])
+    send(block, model.segment_header(2, SID) + stream[11:])
+    outcomes.append(("MAC header at the segment end", flow_words(block) == [parity[model.OK]]))
+
+    block = two_parity_block()
+    send(block, model.segment_header(1, SID, pointer=0) + stream[:40])
+    send(block, model.segment_header(3, SID) + bytes(8))
+    outcomes.append(("closed by a gap", flow_words(block) == [parity[model.SEQUENCE_GAP]]))
+
+    block = two_parity_block()
+    send(block, model.segment_header(1, SID, pointer=0) + stream[:40])
+    send(block, model.segment_header(2, SID) + stream[40:56], last=False)
+    block.drain()
+    block.reset_ingress()
+    outcomes.append(("closed by a reset", flow_words(block) == [parity[model.TRUNCATED]]))
+
+    block = two_parity_block()
+    send(block, model.segment_header(1, SID, pointer=0) + stream[:40], last=False)
+    block.drain()
+    block.reset_ingress()
+    outcomes.append(("closed by a reset in its own segment", flow_words(block) == [whole[model.TRUNCATED]]))
+
+    block = two_parity_block()
+    header = model.mac_header(64, key_sequence, SID, version=2)
+    send(block, model.segment_header(1, SID, pointer=0) + header[:6])
+    send(block, model.segment_header(2, SID) + header[6:] + bytes(64))
+    outcomes.append(("VERSION_ERROR", flow_words(block) == [whole[model.VERSION_ERROR]]))
+
+    block = two_parity_block(activate=False)
+    send(block, model.segment_header(1, SID, pointer=0) + stream[:40])
+    send(block, model.segment_header(2, SID) + stream[40:])
+    send(block, model.command_packet(model.actkey_instruction(SAID, key_sequence)), CFG_FLOW, cfg=1)
+    outcomes.append(("held and replayed", flow_words(block)
+                     == [model.status_word(model.OK, key_sequence, SAID, True, SID, 64)]
+                     and data_of(block.egress) == frame))
+
+    block = two_parity_block(activate=False)
+    send(block, model.segment_header(1, SID, pointer=0) + stream[:40])
+    send(block, model.segment_header(2, SID) + stream[40:56])
+    send(block, model.segment_header(4, SID) + bytes(8))
+    outcomes.append(("held and closed by a gap", flow_words(block)
+                     == [model.status_word(model.SEQUENCE_GAP, key_sequence, SAID, True, SID, 64)]))
+
+    for name, passed in outcomes:
+        continued.setdefault(name, []).append(passed)
+wrong = [name for name, passed in continued.items() if not all(passed)]
+check("a live frame past its MAC header's segment reports parity and length 0, a held frame all fields",
+      not wrong, f"wrong: {', '.join(wrong)}")
 
 # Channels, keys and IVs between segments
 block = configured_block()

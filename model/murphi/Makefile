@@ -85,6 +85,7 @@ model-broken:
 model-findings:
 	$(call murphi_check,overflow_strict_order,messages.m,stuck,out of arrival order,STRICT_ORDER=true,)
 	$(call murphi_check,overflow_behind_held,messages.m,stuck,pass,STRICT_ORDER=true OVERFLOW_BEHIND_HELD=true,)
+	$(call murphi_check,overflow_then_held,messages.m,stuck,pass,PDUS=3 CONFIGS=1,)
 	$(call murphi_check,timeout_any_order,messages.m,stuck,out of arrival order,TIMEOUT_IN_FLOW_ORDER=false,)
 	$(call murphi_check,replay_no_recheck,messages.m,stuck,key that is not valid,REPLAY_RECHECKS_KEY=false,)
 	$(call murphi_check,taken_not_held,messages.m,stuck,out of arrival order,TAKEN_COUNTS_AS_HELD=false,)
