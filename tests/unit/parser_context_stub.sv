@@ -1,5 +1,5 @@
 // Behavioural context store for the parser's unit testbench
-module ctx_store_stub
+module parser_context_stub
   import sailor_pkg::*;
 #(
   parameter int SWEEP_CYCLES = 256
@@ -88,7 +88,7 @@ module ctx_store_stub
   // need both masks; the bank rule keeps them apart
   always_ff @(posedge clk) begin
     if (rst_n && req_valid && req_ready && wb_valid && (wb_flow == req_flow)) begin
-      $error("ctx_store_stub: parser and egress access flow %0d in one cycle", req_flow);
+      $error("parser_context_stub: parser and egress access flow %0d in one cycle", req_flow);
     end
   end
 

@@ -1,9 +1,9 @@
 // Behavioural quarantine for the parser's unit testbench: descriptors, slots and queries
 //
-// Descriptors stay live until the testbench releases them all, so whether a flow holds
+// Descriptors stay live until the testbench releases them, so whether a flow holds
 // PDUs and whether a request fits follow from the stream alone. The replayable query
 // answers from a mask that the testbench sets.
-module quarantine_stub
+module parser_quarantine_stub
   import sailor_pkg::*;
 (
   input  logic              clk,
@@ -26,7 +26,7 @@ module quarantine_stub
   input  logic [15:0]       timeout_value,
 
   input  logic [FLOWS-1:0]  replayable,
-  input  logic              release_all,
+  input  logic [QUARANTINE_DESCRIPTORS-1:0] release_mask,
   input  int                ready_percent
 );
 
@@ -142,11 +142,17 @@ module quarantine_stub
         timeout <= timeout_value;
       end
 
-      if (release_all) begin
+      if (release_mask != '0) begin
+        int kept;
+        kept = 0;
         for (int index = 0; index < QUARANTINE_DESCRIPTORS; index++) begin
-          descriptors[index].live <= 1'b0;
+          if (release_mask[index]) begin
+            descriptors[index].live <= 1'b0;
+          end else if (descriptors[index].live) begin
+            kept = kept + descriptors[index].slots;
+          end
         end
-        slots_used <= 0;
+        slots_used <= kept;
       end
     end
   end

@@ -4,7 +4,7 @@
 // Jobs retire in order after a random delay. The running CRC is a simple mix of the
 // data of each job, kept once per stream as egress keeps it and once per flow as the
 // truth, so a segment start that brings back the wrong CRC is caught at once.
-module egress_stub
+module parser_sink_stub
   import sailor_pkg::*;
 (
   input  logic        clk,
@@ -108,7 +108,7 @@ module egress_stub
               truth[head.flow] <= mix(truth[head.flow], head.data);
               if (!open[head.flow] || (live_crc != truth[head.flow])) begin
                 mismatches <= mismatches + 1;
-                $display("egress_stub: running CRC of flow %0d wrong at a %s job", head.flow, head.kind.name());
+                $display("parser_sink_stub: running CRC of flow %0d wrong at a %s job", head.flow, head.kind.name());
               end
               if (head.frame_last) begin
                 open[head.flow] <= 1'b0;
@@ -137,7 +137,7 @@ module egress_stub
             end
             if (open[head.flow] && (restored != truth[head.flow])) begin
               mismatches <= mismatches + 1;
-              $display("egress_stub: segment start of flow %0d restored %h, last CRC was %h (tag %0d, count %0d)",
+              $display("parser_sink_stub: segment start of flow %0d restored %h, last CRC was %h (tag %0d, count %0d)",
                        head.flow, restored, truth[head.flow], head.tag, wb_count);
             end
           end
