@@ -735,14 +735,20 @@ module sailor_bpi_tb;
       return event_type == EventSegment;
     if (code >= 2 && code <= 4)
       return event_type == EventHeader;
-    if ((code == CodeSequenceGap || code == CodeTruncated) && status[31:21] == 0)
-      return event_type == EventClose;
+    if ((code == CodeSequenceGap || code == CodeTruncated) && status[31:21] == 0 && event_type == EventClose)
+      return 1'b1;
     if ((code == CodeOk || code == CodeCrcError) && !track_event_complete[event_index])
       return 1'b0;
     if ((code == CodeSequenceGap || code == CodeTruncated) && track_event_complete[event_index])
       return 1'b0;
-    return event_type == EventPdu && status[59:56] == track_event_fields[event_index][38:35]
-           && status[47:34] == track_event_fields[event_index][34:21] && status[31:21] == track_event_fields[event_index][10:0];
+    // A frame continued from an earlier segment reports only its key parity
+    // and no length, so it fits on the parity, the SID and the frame order
+    if (event_type != EventPdu || status[56] != track_event_fields[event_index][35]
+        || status[47:34] != track_event_fields[event_index][34:21])
+      return 1'b0;
+    if (status[59:57] == 3'd0 && status[31:21] == 11'd0)
+      return 1'b1;
+    return status[59:56] == track_event_fields[event_index][38:35] && status[31:21] == track_event_fields[event_index][10:0];
   endfunction
 
   function automatic void map_frames(bit need_map);
