@@ -1417,6 +1417,10 @@ module sailor_bpi_tb;
         fork
           pulse_reset(item_arg[i], min_reset_ps, 0);
         join_none
+        // The ingress side may still take beats for three ing_clk edges after
+        // rst_n falls, and drops them with the FIFO, so the next beat is
+        // offered only once those edges have passed
+        repeat (4) @(posedge ing_clk);
         #0.1;
       end
       from = i + 1;
