@@ -465,11 +465,17 @@ module sailor_bpi_tb;
   // Frames of each flow, each closed by its status word
   function automatic void build_frames();
     int start;
+    int code;
     for (int f = 0; f < Flows; f++) begin
       start = 0;
       for (int i = 0; i < flow_beats[f].size(); i++) begin
-        // A frame cut by a core reset ends without its status word
-        if (i > start && exp_beats[flow_beats[f][i]].kind == KindData && exp_beats[flow_beats[f][i]].first) begin
+        code = exp_beats[flow_beats[f][i]].data[63:60];
+
+        // A frame cut by a core reset ends without its status word. Codes 2
+        // to 8, 11 and 12 never close a frame that sent data beats, so one of
+        // them after such beats stands alone.
+        if (i > start && ((exp_beats[flow_beats[f][i]].kind == KindData && exp_beats[flow_beats[f][i]].first)
+            || (exp_beats[flow_beats[f][i]].kind == KindStatus && code inside {[2:8], 11, 12}))) begin
           frame_start[f].push_back(start);
           frame_length[f].push_back(i - start);
           frame_has_status[f].push_back(1'b0);
@@ -1354,12 +1360,19 @@ module sailor_bpi_tb;
     if (kind & ResetCore)
       rst_n = 1'b0;
     reset_events++;
+
+    // Egress keeps running through an ingress reset and may close the cut
+    // frame before the release, so the zone is marked at the assertion. A
+    // core reset marks it again at the release, because beats taken in the
+    // three ingress edges after rst_n falls are lost with the FIFO.
+    if (zone_kind != 0)
+      mark_zone(zone_kind, last_begun_burst);
     #(length_ps / 1000.0);
     step_off_edges();
     ing_rst_n = 1'b1;
     rst_n = 1'b1;
     release_edge = ing_edge_count;
-    if (zone_kind != 0)
+    if (zone_kind & ResetCore)
       mark_zone(zone_kind, last_begun_burst);
     reset_active = 1'b0;
   endtask
