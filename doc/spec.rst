@@ -145,9 +145,12 @@ Context word
    * - 66
      - cipher (0 AES-128; the DES revision's bit)
      - parser
-   * - 65:64
+   * - 65
      - spare
      -
+   * - 64
+     - the chaining field still holds no block, so a resumed frame takes the IV from its new lookup
+     - parser
    * - 63:32
      - running CRC-32 of the frame in progress
      - egress

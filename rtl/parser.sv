@@ -185,6 +185,7 @@ module parser
   logic [4:0]   merged_count;
   logic         cipher;
   logic [4:0]   block_stop;
+  logic         block_reach;
   logic [13:0]  remaining_after_room;
   logic [13:0]  remaining_after_beat;
   logic [13:0]  remaining_next;
@@ -318,7 +319,8 @@ module parser
   assign beat_done = ({1'b0, head.bytes} <= stop);
   assign reach = ({1'b0, head.bytes} >= stop);
   assign take = beat_done ? available : room[3:0];
-  assign field_full = cipher ? (({1'b0, head.bytes} >= block_stop) && (room >= field_room)) : (reach && (field_room <= pdu_room));
+  assign block_reach = ({1'b0, head.bytes} >= block_stop) && (room >= field_room);
+  assign field_full = cipher ? block_reach : (reach && (field_room <= pdu_room));
   assign pdu_done = counted && reach && (room == pdu_room);
   assign field = merged[183:56];
 
@@ -892,7 +894,7 @@ module parser
       control <= control_next;
       if (control == CLOSE) begin
         cut_pending <= 1'b0;
-      end else if (fifo_cut && ((control == PAYLOAD) || (control == CHECK) || (control == DECIDE) || (control == ALLOC))) begin
+      end else if (fifo_cut && (control inside {PAYLOAD, CHECK, DECIDE, ALLOC})) begin
         cut_pending <= 1'b1;
       end
       if ((control == IDLE) || (control == START)) begin

@@ -77,7 +77,8 @@ module parser_key_stub
     end
   end
 
-  assign match = valid[match_said][match_key_sequence[0]] && (activated[match_said][match_key_sequence[0]] == match_key_sequence);
+  assign match = valid[match_said][match_key_sequence[0]]
+              && (activated[match_said][match_key_sequence[0]] == match_key_sequence);
   assign req_ready = !busy && (load_countdown == 0) && !ldkey_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
