@@ -1,7 +1,8 @@
 # SAILOR-BPI build
 #
 #   make synth | floorplan | place | cts | grt | route | flow
-#   make report | picture
+#   make report | picture | equiv-synth | equiv
+#   make bench | xcheck | scan-shift | model | signoff | ci
 #
 # The design comes from design.json. FLOW_VARIANT names the build folder
 # under build/flow/, and the tool commands come from tools/tools.mk.
@@ -50,6 +51,7 @@ SYNTH_KEEP_MODULES := sailor_lane
 LAYOUT_DIR := $(BUILD)/layout
 
 include tools/tools.mk
+include tools/equiv.mk
 
 synth: $(SYNTH_NETLIST)
 
@@ -95,3 +97,24 @@ flow: route
 
 clean_layout:
 	rm -rf $(LAYOUT_DIR)
+
+# Own checks: top-level bench in both simulators, four-state reset check, scan
+# shift through the placed chains, and the ordering models (outside CI)
+.PHONY: bench xcheck scan-shift model signoff
+bench:
+	$(MAKE) -f tb/bench.mk bench-verilator bench-sim
+
+xcheck:
+	$(MAKE) -f tests/xcheck/xcheck.mk xcheck
+
+scan-shift: place
+	$(MAKE) -f tests/scan_shift/scan_shift.mk scan-shift
+
+model:
+	$(MAKE) -C model/murphi model
+
+# The whole sign-off on the furthest layout, with the project's own scripts
+signoff: place xcheck scan-shift
+	signoff run signoff/sailor_bpi.toml -D def=$(LAYOUT_RESULTS)/3_place.def
+
+include ci.mk

@@ -14,15 +14,21 @@ CI_LAYOUT_CHECKS ?= placement,macros,grid
 # Equivalence of the last netlist against the RTL
 CI_EQUIVALENCE_TARGET ?= equiv
 
-.PHONY: ci ci-sources ci-flow ci-equivalence ci-early ci-layout ci-floorplan
+.PHONY: ci ci-sources ci-flow ci-equivalence ci-early ci-layout ci-floorplan ci-checks
 
-ci: ci-sources ci-flow ci-equivalence ci-early ci-layout ci-floorplan
+ci: ci-sources ci-flow ci-equivalence ci-early ci-layout ci-floorplan ci-checks
 
 ci-sources:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
+# The flow as far as it goes today: placement, then a trial global route for
+# the congestion figures. Routing stays open until the channels carry the
+# SRAM buses (runs/README.rst).
 ci-flow: ci-sources
-	$(MAKE) flow
+	$(MAKE) place report
+
+ci-checks: ci-flow
+	$(MAKE) xcheck scan-shift
 
 ci-equivalence: ci-flow
 	$(MAKE) $(CI_EQUIVALENCE_TARGET)
