@@ -5,7 +5,8 @@ The plan was reviewed before any design work, from three sides: ordinary operati
 and the budgets. A second review of the plan worked six more cases through it. Writing the specification changed the
 architecture in a few places, and those changes are listed here with the same columns. Each row gives the failing
 case, its severity, the fix or the reason for none, and the test or run that covers it. The result column names the run
-that last produced it.
+that last produced it; "bench" means the top-level testbench as the sign-off command ran it at commit ``f050632``,
+where all twelve runs pass.
 
 First review of the plan
 ------------------------
@@ -26,65 +27,72 @@ First review of the plan
      - The residual pass is a job of its own, sent to any free lane as soon as the residual has arrived, with round
        key 0 recovered by the key schedule unit at the PDU's lookup (two steps a cycle).
      - latency run: back-to-back 64-byte PDUs, 1518-byte PDUs, a PDU under 16 encrypted bytes, a residual split
-       across segments; ``latency_cycles`` at most 16
+       across segments; ``latency_cycles`` at most 16. Result: 16 cycles, latency run of the bench
    * - R2
      - The context did not fit: SID, SAID, sequence, remaining length, CRC, phase and flags needed 77 to 82 bits
        against the 64-bit state word.
      - serious
      - Word layout in the specification: the fill count is given by an end marker, header and clear bytes in
        progress sit in the partial field, the SID is checked against the segment header.
-     - context run: segments ending in the MAC header, in the clear bytes, mid-block and on a block boundary
+     - context run: segments ending in the MAC header, in the clear bytes, mid-block and on a block boundary.
+       Result: passes
    * - R3
      - Holding a same-flow segment for the write-back (about 30 cycles) stalled every flow (6.29 Gbps with
        192-beat segments).
      - serious
      - Forwarding: the parser goes on from its own state for a same-flow segment; egress forwards its CRC through
        a window of its last 8 write-backs, selected by the write-back count that the segment start carries.
-     - pipeline model; workload run with same-flow segments back to back, ``throughput_mbps`` at least 6,500
+     - pipeline model; workload run with same-flow segments back to back, ``throughput_mbps`` at least 6,500.
+       Result: model passes; 6,549.1 Mbps
    * - R4
      - One DES round a cycle gave a DES block 20 cycles of latency and 2.4 Gbps over five lanes.
      - serious
      - Two DES rounds a cycle (12 cycles, 4.6 Gbps).
-     - the DES revision's latency run
+     - the DES revision's latency run. Not built yet
    * - R5
      - A full quarantine stalled ingress with the releasing ACTKEY behind the stalled PDU; a timeout dropped valid
        PDUs queued behind one bad PDU.
      - serious
      - The quarantine never stalls ingress: an arriving PDU that does not fit is dropped with ``OVERFLOW``. A timeout
        drops only PDUs whose key is still invalid.
-     - messages model; quarantine run: overflow with an ACTKEY behind, timeout with valid PDUs behind
+     - messages model; quarantine run: overflow with an ACTKEY behind, timeout with valid PDUs behind. Result: both
+       pass
    * - R6
      - A reset of one domain alone corrupted the ingress FIFO (phantom beats after an ingress reset with the pointers
        at 9 and 7; slots read again after a core reset).
      - serious
      - The FIFO is cleared as one unit by a handshake through synchronizers; ``ing_ready`` stays low until both sides
        are cleared; the cut burst is closed with ``TRUNCATED``.
-     - resets run and reset sweep run
+     - resets runs and reset sweep run. Result: pass, 68 sweep steps
    * - R7
      - 59% and 64% utilization could not both hold with the SRAMs counted.
      - serious
      - Utilization is standard-cell area over the core less keep-out and macros with halos.
-     - the floorplan check in CI
+     - the floorplan check in CI. Result: the definition is measured (64.8% in run b1); the 59% target waits for
+       the outline at RTL freeze
    * - R8
      - The segment-start chain (context read, then key read) was missing from the latency budget.
      - serious
      - The first beat of a segment is popped only when context and key are ready.
-     - latency run: a segment whose first payload beat completes a carried block
+     - latency run: a segment whose first payload beat completes a carried block. Result: passes, within 16
    * - R9
      - The stated reason for the two-cycle 512x64 read was wrong (one cycle leaves 0.28 ns, not negative slack).
      - minor
      - Margin stated, two cycles kept under a multicycle path backed by an assertion.
-     - assertion in ``sram_512x64`` in every run; slow-corner timing report
+     - assertion in ``sram_512x64`` in every run; slow-corner timing report. Result: the assertion never fired;
+       timing after routing not yet available
    * - R10
      - Bank 0's channel had no exit unless the empty slots line up.
      - minor
      - Empty slots of the rows of two at the west end.
-     - floorplan picture and global-route congestion map
+     - floorplan picture and global-route congestion map. Result: channels exit west, but the channels overflow
+       (run b1); open
    * - R11
      - One ingress scan chain would hold about 1,300 flip-flops.
      - minor
      - 13 core chains and 3 ingress chains.
-     - scan shift simulation with the chain lengths
+     - scan shift simulation with the chain lengths. Result: 13 chains of 929 to 930 flops on clk and 3 of 457
+       on ing_clk shift through
 
 Second review of the plan
 -------------------------
@@ -104,38 +112,39 @@ Second review of the plan
      - serious
      - The enable is asserted for the first edge only and the address held; the wrapper's assertion checks that no
        enabled edge falls between launch and capture.
-     - assertion in ``sram_512x64`` in every run, and a broken caller in the unit bench
+     - assertion in ``sram_512x64`` in every run, and a broken caller in the unit bench. Result: passes; the broken
+       caller fails
    * - S2
      - A reset of one domain cleared FIFO flops that feed running logic in the other asynchronously; a core reset
        dropped ``ing_ready`` asynchronously to ``ing_clk``.
      - serious
      - The handshake: the other domain learns of the reset through a synchronizer, stops and clears its own side, and
        only then does the resetting side clear its pointers. ``ing_ready`` falls on ``ing_clk`` after a core reset.
-     - reset sweep run (a reset in each cycle of a pointer transfer)
+     - reset sweep run (a reset in each cycle of a pointer transfer). Result: passes
    * - S3
      - The partial block's fill count could not be derived from the remaining length once the header state was gone
        (PDUs of 60 and 61 encrypted bytes cut with 40 remaining).
      - serious
      - The partial field is 121 bits with an end marker.
-     - context run with exactly these two PDUs
+     - context run with exactly these two PDUs. Result: passes
    * - S4
      - A late keystream write-back by egress overwrote the next segment's header parse state in the shared chaining
        field.
      - serious
      - Fixed at the cause: the keystream is never stored. The chaining field keeps the last full ciphertext block and
        the residual pass runs when the residual arrives, so every context field has one writer.
-     - latency run with a residual split across segments; context run
+     - latency run with a residual split across segments; context run. Result: both pass
    * - S5
      - A flow at full rate behind a quarantined PDU could fill the buffer faster than replay drained it.
      - serious
      - While a flow's oldest held PDU can be replayed, the flow's next segment waits at the parser.
-     - messages model; quarantine run
+     - messages model; quarantine run. Result: both pass
    * - S6
      - A PDU resumed at its last full block waited for round key 0 and missed the latency.
      - serious
      - The first pop of a segment waits for round key 0 as well when the residual can arrive within the first two
        payload beats.
-     - latency run: a segment resumed at its last full block
+     - latency run: a segment resumed at its last full block. Result: passes
 
 Changes made while writing the specification
 --------------------------------------------
@@ -168,3 +177,29 @@ Changes made while writing the specification
      - minor
      - The replay engine takes the oldest replayable descriptor; order is kept within a flow.
      - messages model; quarantine run
+   * - C4
+     - The 320-bit context word has no room for a frame's full key sequence and PDU length between segments, so a
+       continued frame's status word cannot carry them.
+     - minor
+     - A continued live frame reports its key parity alone and a length of 0; held frames keep both in their
+       descriptor.
+     - context and workload runs. Result: pass
+   * - C5
+     - The scheduler's own dispatch register put a residual behind its last block at 17 cycles.
+     - serious
+     - Dispatch goes straight into the lane's state register, which adds the first round key.
+     - latency run. Result: 16 cycles
+   * - C6
+     - The message model found that a timeout could overtake an older PDU of its flow still arriving, that an LDKEY
+       between the replay's choice and its lookup let a PDU through under an invalid key, and that a descriptor in
+       replay must count as held.
+     - serious
+     - All three rules are in the specification and the quarantine.
+     - messages model and the quarantine's unit bench. Result: pass
+   * - C7
+     - Sending ``OVERFLOW`` at once breaks strict arrival order within a flow that has held PDUs (first finding of
+       the message model).
+     - minor
+     - No change: the interface defines the order, with parser-made status words leaving at once; the model checks
+       that rule and keeps the strict variant as a documented finding.
+     - messages model. Result: passes
