@@ -764,6 +764,33 @@ def quarantine():
     case.add(loner, 64, 2)
     loner.segment()
     case.drain()
+
+    case.marker("every descriptor in use, a flow's two PDUs far apart among them")
+    case.comment("descriptors are taken lowest first, so the pair lands in descriptors 5 and 15")
+    filler_said, pair_said = 0x69, 0x6A
+    for said in (filler_said, pair_said):
+        case.load_key(said, 0)
+        case.load_key(said, 1)
+        case.actkey(said, 2)
+    filler = case.flow(0x170, filler_said)
+    pair = case.flow(0x171, pair_said)
+    case.drain()
+    case.add(filler, 64, 1)
+    for _ in range(4):
+        case.add(filler, 64, 2)
+    filler.segment()
+    case.add(pair, 64, 1)
+    pair.segment()
+    for _ in range(9):
+        case.add(filler, 64, 2)
+    filler.segment()
+    case.add(pair, 64, 2)
+    pair.segment()
+    case.wait(0x200)
+    case.actkey(pair_said, 1)
+    case.wait(0x200)
+    case.actkey(filler_said, 1)
+    case.drain()
     return case
 
 
@@ -911,6 +938,19 @@ def config():
     case.add(noisy, 100, 9)
     noisy.segment()
     case.drain()
+
+    case.marker("key sequences 0 and 1, whose stored upper bits are all 0")
+    low_said = 0x17
+    case.load_key(low_said, 0)
+    case.load_key(low_said, 1)
+    case.actkey(low_said, 0)
+    case.actkey(low_said, 1)
+    low = case.flow(0x117, low_said)
+    case.drain()
+    for key_sequence in (0, 1, 0):
+        case.add(low, 64, key_sequence)
+    low.segment()
+    case.drain()
     return case
 
 
@@ -1028,6 +1068,22 @@ def context():
     spare.lose(30)
     spare.channel = (spare.channel + 6) % 16
     spare.segment()
+    case.drain()
+
+    case.marker("sequence gaps right behind long segments")
+    runners = [case.flow(index, said) for index in (0x020, 0x021, 0x022, 0x023)]
+    case.drain()
+    for runner in runners:
+        for _ in range(3):
+            case.add(runner, 1518, case.rng.choice((2, 7)))
+    for turn in range(8):
+        runner = runners[turn % 4]
+        follower = runner if turn < 4 else runners[(turn + 1) % 4]
+        runner.segment(1000)
+        follower.lose(200)
+        follower.segment(400)
+    for runner in runners:
+        runner.segment()
     case.drain()
     return case
 
