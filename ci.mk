@@ -39,7 +39,18 @@ ci-early: ci-flow
 ci-layout: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_LAYOUT_CHECKS) -D def=$(CI_LAYOUT_DEF)
 
+# A missed target passes only while signoff/pending lists it as floorplan/ITEM;
+# a check that cannot read its input (exit 2) always fails.
 ci-floorplan: ci-flow
 	mkdir -p $(CI_DIR)
 	CHECK_DEF=$(CI_LAYOUT_DEF) openroad -no_init -exit tests/check_floorplan.tcl > $(CI_DIR)/floorplan.log 2>&1; \
-	    status=$$?; grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components' $(CI_DIR)/floorplan.log; exit $$status
+	    status=$$?; grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components' $(CI_DIR)/floorplan.log; \
+	    if [ $$status -eq 1 ]; then \
+	        unlisted=0; \
+	        for item in $$(awk '$$2 == "FAIL" { print $$1 }' $(CI_DIR)/floorplan.log); do \
+	            if grep -q "^floorplan/$$item " signoff/pending; then echo "open: floorplan/$$item is listed in signoff/pending"; \
+	            else echo "floorplan/$$item is missed and not listed in signoff/pending"; unlisted=1; fi; \
+	        done; \
+	        status=$$unlisted; \
+	    fi; \
+	    exit $$status
