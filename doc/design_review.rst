@@ -133,7 +133,9 @@ Second review of the plan
      - serious
      - Fixed at the cause: the keystream is never stored. The chaining field keeps the last full ciphertext block and
        the residual pass runs when the residual arrives, so every context field has one writer.
-     - latency run with a residual split across segments; context run. Result: both pass
+     - the case ``latency_split`` (a residual in the segment after its last full block) under the latency run's
+       settings; context run. Result: both pass, ``latency_split`` at 15 cycles. That case was run by hand
+       (``+test=latency +case=latency_split``) and is not yet one of the bench's twelve runs
    * - S5
      - A flow at full rate behind a quarantined PDU could fill the buffer faster than replay drained it.
      - serious
@@ -144,7 +146,8 @@ Second review of the plan
      - serious
      - The first pop of a segment waits for round key 0 as well when the residual can arrive within the first two
        payload beats.
-     - latency run: a segment resumed at its last full block. Result: passes
+     - the case ``latency_split`` (a segment resumed inside its last full block) under the latency run's settings.
+       Result: 15 cycles, run by hand as above
 
 Changes made while writing the specification
 --------------------------------------------
