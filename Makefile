@@ -1,7 +1,7 @@
 # SAILOR-BPI build
 #
-#   make synth | floorplan | place | cts | grt | route | flow
-#   make report | picture | equiv-synth | equiv
+#   make synth | floorplan | place | cts | grt | route | gds | flow
+#   make report | picture | congestion | equiv-synth | equiv
 #   make bench | xcheck | scan-shift | model | signoff | ci
 #
 # The design comes from design.json. FLOW_VARIANT names the build folder
@@ -14,8 +14,11 @@ THREADS ?= 8
 BUILD := build/flow/$(FLOW_VARIANT)
 DESIGN_MK := $(BUILD)/design.mk
 
-.PHONY: all synth floorplan place cts grt route picture report flow layout_inputs clean_layout
+.PHONY: all synth floorplan place cts grt route gds picture report congestion flow layout_inputs clean_layout
 all: flow
+
+# Stage results are never removed as intermediate files of a picture or DEF
+.SECONDARY:
 
 # Design description
 $(DESIGN_MK): $(DESIGN_JSON) flow/design.tcl
@@ -61,20 +64,24 @@ $(LAYOUT_RESULTS)/1_synth.odb: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1
 	$(LAYOUT_MAKE) do-1_synth
 
 $(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_RESULTS)/1_synth.odb flow/config.mk \
-		flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl flow/pdn.tcl flow/tracks.tcl flow/routing.tcl
+		flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl flow/pdn.tcl flow/tracks.tcl flow/routing_layers.tcl
 	$(LAYOUT_MAKE) do-floorplan
 
 $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/place.tcl
 	$(LAYOUT_MAKE) do-place
 
-$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb flow/config.mk flow/cts.tcl
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb flow/config.mk flow/cts_prepare.tcl flow/cts.tcl
 	$(LAYOUT_MAKE) do-cts
 
-$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb flow/config.mk
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb flow/config.mk flow/routing.tcl
 	$(LAYOUT_MAKE) do-5_1_grt
 
-$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb flow/config.mk
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb flow/config.mk flow/detail_route.tcl
 	$(LAYOUT_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The final report writes 6_final.odb and its DEF, which the GDS merge reads
+$(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/5_route.odb flow/config.mk
+	$(LAYOUT_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_RESULTS)/2_floorplan.def
 
@@ -82,18 +89,27 @@ place: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_RESULTS)/3_place.def
 
 cts: $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_RESULTS)/4_cts.def
 
-grt: $(LAYOUT_RESULTS)/5_1_grt.odb
+grt: $(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_RESULTS)/5_1_grt.def
 
 route: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/5_route.def
 
-# Placed layout and its figures
+gds: $(LAYOUT_RESULTS)/6_final.gds
+
+# Placed layout and its figures, and the congestion of the global route
 picture: $(BUILD)/3_place.png
 
 report: place
 	$(MAKE) report_3_place REPORT_CONGESTION=1
 
-# The whole flow, which stops at the first stage that fails
-flow: route
+$(BUILD)/congestion.png: $(LAYOUT_RESULTS)/5_1_grt.def flow/congestion_map.py
+	python3 flow/congestion_map.py $(LAYOUT_DIR)/reports/ihp-sg13g2/$(DESIGN_TOP)/$(FLOW_VARIANT)/congestion.rpt $< $@
+
+congestion: $(BUILD)/congestion.png
+
+# The whole flow, which stops at the first stage that fails, with a DEF of
+# every stage and the routed layout's figures
+flow: floorplan place cts grt route gds
+	$(MAKE) report_6_final
 
 clean_layout:
 	rm -rf $(LAYOUT_DIR)
@@ -113,8 +129,8 @@ scan-shift: place
 model:
 	$(MAKE) -C model/murphi model
 
-# The whole sign-off on the furthest layout, with the project's own scripts
-signoff: place xcheck scan-shift
-	signoff run signoff/sailor_bpi.toml -D def=$(LAYOUT_RESULTS)/3_place.def
+# The whole sign-off on the routed layout, with the project's own scripts
+signoff: flow xcheck scan-shift
+	signoff run signoff/sailor_bpi.toml
 
 include ci.mk

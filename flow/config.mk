@@ -28,8 +28,13 @@ export ADDITIONAL_GDS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/gds/$(macro).g
 # the one figure that sizes the block. The first full synthesis gave
 # 1.777 mm2 of cells, which scan and repair take to about 2.15 mm2 when
 # placed. At 59% that needs 3.64 mm2 of free area, and with the keep-out
-# (0.115 mm2) and the SRAMs with their halos (1.797 mm2) a core of 5.55 mm2.
-export DIE_HEIGHT ?= 1940
+# (0.115 mm2) and the SRAMs with their halos (1.797 mm2) a core of 5.55 mm2,
+# a die of 1940 um. The channels that the SRAMs' wires need (floorplan.tcl)
+# take 0.65 mm2 more than that floorplan gave them, and the complete netlist
+# routes to 2.39 mm2 of cells, so the die is 2100 um tall and the routed
+# utilization 52% as the plan counts it. A die of 2010 um, with the channels
+# 40 to 80 um lower, left 16 gcell edges without a free track.
+export DIE_HEIGHT ?= 2100
 DIE_WIDTH := $(shell echo $(DIE_HEIGHT) | awk '{ printf "%.2f", $$1 * 1.5 }')
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_MARGIN = 10
@@ -38,14 +43,21 @@ export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) \
 	$(shell echo $(DIE_HEIGHT) $(CORE_MARGIN) | awk '{ printf "%.2f", $$1 - $$2 }')
 export KEEPOUT_SIZE = 350
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
-export FASTROUTE_TCL = $(FLOW_DIR)/routing.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-export LANE_WEST_SHARE ?= 0.16
 
-# Placement
+# The router's derating (routing.tcl) is applied only at global routing. Read
+# by the placer as well, it swells cells wherever it finds too few tracks and
+# packs the rest of the die.
+export FASTROUTE_TCL = $(FLOW_DIR)/routing_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/routing.tcl
+
+# Placement. Routability-driven placement reads wires that must cross an SRAM
+# row as congestion that no spreading can mend, and packs the rest of the die
+# to make room for them, so the floorplan's channels and fences do that work.
 export PLACE_DENSITY = 0.62
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS_CLK = 13
 export SCAN_CHAINS_ING_CLK = 3
@@ -56,10 +68,26 @@ export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
-# Clock tree, then repair against the constraints read again
+# Clock tree. The kit's fanout limit of 8 holds on clock nets too. At the
+# least spacing the tree builder takes (40 rows, 151 um) clk needed 55 to 60
+# levels and 5.3 ns of latency; at 300 um it needs 26 to 29 and 2.6 ns, with
+# 86 ps of slew at the registers. -max_skew is only a flag of CTS_ARGS, which
+# then replaces the other two, so they are repeated there.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 300
+export CTS_MAX_SKEW = 0.2
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
+	-max_skew $(CTS_MAX_SKEW)
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+
+# Repair after the tree, against the constraints read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 
 # Routing on Metal2 to Metal5, TopMetal1 for the grid alone
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Fill before detailed routing, without the kit's decap cells
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl

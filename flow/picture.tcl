@@ -6,10 +6,9 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells, macros, blockages and the top grid; signal layers would hide them
+# Cells, macros and blockages; wires and straps would hide them
 set options {}
-foreach layer {Metal2 Metal3 Metal4 Metal5 TopMetal2} {
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
     lappend options -display_option [list "Layers/$layer" false]
 }
-lappend options -display_option {Layers/Metal1 false}
 save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(PICTURE_PNG)

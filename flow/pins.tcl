@@ -1,8 +1,9 @@
 # Pins by edge: ingress west, egress east, core clock, reset and test south
 #
-# Sourced after the floorplan (IO_CONSTRAINTS), which leaves the middle band
-# and the east end of the south SRAM rows in ::floorplan_band and
-# ::floorplan_south_east.
+# Sourced after the floorplan (IO_CONSTRAINTS), which leaves the middle band,
+# the ends of the south SRAM rows and the keep-out's east edge in
+# ::floorplan_band, ::floorplan_south_west, ::floorplan_south_east and
+# ::floorplan_keepout.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -76,12 +77,15 @@ set egress [concat [take egr_valid] [take egr_ready] [take egr_first] [take egr_
 set pocket_bottom [expr {$::die_lly + 40.0}]
 spread $egress east $pocket_bottom $band_top Metal3
 
-# South, east of the south SRAM rows: core clock and reset, then scan
+# South: the core clock and reset in the middle of the pocket between the
+# keep-out and the south rows, where the clock tree starts nearest to the
+# middle of its registers, and scan east of the south rows
+set pocket_middle [expr {($::floorplan_keepout + $::floorplan_south_west) / 2}]
+spread [concat [take rst_n] [take clk]] south [expr {$pocket_middle - 20.0}] [expr {$pocket_middle + 20.0}] Metal2
+
 set south_low [expr {$::floorplan_south_east + 40.0}]
 set south_high [expr {$::die_urx - 40.0}]
-set core_clock [take clk]
-set south [centred $core_clock [concat [take rst_n] [take scan_en] [take scan_mode] [take scan_in*] [take scan_out*]]]
-spread $south south $south_low $south_high Metal2
+spread [concat [take scan_en] [take scan_mode] [take scan_in*] [take scan_out*]] south $south_low $south_high Metal2
 
 if {[llength $::ports] > 0} {
     utl::error FLW 903 "pins: no edge for [join $::ports {, }]"

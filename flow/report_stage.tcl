@@ -6,7 +6,19 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(STAGE)
 load_design $stage.odb $stage.sdc
-estimate_parasitics -placement
+
+# Parasitics: extracted once routed, else from the global routes or the
+# placement
+set spef $::env(RESULTS_DIR)/$stage.spef
+if {[file exists $spef]} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+} elseif {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
 
 set reports $::env(REPORTS_DIR)
 set block [ord::get_db_block]
@@ -76,6 +88,19 @@ foreach clock [all_clocks] {
         }
     }
 }
+
+# In the flow's own mode the reset pins reach the flops through the scan
+# bypass, against a bound that counts from the mean clock arrival, so the
+# tree's latency comes off it; no sign-off mode times that path. Paths that
+# start at a register are counted apart.
+set worst {}
+foreach path [find_timing_paths -path_delay max -scenes slow -from [all_registers -clock_pins] -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+    }
+}
+puts $handle "slow from_registers_setup_wns_ns [format %.3f $worst]"
 close $handle
 
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
@@ -87,5 +112,6 @@ foreach corner {slow fast} {
 
 # Congestion of a trial global route, which is not kept
 if {[info exists ::env(REPORT_CONGESTION)] && $::env(REPORT_CONGESTION)} {
-    global_route -allow_congestion -skip_large_fanout_nets 500 -congestion_report_file $reports/${stage}_congestion.rpt
+    source $::env(FLOW_DIR)/routing.tcl
+    global_route -allow_congestion -verbose -skip_large_fanout_nets 500 -congestion_report_file $reports/${stage}_congestion.rpt
 }

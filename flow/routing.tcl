@@ -1,4 +1,5 @@
-# Global routing layers and capacity (FASTROUTE_TCL)
+# Global routing layers and capacity, and the margins of the repair that
+# follows (PRE_GLOBAL_ROUTE_TCL)
 #
 # Metal2 and Metal3 give up most capacity to pin access over the rows, so
 # they are derated more than the upper layers.
@@ -6,3 +7,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+
+# The repair after global routing is the last one before extraction, which
+# read up to 10% more load on long nets than the global routes (a flop driving
+# 0.33 pF against its 0.30), so it keeps capacitance and slew 20% under their
+# limits. Placement keeps none: the same margins there gave a placement that
+# routed 0.37 ns worse.
+set ::env(CAP_MARGIN) 20
+set ::env(SLEW_MARGIN) 20

@@ -1,41 +1,432 @@
 Layout runs
 ===========
 
-One row for each run of the design's flow that decided something. Slack is at the slow corner in ns; at placement the
-clocks are ideal and hold is not yet repaired. Utilization is as the plan defines it (placed standard cells without
-fill over the core less the keep-out and the macros with 10 um halos). Each run that decided something has a record
-beside this file.
+Every layout run of SAILOR-BPI is listed here, with the stage it reached and
+its figures at that stage. The records beside this file tell what the runs
+that decided something showed, and what followed from them.
+
+Runs ``t1`` to ``t26`` are trials of the floorplan, each taken through
+placement and a trial global route (``make report_3_place
+REPORT_CONGESTION=1``) in a scratch variant, on one netlist so that they
+compare. Runs ``p1`` to ``p6`` and ``r7`` to ``r11`` are the design's own
+build (``FLOW_VARIANT=base``), and r11 is its result; ``b1`` was run from a
+checkout of the committed flow for the README.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - runs
+     - what it decided
+   * - ``channels.rst``
+     - r0, p1, t1 to t7
+     - mouth blockages, exits at both ends, the banks' input logic apart, pin strips
+   * - ``placer.rst``
+     - t7, t11, t12, t19
+     - the router's derating only at global routing; placement not routability-driven
+   * - ``west_south.rst``
+     - t13 to t26
+     - macro 0 east, lanes flush east, egress and scan south-east, logic west of the south rows
+   * - ``netlist_n2.rst``
+     - p2 to p6
+     - channel heights and die on the full netlist
+   * - ``clock_tree.rst``
+     - t19, p6, r7, r8
+     - fences off before the tree; buffers 300 um apart
+   * - ``route.rst``
+     - r7 to r11
+     - detailed routing, fill and GDS; repair margins
+   * - ``b1_placement.rst``
+     - b1
+     - the complete RTL placed with the earlier flow
+
+Pictures: ``r0_congestion.png`` (``channels.rst``) and ``r9_congestion.png``
+map the router's crowded gcell edges before and after; ``r9_placement.png``
+shows the placement of the design's result by unit (``route.rst``), and
+``layout.png`` the placement of b1, which the top-level README shows.
+
+Figures
+-------
+
+Slack is at the slow corner, in ns, with hold at the fast corner once it is
+repaired. At placement the clocks are ideal and hold is not repaired yet;
+after the tree they are propagated, and the routed runs are timed on the
+extracted parasitics. Setup WNS counts all paths, reset pins included
+(``clock_tree.rst`` tells why those read worse in the flow than at
+sign-off), and the figure in brackets counts only paths that start at a
+register. The router's derating leaves a reserve of tracks in every
+gcell: *short* counts the gcell edges that have no free track at all, which
+stops global routing, and *over* the tracks by which the demand eats into the
+reserve. Cell area is the placed standard cells without fill, and utilization
+is as the plan defines it (halo 10 um), from the flow's report; the floorplan
+check, which merges overlapping halos, reads about half a point less.
+
+Netlists: ``N1`` is the synthesis of commit f3f5260 with the work tree's RTL
+of that hour (sha256 3bc380c1ee1c); ``N2`` that of commit e2bcf17
+(98f02c5c0336), which carries the parser, the context store, the scheduler
+and egress as committed since. The RTL has not changed since 2544e2b,
+whose synthesis gives the same netlist.
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - commit
-     - stage reached
-     - setup WNS
-     - TNS
-     - hold WNS
-     - overflow
+     - netlist, scripts
+     - stage
+     - setup WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - short / over
      - router DRC
-     - cell area, utilization
+     - cells (mm2), util.
    * - r0
-     - ``f28360c``, first full netlist (134,907 cells)
-     - placement; global route after the clock tree failed
-     - +0.110
-     - 0
+     - earlier flow, f28360c
+     - global route (failed)
+     - \+0.110 at placement
+     - 0.000
      - -0.57
-     - 75,299 (26,444 gcell edges with no free track)
-     - not reached
-     - 2.152 mm2, 59.3%
+     - 26,444 / 75,299
+     - \-
+     - 2.152, 59.3%
+   * - p1
+     - N1, f3f5260 flow
+     - placement
+     - -1.389
+     - -37.7
+     - -0.445
+     - 27,465 / \-
+     - \-
+     - 2.137, 58.9%
+   * - t1
+     - N1, mouth blockages
+     - placement
+     - -2.223
+     - -171.9
+     - -0.516
+     - 25,106 / \-
+     - \-
+     - 2.133, 58.8%
+   * - t2
+     - t1, east strip 120 um
+     - placement
+     - \+0.111
+     - 0.000
+     - -0.525
+     - 14,552 / \-
+     - \-
+     - 2.141, 59.0%
+   * - t3
+     - t2, last gates split by bank
+     - placement
+     - -1.067
+     - -49.5
+     - -0.511
+     - 18,990 / \-
+     - \-
+     - 2.150, 59.3%
+   * - t4
+     - t3, channel middles blocked
+     - placement
+     - -0.594
+     - -49.1
+     - -0.666
+     - 9,860 / \-
+     - \-
+     - 2.147, 59.2%
+   * - t5
+     - t4, pin strips fenced
+     - placement
+     - -2.088
+     - -700.9
+     - -0.681
+     - 2,894 / 105,403
+     - \-
+     - 2.133, 58.8%
+   * - t6
+     - t5 without east strip
+     - placement
+     - -0.182
+     - -0.8
+     - -0.692
+     - 15,363 / \-
+     - \-
+     - 2.132, 58.8%
+   * - t7
+     - t5, whole input cones split
+     - placement
+     - -2.379
+     - -326.6
+     - -0.615
+     - 61 / 88,524
+     - \-
+     - 2.140, 59.0%
+   * - t8
+     - t7, die 1980, south 120, corridor 200
+     - placement
+     - -0.885
+     - -112.5
+     - -0.702
+     - 369 / 86,419
+     - \-
+     - 2.145, 55.5%
+   * - t9
+     - t7, lanes east at 70%
+     - placement
+     - -1.030
+     - -66.0
+     - -0.624
+     - 5,565 / 90,441
+     - \-
+     - 2.129, 58.7%
+   * - t10
+     - t9, scheduler region
+     - placement
+     - -0.850
+     - -83.3
+     - -0.676
+     - 1,118 / 102,967
+     - \-
+     - 2.143, 59.1%
+   * - t11
+     - t7, placer without derating
+     - placement
+     - -0.829
+     - -74.0
+     - -0.576
+     - 1,482 / 79,265
+     - \-
+     - 2.138, 58.9%
+   * - t12
+     - t7, placement not routability-driven
+     - placement
+     - -2.735
+     - -173.8
+     - -0.668
+     - 7,661 / 77,012
+     - \-
+     - 2.128, 58.7%
+   * - t13
+     - t11, die 1980, response fence, south corridor 830, channels 100
+     - placement
+     - -2.411
+     - -298.4
+     - -0.530
+     - 8,814 / 78,956
+     - \-
+     - 2.137, 55.3%
+   * - t14
+     - t13, SRAM straps every 40 um
+     - placement
+     - -5.465
+     - -1070.7
+     - -0.535
+     - 7,537 / 75,775
+     - \-
+     - 2.137, 55.3%
+   * - t15
+     - t14, macro 0 east, lanes flush east, channels 120, south 140
+     - placement
+     - -0.711
+     - -16.7
+     - -0.600
+     - 539 / 28,676
+     - \-
+     - 2.124, 55.0%
+   * - t16
+     - t15, scheduler region
+     - placement
+     - \+0.115
+     - 0.000
+     - -0.689
+     - 13 / 36,032
+     - \-
+     - 2.155, 55.8%
+   * - t17
+     - t15, die 2010, bank 1 channel 140, south 200
+     - placement
+     - -1.244
+     - -37.4
+     - -0.639
+     - 0 / 27,184
+     - \-
+     - 2.133, 52.8%
+   * - t18
+     - t17, die 2040
+     - placement
+     - \+0.116
+     - 0.000
+     - -0.681
+     - 0 / 35,985
+     - \-
+     - 2.144, 50.8%
+   * - t19
+     - t17, placement not routability-driven
+     - clock tree
+     - \+0.153 at placement; -3.003 (-2.833) after the tree
+     - -3491.6
+     - \+0.019 after the tree
+     - 0 / 23,654
+     - \-
+     - 2.135, 52.8%
+   * - t20
+     - t19, egress in the band, bank 1 channel 160
+     - placement
+     - \+0.387
+     - 0.000
+     - -0.684
+     - 0 / 29,367
+     - \-
+     - 2.126, 52.6%
+   * - t21
+     - t19, bank 1 channel 180, corridor 700, east strip 140
+     - placement
+     - -0.008
+     - -0.008
+     - -0.710
+     - 0 / 30,316
+     - \-
+     - 2.120, 52.4%
+   * - t22
+     - t21, lanes 120 um from the east edge
+     - placement
+     - \+0.339
+     - 0.000
+     - -0.683
+     - 1,488 / 45,353
+     - \-
+     - 2.125, 52.6%
+   * - t23
+     - t19, bank 1 channel 180
+     - placement
+     - -0.471
+     - -8.5
+     - -0.660
+     - 3,110 / 68,899
+     - \-
+     - 2.149, 53.2%
+   * - t24
+     - t19, die 2100, bank 1 channel 160
+     - placement
+     - -0.819
+     - -79.2
+     - -0.691
+     - 0 / 17,359
+     - \-
+     - 2.125, 46.4%
+   * - t25
+     - t24, die 2060
+     - placement
+     - -0.831
+     - -4.3
+     - -0.652
+     - \- / 19,967
+     - \-
+     - 2.131, 49.1%
+   * - t26
+     - t19, cells padded by a site
+     - placement
+     - -0.804
+     - -79.6
+     - -0.697
+     - 4 / 35,863
+     - \-
+     - 2.141, 53.0%
+   * - p2
+     - N2, floorplan.tcl as committed, channels 100/160/200, die 2010
+     - placement
+     - -2.567
+     - -1099.7
+     - -0.558
+     - 16 / 36,966
+     - \-
+     - 2.292, 56.7%
+   * - p3
+     - p2, channels 140/180, die 2050
+     - placement
+     - -1.120
+     - -179.7
+     - -0.621
+     - 5 / 33,226
+     - \-
+     - \-, 53.5%
+   * - p4
+     - p3, south channel 280, die 2100
+     - placement
+     - -1.253
+     - -189.3
+     - -0.675
+     - 2 / 27,456
+     - \-
+     - 2.293, 50.0%
+   * - p5
+     - p4, south-east gap 400, response strip 400
+     - placement
+     - -2.537
+     - -639.3
+     - -0.605
+     - 29 / 89,384
+     - \-
+     - \-, 50.3%
+   * - p6
+     - p4 again, then the tree with the fences standing
+     - clock tree
+     - -11.890 after repair
+     - -21966
+     - \+0.011
+     - \-
+     - \-
+     - \-
    * - b1
-     - ``2544e2b`` RTL, flow of ``f28360c`` (146,197 cells)
-     - placement, trial global route
-     - +0.065
-     - 0
+     - N2 at 2544e2b, f28360c flow (``b1_placement.rst``)
+     - placement
+     - \+0.065
+     - 0.000
      - -0.507
-     - 28% of gcells over capacity, 26,501 edges short
-     - not reached
-     - 2.348 mm2, 64.8%
-
-Records: ``b1_placement.rst``. The first run's cause (the SRAM data buses against the channels' tracks) is the same as
-b1's and is described there. ``layout.png`` is the placement of b1.
+     - 26,501 / \-
+     - \-
+     - 2.348, 64.8%
+   * - r7
+     - p4, fences taken off before the tree
+     - GDS
+     - -1.745 (-1.120)
+     - -3071.9
+     - \+0.058
+     - 0 / 21,923
+     - 0
+     - 2.407, 52.5%
+   * - r8
+     - r7, tree buffers 300 um apart; ``make flow`` from an empty build
+     - GDS
+     - -0.200 (-0.200)
+     - -0.5
+     - \+0.092
+     - 0 / 23,013
+     - 0
+     - 2.390, 52.1%
+   * - r9
+     - r8 from global routing on, capacitance and slew repaired 20% under their limits there
+     - GDS
+     - \+0.060 (+0.060)
+     - 0.000
+     - \+0.074
+     - 0 / 23,013
+     - 0
+     - 2.392, 52.2%
+   * - r10
+     - r9's margins from placement on; ``make flow`` from an empty build
+     - GDS
+     - -0.309 (-0.309)
+     - -1.9
+     - \+0.008
+     - 2 / 11,050
+     - 0
+     - 2.360, 51.5%
+   * - r11
+     - the committed scripts, margins at global routing only; ``make flow`` from an empty build at 31a8d9c
+     - GDS
+     - \+0.060 (+0.060)
+     - 0.000
+     - \+0.074
+     - 0 / 23,013
+     - 0
+     - 2.392, 52.2%

@@ -1,0 +1,2 @@
+# Signal layers for the placer (FASTROUTE_TCL), without the router's derating
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
