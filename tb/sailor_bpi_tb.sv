@@ -83,6 +83,7 @@ module sailor_bpi_tb;
   localparam int ItemDrain = 2;
   localparam int ItemMark = 3;
   localparam int ItemReset = 4;
+  localparam int ItemHold = 5;
 
   localparam int ResetIng = 1;
   localparam int ResetCore = 2;
@@ -113,6 +114,7 @@ module sailor_bpi_tb;
   // Run settings
   string   test_name = "";
   string   case_name = "";
+  string   case_names[$];
   string   case_dir = "tests/cases";
   real     period_ns = 7.692;
   longint  clk_half_ps = 3846;
@@ -197,6 +199,8 @@ module sailor_bpi_tb;
   int      frames_dropped = 0;
   int      latency_blocks = 0;
   int      latency_worst = -1;
+  int      case_latency_blocks = 0;
+  int      case_latency_worst = -1;
   int      window_first_beat = -1;
   int      window_last_beat = -1;
   int      window_beats = 0;
@@ -239,9 +243,10 @@ module sailor_bpi_tb;
   bit        held_valid = 1'b0;
   egr_beat_t held_beat;
 
-  // Random source
+  // Random source and egress holds
   logic [31:0] rng_state = 32'h1234_5678;
   int          ready_low_left = 0;
+  longint      hold_egress_until = -1;
 
   // Messages
   function automatic void fail(string text);
@@ -315,6 +320,7 @@ module sailor_bpi_tb;
     int        count;
     string     line;
     string     text;
+    int        hold;
     int        first;
     int        last;
     int        bytes;
@@ -394,7 +400,15 @@ module sailor_bpi_tb;
         end
         "M": begin
           text = (line.len() > 2) ? line.substr(2, line.len() - 1) : "";
-          if (reset_point_kind(text) != 0) begin
+          if (text.len() >= 11 && text.substr(0, 10) == "hold egress") begin
+            count = $sscanf(text, "hold egress %h", hold);
+            if (count != 1 || hold < 1 || text != $sformatf("hold egress %0h", hold)) begin
+              fail($sformatf("%s:%0d: unparsed line '%s'", path, line_number, line));
+              continue;
+            end
+            item_kind.push_back(ItemHold);
+            item_arg.push_back(hold);
+          end else if (reset_point_kind(text) != 0) begin
             item_kind.push_back(ItemReset);
             item_arg.push_back(reset_point_kind(text));
             if (in_burst)
@@ -892,8 +906,11 @@ module sailor_bpi_tb;
       $display("[%0t] block of expected line %0d: stimulus line %0d taken after core edge %0d, handed over at edge %0d, %0d cycles",
                $time, exp_line[index], item_line[beat_item[source]], beat_accept_clk[source], clk_count, latency);
     latency_blocks++;
+    case_latency_blocks++;
     if (latency > latency_worst)
       latency_worst = latency;
+    if (latency > case_latency_worst)
+      case_latency_worst = latency;
     if (latency > LatencyLimit)
       fail($sformatf("expected line %0d: block latency %0d cycles, over %0d", exp_line[index], latency,
                      LatencyLimit));
@@ -1186,6 +1203,10 @@ module sailor_bpi_tb;
         driver_cursor++;
       end else if (kind == ItemReset) begin
         driver_cursor++;
+      end else if (kind == ItemHold) begin
+        $display("[%0t] marker: %s", $time, marks[item_line_mark(driver_cursor)]);
+        hold_egress_until = clk_count + item_arg[driver_cursor];
+        driver_cursor++;
       end else if (kind == ItemWait) begin
         if (driver_wait_until < 0)
           driver_wait_until = clk_count + item_arg[driver_cursor];
@@ -1279,6 +1300,7 @@ module sailor_bpi_tb;
 
   always @(posedge clk) begin : egress_monitor
     egr_beat_t beat;
+    logic      ready;
     clk_count++;
     beat = '{kind: egr_kind, flow: egr_flow, channel: egr_channel, first: egr_first, last: egr_last,
              bytes: egr_bytes, data: egr_data};
@@ -1322,7 +1344,9 @@ module sailor_bpi_tb;
       stall_cycles = 0;
     end
 
-    egr_ready <= next_ready();
+    // The random pattern goes on through a hold, so that a hold leaves it as it was
+    ready = next_ready();
+    egr_ready <= ready && clk_count >= hold_egress_until;
   end
 
   //--------------------------------------------------------------------------
@@ -1446,7 +1470,7 @@ module sailor_bpi_tb;
     int count;
     count = 0;
     for (int i = 0; i < item; i++)
-      if (item_kind[i] == ItemMark || item_kind[i] == ItemReset)
+      if (item_kind[i] inside {ItemMark, ItemReset, ItemHold})
         count++;
     return count;
   endfunction
@@ -1519,6 +1543,7 @@ module sailor_bpi_tb;
     track_event_fields.delete();
     last_begun_burst = -1;
     last_accepted_beat = -1;
+    hold_egress_until = -1;
     for (int f = 0; f < Flows; f++)
       extra_close[f] = 0;
   endfunction
@@ -1666,7 +1691,12 @@ module sailor_bpi_tb;
   function automatic void configure_test();
     void'($value$plusargs("test=%s", test_name));
     case_name = test_name;
-    void'($value$plusargs("case=%s", case_name));
+    if ($value$plusargs("case=%s", case_name))
+      case_names.push_back(case_name);
+    else if (test_name == "latency")
+      case_names = '{"latency", "latency_split"};
+    else
+      case_names.push_back(case_name);
     void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("stall_cycles=%d", stall_limit));
@@ -1709,12 +1739,16 @@ module sailor_bpi_tb;
   function automatic void report_and_finish();
     real mbps;
     real window_us;
+    string names;
     if (reported)
       return;
     reported = 1'b1;
     void'(outstanding(1'b1));
+    names = "";
+    foreach (case_names[c])
+      names = (c == 0) ? case_names[c] : {names, " and ", case_names[c]};
     $display("summary: test %s, case %s, %0d beats taken, %0d beats handed over, %0d resets",
-             test_name, case_name, beats_accepted, beats_seen, reset_events);
+             test_name, names, beats_accepted, beats_seen, reset_events);
     if (frames_truncated + frames_dropped > 0)
       $display("summary: %0d frames closed by a reset, %0d frames lost to a reset", frames_truncated,
                frames_dropped);
@@ -1750,6 +1784,7 @@ module sailor_bpi_tb;
   endfunction
 
   initial begin : main
+    int case_errors;
     configure_test();
     min_reset_ps = (8 * ((2 * clk_half_ps > IngPeriodPs) ? 2 * clk_half_ps : IngPeriodPs) + 99) / 100 * 100;
     #1;
@@ -1763,17 +1798,32 @@ module sailor_bpi_tb;
                min_reset_ps / 1000.0);
       run_sweep();
     end else begin
-      load_case(case_name, measure_latency);
-      if (errors != 0)
-        report_and_finish();
-      if (measure_throughput)
-        find_window();
-      $display("test %s: case %s, %0d beats in, %0d beats expected out, clock %0.3f ns, resets of %0.1f ns",
-               test_name, case_name, beats.size(), exp_beats.size(), 2 * clk_half_ps / 1000.0,
-               min_reset_ps / 1000.0);
-      power_on_reset();
-      run_case(item_kind.size(), -1);
-      finish_run();
+      // Each case starts from both resets. Every case but the last is checked
+      // for missing beats before the next one replaces its expected beats.
+      foreach (case_names[c]) begin
+        case_name = case_names[c];
+        case_errors = errors;
+        load_case(case_name, measure_latency);
+        if (errors != case_errors)
+          report_and_finish();
+        if (measure_throughput)
+          find_window();
+        $display("test %s: case %s, %0d beats in, %0d beats expected out, clock %0.3f ns, resets of %0.1f ns",
+                 test_name, case_name, beats.size(), exp_beats.size(), 2 * clk_half_ps / 1000.0,
+                 min_reset_ps / 1000.0);
+        case_latency_blocks = 0;
+        case_latency_worst = -1;
+        power_on_reset();
+        run_case(item_kind.size(), -1);
+        finish_run();
+        if (c < case_names.size() - 1)
+          void'(outstanding(1'b1));
+        if (measure_latency && case_latency_blocks == 0)
+          fail($sformatf("case %s: no block latency measured", case_name));
+        else if (measure_latency)
+          $display("summary: case %s, %0d blocks measured, worst latency %0d cycles, %0d errors", case_name,
+                   case_latency_blocks, case_latency_worst, errors - case_errors);
+      end
     end
     report_and_finish();
   end

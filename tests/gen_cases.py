@@ -87,6 +87,9 @@ class Case:
         self.lines.append("D")
         self.block.drain()
 
+    def hold_egress(self, cycles):
+        self.marker(f"hold egress {cycles:x}")
+
     def beat(self, first, last, data, channel, flow, cfg=0):
         nbytes = len(data)
         padded = bytes(data) + bytes(8 - nbytes)
@@ -486,6 +489,24 @@ def errors():
     odd.segment(FRAME_STREAM_BYTES + 64 - 6, sid=odd.sid ^ 0x0011)
     odd.segment()
     case.drain()
+
+    # Each segment holds one whole PDU and skips a sequence number, which makes
+    # three jobs: the gap's status word, the clear bytes and the residual. The
+    # held egress fills the order queue and the parser stops at one job. The
+    # first PDU of a round has one more block than in the round before, so in
+    # one round that job is a frame's last, still waiting when the gap comes.
+    case.marker("sequence gaps at segment starts while egress is held")
+    gaps = case.flow(0x0D5, said)
+    good(gaps)
+    gaps.segment()
+    case.drain()
+    for extra_blocks in range(3):
+        case.hold_egress(0x200)
+        for number in range(10):
+            good(gaps, 18 + 16 * extra_blocks if number == 0 else 18)
+            gaps.lose(0)
+            gaps.segment()
+        case.drain()
     return case
 
 
