@@ -1,6 +1,6 @@
 # SAILOR-BPI build
 #
-#   make synth | floorplan | place | cts | grt | route | gds | flow
+#   make synth | floorplan | place | cts | grt | route | eco | gds | flow
 #   make report | picture | congestion | equiv-synth | equiv
 #   make bench | xcheck | scan-shift | model | signoff | ci
 #
@@ -14,7 +14,7 @@ THREADS ?= 8
 BUILD := build/flow/$(FLOW_VARIANT)
 DESIGN_MK := $(BUILD)/design.mk
 
-.PHONY: all synth floorplan place cts grt route gds picture report congestion flow layout_inputs clean_layout
+.PHONY: all synth floorplan place cts grt route eco gds picture report congestion flow layout_inputs clean_layout
 all: flow
 
 # Stage results are never removed as intermediate files of a picture or DEF
@@ -67,7 +67,7 @@ $(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_RESULTS)/1_synth.odb flow/config.mk 
 		flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl flow/pdn.tcl flow/tracks.tcl flow/routing_layers.tcl
 	$(LAYOUT_MAKE) do-floorplan
 
-$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/place.tcl
+$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/place.tcl flow/ports.tcl
 	$(LAYOUT_MAKE) do-place
 
 $(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb flow/config.mk flow/cts_prepare.tcl flow/cts.tcl
@@ -76,8 +76,18 @@ $(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb flow/config.mk flow/c
 $(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb flow/config.mk flow/routing.tcl
 	$(LAYOUT_MAKE) do-5_1_grt
 
-$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb flow/config.mk flow/detail_route.tcl
-	$(LAYOUT_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(LAYOUT_RESULTS)/5_3_fillcell.odb: $(LAYOUT_RESULTS)/5_1_grt.odb flow/config.mk flow/detail_route.tcl
+	$(LAYOUT_MAKE) do-5_2_route do-5_3_fillcell
+
+# The ECO on the routed database, which the later stages take as the route
+$(LAYOUT_RESULTS)/5_4_eco.odb: $(LAYOUT_RESULTS)/5_3_fillcell.odb flow/config.mk tools/eco.tcl flow/ports.tcl
+	rm -f $@
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath tools/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	test -s $@
+
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_4_eco.odb
+	cp $< $@
+	$(LAYOUT_MAKE) do-5_route.sdc
 
 # The final report writes 6_final.odb and its DEF, which the GDS merge reads
 $(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/5_route.odb flow/config.mk
@@ -91,7 +101,9 @@ cts: $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_RESULTS)/4_cts.def
 
 grt: $(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_RESULTS)/5_1_grt.def
 
-route: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/5_route.def
+route: $(LAYOUT_RESULTS)/5_3_fillcell.odb
+
+eco: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/5_route.def
 
 gds: $(LAYOUT_RESULTS)/6_final.gds
 
@@ -108,7 +120,7 @@ congestion: $(BUILD)/congestion.png
 
 # The whole flow, which stops at the first stage that fails, with a DEF of
 # every stage and the routed layout's figures
-flow: floorplan place cts grt route gds
+flow: floorplan place cts grt route eco gds
 	$(MAKE) report_6_final
 
 clean_layout:
@@ -123,14 +135,15 @@ bench:
 xcheck:
 	$(MAKE) -f tests/xcheck/xcheck.mk xcheck
 
-scan-shift: place
-	$(MAKE) -f tests/scan_shift/scan_shift.mk scan-shift
+scan-shift: gds
+	$(MAKE) -f tests/scan_shift/scan_shift.mk scan-shift SCAN_SHIFT_DESIGN=$(LAYOUT_RESULTS)/6_final.def
 
 model:
 	$(MAKE) -C model/murphi model
 
 # The whole sign-off on the routed layout, with the project's own scripts
 signoff: flow xcheck scan-shift
+	$(MAKE) floorplan-check
 	signoff run signoff/sailor_bpi.toml
 
 include ci.mk

@@ -1,49 +1,61 @@
 # Continuous integration (make ci), included by the top-level Makefile. A miss
 # that signoff/pending lists leaves sign-off OPEN, which passes.
+#
+# The source checks and the layout run side by side, then the checks of the
+# routed layout. Each sign-off run writes to its own folder, since a run
+# empties the folder that it writes to.
 
 SIGNOFF_CONFIG := signoff/sailor_bpi.toml
 CI_DIR := build/checks/ci
+CI_SIGNOFF_CORES ?= 6
 PLACED_DEF = $(LAYOUT_RESULTS)/3_place.def
+ROUTED_DEF = $(LAYOUT_RESULTS)/6_final.def
 
-# The furthest layout that the flow reaches today, and the sign-off checks
-# that it can carry. Once the flow routes, this becomes 6_final.def with
-# routing, antenna, slack and electrical added.
-CI_LAYOUT_DEF ?= $(PLACED_DEF)
-CI_LAYOUT_CHECKS ?= placement,macros,grid
+# The routed layout, and the sign-off checks that CI holds it to
+CI_LAYOUT_DEF ?= $(ROUTED_DEF)
+CI_LAYOUT_CHECKS ?= placement,macros,grid,routing,antenna,slack,electrical
 
 # Equivalence of the last netlist against the RTL
 CI_EQUIVALENCE_TARGET ?= equiv
 
-.PHONY: ci ci-sources ci-flow ci-equivalence ci-early ci-layout ci-floorplan ci-checks
+.PHONY: ci ci-sources ci-flow ci-equivalence ci-early ci-layout ci-floorplan ci-checks floorplan-check
 
-ci: ci-sources ci-flow ci-equivalence ci-early ci-layout ci-floorplan ci-checks
+ci:
+	$(MAKE) -j2 ci-sources ci-flow
+	$(MAKE) -j3 ci-equivalence ci-early ci-layout ci-floorplan ci-checks
 
 ci-sources:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_SIGNOFF_CORES) --out $(CI_DIR)/sources \
+	    --only lock,design,bench,coverage,mutants
 
-# The flow as far as it goes today: placement, then a trial global route for
-# the congestion figures. Routing stays open until the channels carry the
-# SRAM buses (runs/README.rst).
-ci-flow: ci-sources
-	$(MAKE) place report
+# The whole flow at full size, through detailed routing, fill and the GDS
+ci-flow:
+	$(MAKE) flow
 
-ci-checks: ci-flow
+ci-checks: gds
 	$(MAKE) xcheck scan-shift
 
-ci-equivalence: ci-flow
+ci-equivalence: gds
 	$(MAKE) $(CI_EQUIVALENCE_TARGET)
 
-ci-early: ci-flow
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+ci-early: place
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_SIGNOFF_CORES) --out $(CI_DIR)/early --early $(PLACED_DEF)
 
-ci-layout: ci-flow
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_LAYOUT_CHECKS) -D def=$(CI_LAYOUT_DEF)
+ci-layout: gds
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_SIGNOFF_CORES) --out $(CI_DIR)/layout \
+	    --only $(CI_LAYOUT_CHECKS) -D def=$(CI_LAYOUT_DEF)
 
-# A missed target passes only while signoff/pending lists it as floorplan/ITEM;
-# a check that cannot read its input (exit 2) always fails.
-ci-floorplan: ci-flow
+ci-floorplan: gds
+	$(MAKE) floorplan-check CHECK_DEF=$(CI_LAYOUT_DEF)
+
+# Floorplan and scan targets. A missed target passes only while
+# signoff/pending lists it as floorplan/ITEM; a check that cannot read its
+# input (exit 2) always fails.
+CHECK_DEF ?= $(ROUTED_DEF)
+
+floorplan-check:
 	mkdir -p $(CI_DIR)
-	CHECK_DEF=$(CI_LAYOUT_DEF) openroad -no_init -exit tests/check_floorplan.tcl > $(CI_DIR)/floorplan.log 2>&1; \
+	CHECK_DEF=$(CHECK_DEF) openroad -no_init -exit tests/check_floorplan.tcl > $(CI_DIR)/floorplan.log 2>&1; \
 	    status=$$?; grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components' $(CI_DIR)/floorplan.log; \
 	    if [ $$status -eq 1 ]; then \
 	        unlisted=0; \

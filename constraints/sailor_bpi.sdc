@@ -58,6 +58,13 @@ set_load 0.020 [get_ports ing_ready]
 set_load 0.010 [get_ports {egr_valid egr_data* egr_first egr_last egr_bytes* egr_kind* egr_channel* egr_flow*}]
 set_load 0.010 [get_ports scan_out*]
 
+if {$mode eq "layout"} {
+    # The layout flow keeps data edges under 0.6 ns. Long wires behind weak
+    # drivers had edges of 1 to 2 ns, and those paths lost 0.5 ns under the
+    # sign-off extraction, which adds 12% of capacitance at the slow corner.
+    set_max_transition 0.6 [current_design]
+}
+
 # Port groups
 set ingress_inputs [get_ports {ing_valid ing_data* ing_first ing_last ing_bytes* ing_channel* ing_flow* ing_cfg}]
 set ingress_outputs [get_ports ing_ready]
@@ -143,8 +150,11 @@ if {$mode eq "shift"} {
     if {$mode eq "layout"} {
         # The removal check through the scan bypass, which the shift mode times
         # from an edge at the pin, is kept here so that hold repair sees it.
-        set_input_delay {*}$core_arrival 0.0 [get_ports rst_n]
-        set_input_delay {*}$ingress_arrival 0.0 [get_ports ing_rst_n]
+        # Only the early edge is given: a late one would count the bound
+        # below from the mean clock arrival, 2.6 ns later than the functional
+        # mode does, and repair would buffer the reset trees for nothing.
+        set_input_delay {*}$core_arrival -min 0.0 [get_ports rst_n]
+        set_input_delay {*}$ingress_arrival -min 0.0 [get_ports ing_rst_n]
     }
 
     # Asynchronous reset assertion, bounded so that every register sees it

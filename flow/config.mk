@@ -25,16 +25,13 @@ export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).
 export ADDITIONAL_GDS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/gds/$(macro).gds)
 
 # Floorplan. The die is 1.5 times as wide as it is tall, and its height is
-# the one figure that sizes the block. The first full synthesis gave
-# 1.777 mm2 of cells, which scan and repair take to about 2.15 mm2 when
-# placed. At 59% that needs 3.64 mm2 of free area, and with the keep-out
-# (0.115 mm2) and the SRAMs with their halos (1.797 mm2) a core of 5.55 mm2,
-# a die of 1940 um. The channels that the SRAMs' wires need (floorplan.tcl)
-# take 0.65 mm2 more than that floorplan gave them, and the complete netlist
-# routes to 2.39 mm2 of cells, so the die is 2100 um tall and the routed
-# utilization 52% as the plan counts it. A die of 2010 um, with the channels
-# 40 to 80 um lower, left 16 gcell edges without a free track.
-export DIE_HEIGHT ?= 2100
+# the one figure that sizes the block. The outline gives 59% utilization as
+# the plan counts it: run r14 routed 2.539 mm2 of cells, which need 4.30 mm2
+# of free area at 59%, and with the keep-out (0.115 mm2) and the SRAMs with
+# their halos (1.797 mm2) a core of 6.21 mm2, so a die of 3078 x 2052 um.
+# The SRAM channels keep the heights that their wires need (floorplan.tcl),
+# and the middle band, 48 um lower than on r14's die, holds the lanes at 72%.
+export DIE_HEIGHT ?= 2052
 DIE_WIDTH := $(shell echo $(DIE_HEIGHT) | awk '{ printf "%.2f", $$1 * 1.5 }')
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_MARGIN = 10
@@ -44,6 +41,9 @@ export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) \
 export KEEPOUT_SIZE = 350
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+# Density that the lane regions are sized for (floorplan.tcl), which fits
+# the five lanes into the middle band east of the parser
+export LANE_DENSITY ?= 0.72
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 

@@ -467,8 +467,8 @@ set band_bottom [expr {$south_top + $halo}]
 set band_top [expr {$north_bottom - $halo}]
 set band_height [expr {$band_top - $band_bottom}]
 
-# Regions are sized for 65% density once repair has added a tenth
-set lane_density 0.65
+# Regions are sized for LANE_DENSITY once repair has added a tenth
+set lane_density $::env(LANE_DENSITY)
 set lane_growth 1.1
 set widths {}
 foreach name $lane_names {

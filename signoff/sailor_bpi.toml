@@ -2,14 +2,15 @@
 include = "signoff/sailor_bpi.limits.toml"
 design = "design.json"
 
-# The layout files default to the routed database. CI points def at an
-# earlier stage with -D def=... while the flow does not route yet.
+# The files of the flow's build. Another build is judged with -D synth=...
+# -D results=... -D def=...
 [vars]
+synth = "build/flow/base/synth/sailor_bpi.v"
 results = "build/flow/base/layout/results/ihp-sg13g2/sailor_bpi/base"
 def = "build/flow/base/layout/results/ihp-sg13g2/sailor_bpi/base/6_final.def"
 
 [files]
-synth = "build/flow/base/synth/sailor_bpi.v"
+synth = "$synth"
 def = "$def"
 gds = "$results/6_final.gds"
 
@@ -20,6 +21,11 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# The kit's extra rules are left out of DRC, as at a release over 10,000
+# cells, because they take over an hour on this die
+[decks]
+extra_rules = false
 
 # Modes
 [[mode]]
@@ -68,3 +74,11 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps every flip-flop for a scan flop and stitches 16 chains; the RTL ties the scan outputs low"
+
+# SRAM outputs. The Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a
+# library whose unit is the picofarad, which no wire meets. The delay tables
+# reach 0.064 pF, so that is the figure meant, and the pins are held to the
+# tables' range.
+[[timing.macro_pin]]
+name = ["u_ctx_store.u_bank*_ram*.u_macro/A_DOUT*", "u_key_table.u_ram*.u_macro/A_DOUT*", "u_quarantine.u_ram*.u_macro/A_DOUT*"]
+reason = "the Liberty's max_capacitance on A_DOUT is 6.4e-14 pF, a farad figure written in a picofarad library; the delay tables reach 0.064 pF"

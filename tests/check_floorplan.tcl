@@ -4,10 +4,12 @@
 
 package require json
 
-# Targets of the plan. The DES revision sets CHECK_UTILIZATION_MAX to 64.
+# Targets of the plan. The outline is sized for 59% utilization, to within a
+# point; the DES revision sets CHECK_UTILIZATION_TARGET to 64.
 set keepout_um 350.0
 set halo_um 10.0
-set utilization_max 59.0
+set utilization_target 59.0
+set utilization_tolerance 1.0
 set core_chains 13
 set ingress_chains 3
 set top_signal_layer Metal5
@@ -15,8 +17,8 @@ set chip_layers {TopMetal2 TopVia2}
 if {[info exists ::env(CHECK_HALO_UM)]} {
     set halo_um $::env(CHECK_HALO_UM)
 }
-if {[info exists ::env(CHECK_UTILIZATION_MAX)]} {
-    set utilization_max $::env(CHECK_UTILIZATION_MAX)
+if {[info exists ::env(CHECK_UTILIZATION_TARGET)]} {
+    set utilization_target $::env(CHECK_UTILIZATION_TARGET)
 }
 set check_chains [expr {![info exists ::env(CHECK_CHAINS)] || $::env(CHECK_CHAINS) ne "0"}]
 
@@ -167,7 +169,8 @@ set free_area [expr {$core_area - [union_area $taken] / $square}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
 set signoff_utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
 puts [format "standard cells %d, %.0f um2 without fill; free area %.0f um2 (halo %.1f um)" $cell_count $cell_area $free_area $halo_um]
-judge utilization [expr {$utilization <= $utilization_max}] [format "%.2f%% of the free area (at most %.1f%%)" $utilization $utilization_max]
+judge utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+    [format "%.2f%% of the free area (target %.1f%%, within %.1f)" $utilization $utilization_target $utilization_tolerance]
 puts [format "%-24s       %.2f%% (cells, taps and macros over the whole core, as sign-off counts it)" signoff_utilization $signoff_utilization]
 
 # Keep-out: no cell, wire, via or pin

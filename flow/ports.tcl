@@ -1,0 +1,47 @@
+# Port buffers: every signal port meets a buffer of its own
+#
+# The repairs may fold a port's buffer into the logic behind it, which leaves
+# the port on a gate that the block's integrator cannot size against. Ports
+# whose net has anything but one buffer get a new one, and every port buffer
+# is then kept from the repairs that follow.
+
+proc port_buffers {buffer_cell} {
+    set block [ord::get_db_block]
+    set inserted 0
+    set kept 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set cells {}
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$master getType] ne "CORE_ANTENNACELL"} {
+                lappend cells [$iterm getInst]
+            }
+        }
+        if {[llength $cells] == 0} {
+            continue
+        }
+        set single [expr {[llength $cells] == 1
+            && [string match sg13g2_buf_* [[[lindex $cells 0] getMaster] getName]]}]
+        if {$single} {
+            set buffer [lindex $cells 0]
+        } elseif {[$bterm getIoType] eq "INPUT"} {
+            set buffer [insert_buffer -buffer_cell $buffer_cell -net [$net getName] \
+                -buffer_name port_[$bterm getName] -net_name port_[$bterm getName]]
+            incr inserted
+        } else {
+            # An output port whose net fans out inside is split so that one
+            # buffer drives the port alone
+            set pin [$bterm getName]
+            set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [get_ports $pin] \
+                -buffer_name port_$pin -net_name port_$pin]
+            incr inserted
+        }
+        set_dont_touch [get_cells [$buffer getName]]
+        incr kept
+    }
+    utl::info FLW 910 "ports: $inserted buffers inserted, $kept port buffers kept"
+}
