@@ -13,10 +13,14 @@ remove_fillers
 # Port buffers that the repairs folded away
 port_buffers sg13g2_buf_4
 
-# Sign-off extracts its slow corner with 12% more capacitance than these
-# nominal rules. A margin of 0.2 ns left one path 6 ps short there (r14).
-set_extraction_rules_file $::env(RCX_RULES)
-repair_routed_timing -setup_margin 0.35 -hold_margin 0.05
+# Extraction with the kit's rules scaled to sign-off's slow corner (12% more
+# capacitance) and the technology LEF's resistances. On r15 that read the
+# worst path 80 ps worse than sign-off did, where the nominal rules read it
+# 0.64 ns better, so no setup margin is kept. Both corners get the slow
+# corner's capacitance, which flatters hold at the fast one: hold keeps
+# 0.1 ns in hand.
+set_extraction_rules_file $::env(ECO_RULES)
+repair_routed_timing -setup_margin 0.0 -hold_margin 0.1 -extract_args {-lef_res}
 
 # Fill again, then the figures of the repaired layout
 filler_placement $::env(FILL_CELLS)
