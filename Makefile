@@ -79,10 +79,18 @@ $(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb flow/config.mk flow/r
 $(LAYOUT_RESULTS)/5_3_fillcell.odb: $(LAYOUT_RESULTS)/5_1_grt.odb flow/config.mk flow/detail_route.tcl
 	$(LAYOUT_MAKE) do-5_2_route do-5_3_fillcell
 
-# The ECO on the routed database, which the later stages take as the route
-$(LAYOUT_RESULTS)/5_4_eco.odb: $(LAYOUT_RESULTS)/5_3_fillcell.odb flow/config.mk tools/eco.tcl flow/ports.tcl
+# The ECO on the routed database, which the later stages take as the route.
+# It extracts with the kit's rules at sign-off's slow corner, whose
+# capacitance is 12% over the nominal rules.
+ECO_RULES := $(BUILD)/rcx_slow.rules
+
+$(ECO_RULES): $(KIT)/rcx_patterns.rules flow/scale_rules.awk
+	mkdir -p $(dir $@)
+	awk -v factor=1.12 -f flow/scale_rules.awk $< > $@
+
+$(LAYOUT_RESULTS)/5_4_eco.odb: $(LAYOUT_RESULTS)/5_3_fillcell.odb $(ECO_RULES) flow/config.mk tools/eco.tcl flow/ports.tcl
 	rm -f $@
-	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath tools/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath tools/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco ECO_RULES=$(abspath $(ECO_RULES))
 	test -s $@
 
 $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_4_eco.odb

@@ -1,4 +1,4 @@
-# Port buffers: every signal port meets a buffer of its own
+# Port buffers: every signal port meets a buffer of its own, clocks aside
 #
 # The repairs may fold a port's buffer into the logic behind it, which leaves
 # the port on a gate that the block's integrator cannot size against. Ports
@@ -7,11 +7,17 @@
 
 proc port_buffers {buffer_cell} {
     set block [ord::get_db_block]
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            dict set clock_ports [get_full_name $source] 1
+        }
+    }
     set inserted 0
     set kept 0
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $clock_ports [$bterm getName]]} {
             continue
         }
         set cells {}
