@@ -29,10 +29,11 @@ $(SYNTH_NETLIST): $(DESIGN_MK) $(DESIGN_FILES) $(FLOW_SDC) tools/synth.tcl
 # Layout: the OpenROAD flow scripts with laypnr in place of openroad. The
 # netlist and its constraints are handed over as the flow's own synthesis
 # results, and make is told not to remake them (-o), since the flow would
-# otherwise run its own synthesis step again on every call.
+# otherwise run its own synthesis step again on every call. A call that names
+# several steps runs them in order (-j1), whatever the calling make's jobs.
 LAYOUT_RESULTS = $(LAYOUT_DIR)/results/ihp-sg13g2/$(DESIGN_TOP)/$(FLOW_VARIANT)
 
-LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+LAYOUT_MAKE = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(abspath $(LAYOUT_DIR)) \
 	FLOW_VARIANT=$(FLOW_VARIANT) \
