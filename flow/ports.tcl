@@ -32,18 +32,20 @@ proc port_buffers {buffer_cell} {
         }
         set single [expr {[llength $cells] == 1
             && [string match sg13g2_buf_* [[[lindex $cells 0] getMaster] getName]]}]
+        # Bus brackets inside a name would read as an index in the netlist
+        # and the parasitics, so the new names take underscores
+        set name port_[string map {[ _ ] _} [$bterm getName]]
         if {$single} {
             set buffer [lindex $cells 0]
         } elseif {[$bterm getIoType] eq "INPUT"} {
             set buffer [insert_buffer -buffer_cell $buffer_cell -net [$net getName] \
-                -buffer_name port_[$bterm getName] -net_name port_[$bterm getName]]
+                -buffer_name $name -net_name $name]
             incr inserted
         } else {
             # An output port whose net fans out inside is split so that one
             # buffer drives the port alone
-            set pin [$bterm getName]
-            set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [get_ports $pin] \
-                -buffer_name port_$pin -net_name port_$pin]
+            set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [get_ports [$bterm getName]] \
+                -buffer_name $name -net_name $name]
             incr inserted
         }
         set_dont_touch [get_cells [$buffer getName]]
