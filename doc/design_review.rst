@@ -5,8 +5,8 @@ The plan was reviewed before any design work, from three sides: ordinary operati
 and the budgets. A second review of the plan worked six more cases through it. Writing the specification changed the
 architecture in a few places, and those changes are listed here with the same columns. Each row gives the failing
 case, its severity, the fix or the reason for none, and the test or run that covers it. The result column names the run
-that last produced it; "bench" means the top-level testbench as the sign-off command ran it at commit ``f050632``,
-where all twelve runs pass.
+that last produced it; "bench" means the top-level testbench as the sign-off command ran it in its full run on the
+routed layout of r17 (commit ``3f8897d``), where all twelve runs pass.
 
 First review of the plan
 ------------------------
@@ -68,8 +68,8 @@ First review of the plan
      - 59% and 64% utilization could not both hold with the SRAMs counted.
      - serious
      - Utilization is standard-cell area over the core less keep-out and macros with halos.
-     - the floorplan check in CI. Result: the definition is measured (64.8% in run b1); the 59% target waits for
-       the outline at RTL freeze
+     - the floorplan check in CI, which holds utilization to 59% within a point. Result: the outline set at RTL
+       freeze, 3078 x 2052 um, gives 58.4% by the check and 65.6% as sign-off counts it (run r17)
    * - R8
      - The segment-start chain (context read, then key read) was missing from the latency budget.
      - serious
@@ -80,19 +80,20 @@ First review of the plan
      - minor
      - Margin stated, two cycles kept under a multicycle path backed by an assertion.
      - assertion in ``sram_512x64`` in every run; slow-corner timing report. Result: the assertion never fired;
-       timing after routing not yet available
+       the sign-off command's slack check on the routed layout passes with the two-cycle paths in place (run r17)
    * - R10
      - Bank 0's channel had no exit unless the empty slots line up.
      - minor
      - Empty slots of the rows of two at the west end.
-     - floorplan picture and global-route congestion map. Result: channels exit west, but the channels overflow
-       (run b1); open
+     - floorplan picture and global-route congestion map. Result: with the rows 160 um short of the east edge
+       every channel exits at both ends, and global routing leaves every gcell edge with a free track (runs r9
+       to r17, ``runs/channels.rst``)
    * - R11
      - One ingress scan chain would hold about 1,300 flip-flops.
      - minor
      - 13 core chains and 3 ingress chains.
-     - scan shift simulation with the chain lengths. Result: 13 chains of 929 to 930 flops on clk and 3 of 457
-       on ing_clk shift through
+     - scan shift simulation of the routed netlist with the chain lengths. Result: 13 chains of 1,003 to 1,004
+       flops on clk and 3 of 457 on ing_clk shift through (r16, and the CI run at ``3f8897d``, whose layout is r17's)
 
 Second review of the plan
 -------------------------
@@ -134,8 +135,8 @@ Second review of the plan
      - Fixed at the cause: the keystream is never stored. The chaining field keeps the last full ciphertext block and
        the residual pass runs when the residual arrives, so every context field has one writer.
      - the case ``latency_split`` (a residual in the segment after its last full block) under the latency run's
-       settings; context run. Result: both pass, ``latency_split`` at 15 cycles. That case was run by hand
-       (``+test=latency +case=latency_split``) and is not yet one of the bench's twelve runs
+       settings; context run. Result: both pass, ``latency_split`` at 15 cycles; the latency run plays it after
+       the ``latency`` case
    * - S5
      - A flow at full rate behind a quarantined PDU could fill the buffer faster than replay drained it.
      - serious
@@ -146,8 +147,8 @@ Second review of the plan
      - serious
      - The first pop of a segment waits for round key 0 as well when the residual can arrive within the first two
        payload beats.
-     - the case ``latency_split`` (a segment resumed inside its last full block) under the latency run's settings.
-       Result: 15 cycles, run by hand as above
+     - the case ``latency_split`` (a segment resumed inside its last full block) in the latency run. Result: 15
+       cycles
 
 Changes made while writing the specification
 --------------------------------------------

@@ -332,20 +332,41 @@ register banks.
 Floorplan
 ---------
 
-The die is a 1.5:1 rectangle, wider than tall. Utilization is the area of the placed standard cells, without fill,
-over the core less the keep-out and the macros with their halos; the outline is set so that the base reaches 59%,
-and the DES revision's 8% more cells then give 64%. The southwest 350 x 350 um keep-out for the process and
+The die is 3078 x 2052 um, a 1.5:1 rectangle. Utilization is the area of the placed standard cells, without fill,
+over the core less the keep-out and the macros with a 10 um halo. The outline was set at RTL freeze from the routed
+cell area so that the base reaches 59%: 2.539 mm2 of cells need 4.30 mm2 of free area, and with the keep-out
+(0.115 mm2) and the SRAMs with their halos (1.797 mm2) that is a core of 6.21 mm2 inside a 10 um margin. The DES
+revision's 8% more cells then give 64% in the same outline. The southwest 350 x 350 um keep-out for the process and
 temperature monitor holds no cell, wire or grid.
 
-The SRAMs are 784 um wide, so three fit across a row, and no signal crosses a macro row. The context store sits along
-the north edge in four rows (3, 2, 3, 2), each bank as a facing pair around its own logic channel with the read and
-write registers and the hold buffers. The rows of two leave their empty slot at the west end, so that both channels
-exit there toward the parser. The key table and the quarantine sit along the south edge east of the keep-out, as a
-facing pair of rows around their channel, which exits west. The middle band holds, from west to east, the ingress FIFO
-and parser under the ingress pins, the scheduler and key schedule unit, the five lane regions side by side and egress
-under the egress pins, with the dispatch bus running east under the lanes. Scan pins sit on the south edge east of the
-south macro rows. Every macro keeps R0 or MX, pins facing its channel.
+The SRAMs are 784 um wide, so three fit across a row, and no signal crosses a macro row (Metal2 to Metal4 are blocked
+over them, and a Metal5 track over a row can only be reached through Metal4). The context store sits along the north
+edge in four rows (3, 2, 3, 2), each bank as a facing pair around its own channel. The rows stop 160 um short of the
+east edge and the rows of two fill the two east slots, so each channel opens at both ends. The key table and the
+quarantine sit along the south edge east of the keep-out, as a facing pair around their channel, which opens west
+toward the scheduler and east toward egress. Every macro keeps R0 or MX, pins facing its channel.
 
-Signals route on Metal1 to Metal5. The grid uses Metal1 rails, Metal5 straps (which also cross the SRAMs' Metal4
-supply pins) and TopMetal1 straps, which are the block's supply pins. TopMetal2 is left empty. The static IR drop
-limit is 3% per rail.
+A channel carries the wires between its SRAMs' pins and the logic outside on Metal3 and Metal5, about 2.75 wires per
+um of height once the router's reserve is taken off. Each mouth of a context channel carries at least the wires of
+the two SRAMs in the middle slot (279), and the west mouths also take part of the parser's write data and egress's
+write-back. The channels are therefore 140 um (bank 0), 180 um (bank 1) and 280 um (south), where the south pair's
+548 SRAM wires and about 150 wires between egress and the west units share the west mouth.
+
+The registers and gates at the SRAM pins are fenced into 15 um strips along each pin edge, and the rest of each channel
+is kept free of other logic for the SRAM inputs' hold buffers. Gates that feed the pins of both banks are copied for
+bank 1, so that no gate between the banks drives wires round a row of SRAMs. The context store's response
+multiplexer stands in the west mouth of bank 1's channel. The middle band holds, from west to east, the ingress FIFO
+and the parser under the ingress pins, the scheduler and the key schedule unit, and the five lanes as regions side by
+side, flush with the east edge, each packed to 72% so that its round loop stays short. Egress and the scan logic
+sit in the south-east pocket, with the scan pins on the south edge east of the south rows, and the core clock and
+reset pins on the south edge between the keep-out and the south rows.
+
+Signals route on Metal2 to Metal5. The grid uses Metal1 rails, Metal5 straps over the SRAMs (which cross their Metal4
+supply pins every 40 um) and TopMetal1 straps, which are the block's supply pins. TopMetal2 is left empty. The static
+IR drop limit is 3% per rail.
+
+RTL freeze
+----------
+
+The RTL is frozen at the state of commit ``2544e2b``. Since then an RTL change needs a reason from a report, a review
+or a failing test, and the DES revision is carried as a patch series applied to a copy of these sources.

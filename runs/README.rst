@@ -8,9 +8,13 @@ that decided something showed, and what followed from them.
 Runs ``t1`` to ``t26`` are trials of the floorplan, each taken through
 placement and a trial global route (``make report_3_place
 REPORT_CONGESTION=1``) in a scratch variant, on one netlist so that they
-compare. Runs ``p1`` to ``p6`` and ``r7`` to ``r11`` are the design's own
-build (``FLOW_VARIANT=base``), and r11 is its result; ``b1`` was run from a
-checkout of the committed flow for the README.
+compare. Runs ``p1`` to ``p6`` and ``r7`` to ``r17`` are the design's own
+build, each ``make flow`` in a variant of its own (``FLOW_VARIANT``), and r17
+is its result: the frozen RTL on the 59% outline, from an empty build folder
+with the scripts of commit ``3f8897d``. ``b1`` was run from a checkout of the
+earlier flow. The sign-off command's runs on these layouts are listed after
+the layout runs; ``signoff.csv`` holds the figures of the last whole one, as
+``signoff run --record`` wrote them.
 
 .. list-table::
    :header-rows: 1
@@ -39,11 +43,23 @@ checkout of the committed flow for the README.
    * - ``b1_placement.rst``
      - b1
      - the complete RTL placed with the earlier flow
+   * - ``signoff_r11.rst``
+     - s1 on r11
+     - the first full sign-off run: slack and electrical fail
+   * - ``eco.rst``
+     - r12, r14 to r17, s2 to s6
+     - slew limit, port buffers, the ECO stage and its extraction
+   * - ``outline.rst``
+     - r13, r15
+     - the 59% outline, 3078 x 2052 um
+   * - ``signoff_r17.rst``
+     - s7 on r17
+     - the full sign-off run of the design's result: SIGNOFF PASS
 
 Pictures: ``r0_congestion.png`` (``channels.rst``) and ``r9_congestion.png``
 map the router's crowded gcell edges before and after; ``r9_placement.png``
-shows the placement of the design's result by unit (``route.rst``), and
-``layout.png`` the placement of b1, which the top-level README shows.
+shows the placement of r9 by unit (``route.rst``), and ``layout.png`` that
+of r17, the design's result, which the top-level README shows.
 
 Figures
 -------
@@ -430,3 +446,116 @@ whose synthesis gives the same netlist.
      - 0 / 23,013
      - 0
      - 2.392, 52.2%
+   * - r12
+     - N2, reset pins with an early edge alone in the layout constraints
+     - GDS
+     - -0.091 (-0.091)
+     - -0.196
+     - \+0.048
+     - 0 / \-
+     - 0
+     - 2.368, 51.7%
+   * - r13
+     - r12's scripts with slew limit and ECO, die 2010, lanes 80% (``outline.rst``)
+     - global route (failed)
+     - \-
+     - \-
+     - \-
+     - 2 / \-
+     - \-
+     - \-
+   * - r14
+     - r12, data edges under 0.6 ns, port buffers kept, ECO with a 0.35 ns margin (``eco.rst``)
+     - GDS
+     - \+0.405
+     - 0.000
+     - \+0.053
+     - 0 / \-
+     - 0
+     - 2.539, 55.4%
+   * - r15
+     - r14 on the 59% outline, 3078 x 2052 um, lanes 72%
+     - GDS
+     - \+0.382
+     - 0.000
+     - \+0.060
+     - 0 / \-
+     - 0
+     - 2.546, 59.3%
+   * - r16
+     - r15, ECO on rules scaled to the sign-off slow corner; ``make flow`` from an empty build at 87365f1
+     - GDS
+     - \+0.261
+     - 0.000
+     - \+0.101
+     - 0 / \-
+     - 0
+     - 2.536, 59.1%
+   * - r17
+     - r16, port buffers named without brackets; ``make flow`` from an empty build at 3f8897d
+     - GDS
+     - \+0.261
+     - 0.000
+     - \+0.101
+     - 0 / \-
+     - 0
+     - 2.536, 59.1%
+
+Sign-off runs
+-------------
+
+Each is the sign-off command on one layout, with its own output folder. Slack
+is sign-off's own, after its extraction, at the slow corner for setup and the
+fast one for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - layout
+     - checks
+     - setup (ns)
+     - hold (ns)
+     - verdict and misses
+   * - s1
+     - r11
+     - all
+     - -0.514
+     - \+0.060
+     - FAIL: slack, electrical (4 capacitance pins, one port without buffer), record; mutants 25 of 30 (``signoff_r11.rst``)
+   * - s2
+     - r14, ECO margin 0.2 ns
+     - slack, electrical, clocks
+     - -0.006
+     - \-
+     - slack: one endpoint
+   * - s3
+     - r14, ECO margin 0.35 ns
+     - slack, electrical, clocks
+     - \+0.088
+     - \+0.061
+     - all three pass
+   * - s4
+     - r15
+     - slack, electrical, clocks
+     - -0.180
+     - \-
+     - slack: four endpoints
+   * - s5
+     - r16
+     - slack, electrical, clocks
+     - \+0.0015
+     - \+0.092
+     - all three pass
+   * - s6
+     - r16
+     - all, stopped by hand before mutants ended
+     - \+0.0015
+     - \+0.092
+     - parasitics: 42 port nets; power and IR could not read the SPEF (``eco.rst``, r17)
+   * - s7
+     - r17
+     - all
+     - \+0.0015
+     - \+0.092
+     - SIGNOFF PASS (``signoff_r17.rst``)

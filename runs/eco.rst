@@ -1,0 +1,127 @@
+Sign-off timing and the ECO stage (r11 sign-off, r12, r14 to r17)
+================================================================
+
+The first full sign-off run, on r11's routed layout, passed every check of
+function, logic, layout and the decks (DRC with the kit's extra rules, and LVS)
+but failed slack and electrical (``signoff_r11.rst``):
+
+.. code-block:: text
+
+   FAIL  electrical   16 of 19 items passed
+     fail capacitance/func/slow_1p08V_125C: 4 pins over; worst u_parser.expected[7]$_DFFE_PP_/Q 321 fF (at most 300)
+     fail port_buffers: 1 ports meet logic with no buffer or pad between: ing_valid
+   FAIL  slack        41 of 42 items passed
+     fail setup/func/slow_1p08V_125C: -0.51356 ns (at least 0), u_parser.job_valid$_DFFE_PP0P_/Q to
+          g_lane[4].u_lane.round_key[21]$_DFF_PN0_/D; 86 of 30026 endpoints miss, by 11.61 ns in all
+
+The flow's own report had given +0.060 ns for the same layout. The worst path
+runs from the parser's job valid to lane 4 at the east end, and three of its
+stages were weak cells on long wires:
+
+.. code-block:: text
+
+   Fanout       Cap      Slew     Delay      Time   Description
+        2  234.3461    2.1768    1.7005    5.9241 v _077615_/Y (sg13g2_nand2_1)
+        4  143.7080    0.7430    1.1197    7.0438 v rebuffer56151/X (sg13g2_buf_1)
+        6  265.1263    0.6934    0.7764    8.6171 v load_slew52852/X (sg13g2_buf_2)
+
+Sign-off extracts the slow corner with the kit's rules and 12% more
+capacitance than their nominal values, while the flow extracts at nominal.
+Edges of 1 to 2 ns are within the library's limit of 2.5 ns but turn that 12%
+into half a nanosecond. The port ``ing_valid`` had lost its buffer to a
+remapping step of the timing repair.
+
+Fixes, in the order in which they were run:
+
+- r12: the layout mode of the constraints gave the reset pins a late edge at
+  the mean clock arrival, which counted their 7.692 ns bound 2.6 ns short and
+  had the reset trees rebuffered (a chain of ten ``buf_16``). Only the early
+  edge is kept now, for the removal check through the scan bypass. 3,075 fewer
+  cells, but the placement moved and setup read -0.091 ns in the flow.
+- r14: the layout mode holds data edges under 0.6 ns, every port keeps a
+  buffer that the repairs may not touch (``flow/ports.tcl``), and an ECO stage
+  repairs the routed database on extracted wires (``tools/eco.tcl``). With a
+  setup margin of 0.2 ns, sign-off found one endpoint 6 ps short; with 0.35 ns
+  (r14, ECO run again) slack, electrical and clocks passed at sign-off, setup
+  +0.088 ns and hold +0.061 ns. The slew limit cost 16,000 buffers.
+- r15, on the 59% outline (``outline.rst``), with the same 0.35 ns margin,
+  read +0.382 ns in the flow and -0.180 ns at sign-off, on four endpoints:
+  the context store's sweep enable to two SRAMs' ``A_MEN`` pins across the
+  die, and two round-key bits of lane 4. A fixed margin does not follow
+  extraction error that grows with wire length.
+- r16: the ECO extracts with the kit's rules scaled to sign-off's slow corner
+  and the technology LEF's resistances, and keeps no setup margin. On r15's
+  layout that extraction read the worst path 80 ps worse than sign-off, the
+  scaled rules alone 0.18 ns better, and the nominal rules 0.64 ns better;
+  reading sign-off's own SPEF into the router's timer gave sign-off's -0.180
+  ns, so the difference lies in the extraction. Port buffers skip the clock
+  ports, which r14 and r15 had buffered at the root of the tree. The ECO
+  started from -0.317 ns on its own extraction and ended at +0.024 ns after
+  three rounds; sign-off read +0.0015 ns, so the extraction read this layout
+  23 ps better than sign-off and the margin left at sign-off is thin.
+- r17: sign-off's parasitics check found 42 port nets of r16 with partial
+  parasitics, and its power run could not read the SPEF:
+
+  .. code-block:: text
+
+     fail slow_1p08V_125C: 42 of 190631 loaded nets have no or partial parasitics
+          (unrouted or open?): ing_channel[1], ing_data[20], ing_data[4], ing_data[6], ing_flow[0] and 37 more
+     error run: the parasitics do not fit the layout (instance port_ing_channel\[1\]74390:A not found)
+
+  The port buffers inserted at placement took the port's name with its bus
+  brackets (``port_ing_data[20]74391``), which reads as an index in the
+  netlist and the SPEF. They now take underscores. r17 is r16 with that
+  change, figure for figure in the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - die (um)
+     - ECO
+     - setup, flow (ns)
+     - setup, sign-off (ns)
+     - hold, sign-off (ns)
+     - cells
+   * - r11
+     - 3150 x 2100
+     - none
+     - \+0.060
+     - -0.514
+     - \+0.060
+     - 177,705
+   * - r12
+     - 3150 x 2100
+     - none
+     - -0.091
+     - not run
+     - not run
+     - 174,630
+   * - r14
+     - 3150 x 2100
+     - margin 0.2 ns
+     - \+0.265
+     - -0.006
+     - not read
+     - 190,482
+   * - r14
+     - 3150 x 2100
+     - margin 0.35 ns
+     - \+0.405
+     - \+0.088
+     - \+0.061
+     - 190,482
+   * - r15
+     - 3078 x 2052
+     - margin 0.35 ns
+     - \+0.382
+     - -0.180
+     - not read
+     - 189,094
+   * - r16
+     - 3078 x 2052
+     - scaled rules, no margin
+     - \+0.261
+     - \+0.0015
+     - \+0.092
+     - 189,631
