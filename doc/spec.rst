@@ -335,8 +335,9 @@ Floorplan
 The die is 3078 x 2052 um, a 1.5:1 rectangle. Utilization is the area of the placed standard cells, without fill,
 over the core less the keep-out and the macros with a 10 um halo. The outline was set at RTL freeze from the routed
 cell area so that the base reaches 59%: 2.539 mm2 of cells need 4.30 mm2 of free area, and with the keep-out
-(0.115 mm2) and the SRAMs with their halos (1.797 mm2) that is a core of 6.21 mm2 inside a 10 um margin. The DES
-revision's 8% more cells then give 64% in the same outline. The southwest 350 x 350 um keep-out for the process and
+(0.115 mm2) and the SRAMs with their halos (1.797 mm2) that is a core of 6.21 mm2 inside a 10 um margin. The layout
+of this outline measures 58.4%, and the DES revision's 8% more cells would give about 63% in it, within the
+specification's 64%. The southwest 350 x 350 um keep-out for the process and
 temperature monitor holds no cell, wire or grid.
 
 The SRAMs are 784 um wide, so three fit across a row, and no signal crosses a macro row (Metal2 to Metal4 are blocked
