@@ -150,7 +150,7 @@ model:
 	$(MAKE) -C model/murphi model
 
 # The whole sign-off on the routed layout, with the project's own scripts
-signoff: flow xcheck scan-shift
+signoff: flow equiv xcheck scan-shift
 	$(MAKE) floorplan-check
 	signoff run signoff/sailor_bpi.toml
 
