@@ -47,7 +47,7 @@ the layout runs; ``signoff.csv`` holds the figures of the last whole one, as
      - s1 on r11
      - the first full sign-off run: slack and electrical fail
    * - ``eco.rst``
-     - r12, r14 to r17, s2 to s6
+     - r12, r14 to r18, s2 to s6, s8
      - slew limit, port buffers, the ECO stage and its extraction
    * - ``outline.rst``
      - r13, r15
@@ -559,3 +559,9 @@ fast one for hold.
      - \+0.0015
      - \+0.092
      - SIGNOFF PASS (``signoff_r17.rst``)
+   * - s8
+     - r18, ECO margin 0.05 ns
+     - slack, electrical, clocks, parasitics
+     - -0.027
+     - \-
+     - slack: one endpoint (``eco.rst``)

@@ -59,6 +59,13 @@ Fixes, in the order in which they were run:
   started from -0.317 ns on its own extraction and ended at +0.024 ns after
   three rounds; sign-off read +0.0015 ns, so the extraction read this layout
   23 ps better than sign-off and the margin left at sign-off is thin.
+- r18 kept 50 ps of setup in hand in the ECO. The ECO closed at +0.058 ns on
+  its own extraction, and sign-off read -0.027 ns on one endpoint (the
+  parser's job valid to lane 4's state). The repair had moved the worst path,
+  and on that path the ECO's extraction read 85 ps better than sign-off's, so
+  the spread of that extraction against sign-off (from 80 ps worse to 85 ps
+  better) is wider than any margin that the ECO could reach. r17's ECO, with
+  no margin, stands.
 - r17: sign-off's parasitics check found 42 port nets of r16 with partial
   parasitics, and its power run could not read the SPEF:
 
@@ -125,3 +132,10 @@ Fixes, in the order in which they were run:
      - \+0.0015
      - \+0.092
      - 189,631
+   * - r18
+     - 3078 x 2052
+     - scaled rules, margin 0.05 ns
+     - \+0.261
+     - -0.027
+     - not read
+     - 189,636

@@ -132,6 +132,7 @@ module sailor_bpi_tb;
   int        item_kind[$];
   int        item_arg[$];
   int        item_line[$];
+  longint    reset_offset_ps[int];
   ing_beat_t beats[$];
   int        beat_item[$];
   int        beat_burst[$];
@@ -303,8 +304,24 @@ module sailor_bpi_tb;
     return (last < 0) ? "" : line.substr(0, last);
   endfunction
 
-  // A reset point is a marker line "reset ing_rst_n", "reset rst_n" or "reset both"
+  // A reset point is a marker line "reset ing_rst_n", "reset rst_n" or "reset both". One
+  // that ends in "at N ns" is applied N ns after the ingress edge that takes the beat before it.
+  function automatic longint reset_point_offset(string text);
+    string name;
+    real   offset;
+    if ($sscanf(text, "reset %s at %f ns", name, offset) != 2 || offset < 0.0
+        || text != $sformatf("reset %s at %0.1f ns", name, offset))
+      return -1;
+    return longint'(offset * 1000.0);
+  endfunction
+
   function automatic int reset_point_kind(string text);
+    string name;
+    real   offset;
+    if (reset_point_offset(text) >= 0) begin
+      void'($sscanf(text, "reset %s at %f ns", name, offset));
+      text = {"reset ", name};
+    end
     if (text == "reset ing_rst_n")
       return ResetIng;
     if (text == "reset rst_n")
@@ -408,9 +425,17 @@ module sailor_bpi_tb;
             end
             item_kind.push_back(ItemHold);
             item_arg.push_back(hold);
+          end else if (text.len() >= 6 && text.substr(0, 5) == "reset " && reset_point_kind(text) == 0) begin
+            fail($sformatf("%s:%0d: unparsed line '%s'", path, line_number, line));
+            continue;
           end else if (reset_point_kind(text) != 0) begin
             item_kind.push_back(ItemReset);
             item_arg.push_back(reset_point_kind(text));
+            if (reset_point_offset(text) >= 0) begin
+              if (item_kind.size() < 2 || item_kind[item_kind.size() - 2] != ItemBeat)
+                fail($sformatf("%s:%0d: a reset at a time must follow a beat", path, line_number));
+              reset_offset_ps[item_kind.size() - 1] = reset_point_offset(text);
+            end
             if (in_burst)
               burst_cut[burst] = 1'b1;
             in_burst = 1'b0;
@@ -1000,9 +1025,12 @@ module sailor_bpi_tb;
         return;
       end
 
-      // Frame caught by a reset: closed early, lost, or cut by a core reset
-      if (frame_has_status[flow][frame] && position < data_beats) begin
-        status = exp_beats[flow_beats[flow][frame_start[flow][frame] + data_beats]];
+      // Frame caught by a reset: closed early, lost, or cut by a core reset.
+      // A frame that the reset closes after all its beats may see a gap
+      // instead, where the block never took the header of the cut segment.
+      status = exp_beats[flow_beats[flow][frame_start[flow][frame] + frame_length[flow][frame] - 1]];
+      if (frame_has_status[flow][frame] && (position < data_beats
+          || (position == data_beats && status.data[63:60] inside {CodeSequenceGap, CodeTruncated}))) begin
         if (close_status_fits(seen, status)) begin
           $display("[%0t] flow %03h: frame of expected line %0d closed after %0d beats by %016h", $time, flow,
                    exp_line[flow_beats[flow][frame_start[flow][frame]]], position, seen.data);
@@ -1450,10 +1478,20 @@ module sailor_bpi_tb;
       wait (!reset_active);
       if (i != skip) begin
         $display("[%0t] reset point: %s", $time, marks[item_line_mark(i)]);
-        #1.234;
-        fork
-          pulse_reset(item_arg[i], min_reset_ps, 0);
-        join_none
+
+        // A timed point meets the last beat on its way through the block, so
+        // the frames it may cut are checked as in the sweep
+        if (reset_offset_ps.exists(i)) begin
+          #(reset_offset_ps[i] / 1000.0);
+          fork
+            pulse_reset(item_arg[i], min_reset_ps, item_arg[i]);
+          join_none
+        end else begin
+          #1.234;
+          fork
+            pulse_reset(item_arg[i], min_reset_ps, 0);
+          join_none
+        end
         // The ingress side may still take beats for three ing_clk edges after
         // rst_n falls, and drops them with the FIFO, so the next beat is
         // offered only once those edges have passed
@@ -1506,6 +1544,7 @@ module sailor_bpi_tb;
     item_kind.delete();
     item_arg.delete();
     item_line.delete();
+    reset_offset_ps.delete();
     beats.delete();
     beat_item.delete();
     beat_burst.delete();

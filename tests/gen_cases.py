@@ -116,6 +116,16 @@ class Case:
         else:
             self.block.reset_core()
 
+    def reset_at(self, name, offset_ns):
+        # The model sees the reset at idle, and the testbench accepts the other outcomes
+        self.comment(f"apply {name} {offset_ns:.1f} ns after the ingress edge that takes the beat above")
+        self.marker(f"reset {name} at {offset_ns:.1f} ns")
+        self.block.drain()
+        if name == "ing_rst_n":
+            self.block.reset_ingress()
+        else:
+            self.block.reset_core()
+
     # configuration
 
     def ldkey(self, said, parity, cipher=0, segment=model.KEY_SEGMENT, beats=5, key=None, iv=None):
@@ -1230,6 +1240,23 @@ def resets_ingress():
     stray.segment()
     case.actkey(said, 3)
     case.drain()
+
+    # Each reset restarts the FIFO at slot 0, so a first segment of 16 beats puts the unbound
+    # flow's beat in slot 0 and the cut header in slot 1. That beat carries the header's
+    # sequence number and ing_last, so a parser that went on with the header after the clear
+    # would close the segment quietly and continue the frame into the next one.
+    case.marker("segment headers met by the reset while the parser reads their context")
+    for step in range(16):
+        case.reset("ing_rst_n")
+        case.add(first, 200, 2)
+        first.segment(15 * 8)
+        case.wait(40)
+        case.burst(model.segment_header(first.sequence, stray.sid), stray.channel, stray.index)
+        first.segment(0, cut=True)
+        case.reset_at("ing_rst_n", 100.0 + 2.0 * step)
+        case.add(first, 64, 2)
+        first.segment()
+        case.drain()
     return case
 
 
@@ -1301,6 +1328,20 @@ def resets_core(name, reset, seed):
     first.segment()
     second.segment()
     case.drain()
+
+    # The offsets span the cycle in which egress takes the segment end and writes the
+    # flow's context back
+    case.marker("write-back of a segment end met by the reset")
+    for step in range(16):
+        case.add(first, 300, 2)
+        first.segment(150)
+        case.reset_at(reset, 148.0 + 2.0 * step)
+        first.lose(first.pending)
+        case.bind(first.index, said)
+        case.actkey(said, 2)
+        case.add(first, 64, 2)
+        first.segment()
+        case.drain()
     return case
 
 
