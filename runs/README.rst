@@ -565,3 +565,15 @@ fast one for hold.
      - -0.027
      - \-
      - slack: one endpoint (``eco.rst``)
+   * - s9
+     - r17, at fb18323
+     - all, stopped after 21 checks
+     - \+0.0015
+     - \+0.092
+     - the machine ran out of memory beside a CI run, and the command was stopped
+   * - s10
+     - r17, at fb18323
+     - all
+     - \+0.0015
+     - \+0.092
+     - SIGNOFF PASS; mutants 26 of 30 and 18 of 20 (``signoff_r17.rst``)

@@ -38,6 +38,12 @@ rules, as a release over 10,000 cells does. The run wrote
    PASS  rtl          7 of 7 items passed, 1934 s
    SIGNOFF PASS sailor_bpi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+The run was repeated on the same layout at commit ``fb18323``, whose bench
+adds the timed reset points, alone on the machine (a first attempt beside a
+CI run was stopped when the machine ran out of memory). It gave SIGNOFF PASS
+again, with the same layout figures, mutants 26 of 30 and 18 of 20, and
+coverage of 98.4% of lines and 96.0% of branches.
+
 Notes that the run printed and that stand as limits of what it checked: the
 equivalence and RTL checks compare with ``scan_en`` and ``scan_mode`` at 0 and
 leave the scan outputs out; the RTL check rests 83 of 47,303 compare points
