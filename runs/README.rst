@@ -567,7 +567,7 @@ fast one for hold.
      - slack: one endpoint (``eco.rst``)
    * - s9
      - r17, at fb18323
-     - all, stopped after 21 checks
+     - all, stopped after 17 checks
      - \+0.0015
      - \+0.092
      - the machine ran out of memory beside a CI run, and the command was stopped
