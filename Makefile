@@ -250,16 +250,23 @@ model:
 	$(MAKE) -C model/murphi model
 
 # The whole sign-off of both revisions on their routed layouts, with the
-# project's own scripts. The DES revision's checks compare its layout with
-# the base's, so the base goes first.
-.PHONY: signoff-revision
+# project's own scripts and the hand-off views. The DES revision's checks
+# compare its layout with the base's, so the base goes first. A release run
+# holds both to the release bars, with nothing left open.
+SIGNOFF_ARGS ?=
+
+.PHONY: signoff-revision release
 signoff:
 	$(MAKE) signoff-revision REVISION=base
 	$(MAKE) signoff-revision REVISION=des
 
+release:
+	$(MAKE) signoff SIGNOFF_ARGS=--release
+
 signoff-revision: flow equiv xcheck scan-shift
 	$(MAKE) floorplan-check
-	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) views
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 include ci.mk
 include tools/views.mk

@@ -1,0 +1,70 @@
+Hand-off views of the base (r17)
+================================
+
+``make views FLOW_VARIANT=r17`` built every hand-off view from r17's final
+database and DEF in about a minute: GDS, the netlist with and without supply
+pins, the LEF abstract, Liberty at three corners, SPEF at three corners, SDC
+for ``func`` and ``shift``, the timing reports and the pin table. r17's final
+database is the base's byte for byte (``base``, signed off in s11), so these
+views are the base's.
+
+Each Liberty is written in a session of its own, with that corner's cell and
+SRAM views alone and from the constraints without the driving cell on the
+ports, so that no corner's delays and no input slew of the constraints enter
+another corner's model. The script then times the same ports on the same
+layout with the block's own constraints and extraction, and sets every arc of
+the model beside the block's figure (``reports/liberty_vs_block_<corner>.txt``).
+
+Liberty against the block
+-------------------------
+
+Every arc differs from the block's own timing by exactly what the model
+leaves to the chip's constraints, and by nothing else: the setup arcs by the
+clock's setup uncertainty (0.23 ns on ``clk``, 0.29 ns on ``ing_clk``), the
+hold arcs by the hold uncertainty (0.05 ns), and the clock-to-output arcs by
+the 5% OCV derate, early arcs 5% shorter and late arcs 5% longer in the
+block's timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc (count)
+     - slow, block less model (ns)
+     - typical
+     - fast
+   * - setup (86)
+     - +0.230 to +0.290
+     - +0.230 to +0.290
+     - +0.230 to +0.290
+   * - hold (86)
+     - +0.050
+     - +0.050
+     - +0.050
+   * - clock to output, early (87)
+     - -0.202 to -0.087 (0.950 of the model)
+     - -0.128 to -0.057
+     - -0.086 to -0.039
+   * - clock to output, late (87)
+     - +0.108 to +0.199 (1.049 of the model)
+     - +0.068 to +0.128
+     - +0.047 to +0.086
+
+A chip that times the block's Liberty with the same uncertainty and 5% OCV
+therefore sees the block's own port slack. The comparison is a report, not a
+check that fails. Nothing in these views rests on a typical-only SRAM model,
+since the kit gives the SRAMs' Liberty at all three corners; the fast corner
+pairs the cells at -40 C with the SRAMs' view at -55 C, the only fast view
+of the SRAMs that the kit has.
+
+Other views
+-----------
+
+The timing reports read sign-off's slack to within 1.6 ps in every mode and
+corner (``func`` slow +0.0013 ns against +0.0015 ns in s11). The LEF abstract
+was checked against the final DEF (213 pins for 213 ports, PASS), and the
+rule that makes it was seen to fail on a copy without ``clk``. The GDS is
+compared byte for byte with the layout's. The written netlists, SDC and pin
+table are not checked on their own.
+
+The DES revision's views were not built, since its layout does not route
+clean (``des.rst``).
