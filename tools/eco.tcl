@@ -18,15 +18,9 @@ port_buffers sg13g2_buf_4
 # worst path 80 ps worse than sign-off did, where the nominal rules read it
 # 0.64 ns better, so no setup margin is kept. Both corners get the slow
 # corner's capacitance, which flatters hold at the fast one: hold keeps
-# 0.1 ns in hand. A revision may keep a setup margin (ECO_SETUP_MARGIN): the
-# DES revision's worst parser paths read 0.2 ns worse at sign-off's
-# extraction than here.
+# 0.1 ns in hand.
 set_extraction_rules_file $::env(ECO_RULES)
-set setup_margin 0.0
-if {[info exists ::env(ECO_SETUP_MARGIN)]} {
-    set setup_margin $::env(ECO_SETUP_MARGIN)
-}
-repair_routed_timing -setup_margin $setup_margin -hold_margin 0.1 -extract_args {-lef_res}
+repair_routed_timing -setup_margin 0.0 -hold_margin 0.1 -extract_args {-lef_res}
 
 # Fill again, then the figures of the repaired layout
 filler_placement $::env(FILL_CELLS)
