@@ -3,14 +3,13 @@
 
 include $(FLOW_DIR)/config.mk
 
-# The DES lanes are 14% larger, and the middle band and the pocket below its
-# east end carry more wires than the base's (runs/des.rst). Sized at the
-# base's 72% the five regions reached 200 um from the west edge, and global
-# routing found 20 tracks too few for the wires that cross the band west of
-# them; at 78% the wires moved into bank 1's channel, which lacked 134. At
-# 75% the band routes once Metal3 keeps 60% of its tracks for the router
-# rather than 50%, and a gap of 80 um east of the lanes opens a way down to
-# egress for the lanes' results.
-export LANE_DENSITY = 0.75
+# The DES lanes are 14% larger, and what their regions take from the band
+# the other units lose (runs/des.rst). Packed to 80%, the lanes start 340 um
+# from the west edge and the other units are placed at a density of 0.80,
+# against 0.77 in the base and 0.86 with the lanes at 75%; at 85% the lanes
+# themselves no longer route.
+# Metal3 keeps 60% of its tracks for the router rather than 50%, and a gap
+# of 80 um east of the lanes opens a way down to egress for their results.
+export LANE_DENSITY = 0.80
 export METAL3_ADJUSTMENT = 0.40
 export LANE_EAST_GAP = 80
