@@ -1932,6 +1932,93 @@ def des_resets():
         case.reset_at("ing_rst_n", 5.0 + 25.0 * step)
         first.segment()
         case.drain()
+
+    # A reset at idle starts the FIFO at slot 0, so a segment of n full beats leaves its
+    # last beat in slot n - 1 (mod 16), held when the timed reset comes. Slots 0 to 5 are
+    # reached on a second lap, which keeps every segment at 7 beats or more.
+    for slot in range(16):
+        beats = slot + 1 if slot >= 6 else slot + 17
+        case.marker(f"DES segment ended at the pins with its last beat in FIFO slot {slot}")
+        case.reset("ing_rst_n")
+        case.add(first, 1518, 3)
+        case.add(first, 64, 3)
+        first.segment(8 * (beats - 1))
+        case.reset_at("ing_rst_n", 5.0)
+        first.segment()
+        case.drain()
+
+    # The discarded burst leaves its first beat in slot 0 and its last in the given slot,
+    # outside the range that the clear drops from the segment cut behind it
+    stray = case.flow(0x036, said, bind=False)
+    for slot in range(16):
+        case.marker(f"DES segment cut by ing_rst_n after a burst ending in FIFO slot {slot}")
+        case.reset("ing_rst_n")
+        case.burst(model.segment_header(stray.sequence, stray.sid, None) + case.rng.randbytes(8 * slot),
+                   stray.channel, stray.index)
+        case.drain()
+        case.add(first, 1518, 3)
+        case.add(first, 64, 3)
+        first.segment(8 * 6, cut=True)
+        case.reset_at("ing_rst_n", 5.0)
+        first.segment()
+        case.drain()
+    return case
+
+
+def des_padding():
+    case = Case("des_padding", 207, "short residuals that start late in a beat, live and replayed from the quarantine",
+                "des")
+    des_said, aes_said = 0x1C, 0x1E
+    for said, cipher in ((des_said, 1), (aes_said, 0)):
+        case.load_key(said, 0, cipher)
+        case.load_key(said, 1, cipher)
+        case.actkey(said, 2)
+    des_flow = case.flow(0x0B2, des_said)
+    aes_flow = case.flow(0x0B5, aes_said)
+    case.drain()
+
+    # The second segment starts `start` bytes before the residual, so its first payload
+    # beat holds the end of the last block and then the residual from byte `start` on.
+    def late_residuals(flow, block, key_sequence, follow):
+        for residual in range(1, 8):
+            for start in range(1, 9 - residual):
+                case.add(flow, 12 + block + residual, key_sequence)
+                if follow:
+                    case.add(flow, 64, key_sequence)
+                flow.segment(payload_cut(0, 12 + block) - start)
+                flow.segment()
+
+    for flow, block, name in ((des_flow, 8, "DES"), (aes_flow, 16, "AES")):
+        case.marker(f"{name} residuals of 1 to 7 bytes from beat byte 1 to 7, last in their segment")
+        late_residuals(flow, block, 2, False)
+        case.marker(f"{name} residuals of 1 to 7 bytes from beat byte 1 to 7, a MAC header behind them")
+        late_residuals(flow, block, 2, True)
+
+    case.marker("residuals of 1 to 7 bytes after a block and after the clear bytes alone, back to back")
+    for flow, block in ((des_flow, 8), (aes_flow, 16)):
+        for residual in range(1, 8):
+            case.add(flow, 12 + block + residual, 2)
+        case.add(flow, 18, 2)
+        case.add(flow, 19, 2)
+        flow.segment()
+
+    # Each round holds at most 7 PDUs, under the key sequence of parity 1 that is not
+    # active yet, and the ACTKEY behind them replays them.
+    for flow, block, said, name in ((des_flow, 8, des_said, "DES"), (aes_flow, 16, aes_said, "AES")):
+        case.marker(f"held {name} PDUs with residuals from beat byte 1 to 7, replayed")
+        key_sequence = 3
+        for residual in range(1, 8):
+            for start in range(1, 9 - residual):
+                case.add(flow, 12 + block + residual, key_sequence)
+                flow.segment(payload_cut(0, 12 + block) - start)
+                flow.segment()
+            case.add(flow, 64, 2)
+            flow.segment()
+            case.actkey(said, key_sequence)
+            case.drain()
+            key_sequence = 1 if key_sequence == 3 else 3
+    case.drain()
+    require_empty(case)
     return case
 
 
@@ -1939,7 +2026,7 @@ def main():
     builders = [workload, latency, latency_split, errors, quarantine, config, context, resets_ingress,
                 lambda: resets_core("resets_core", "rst_n", 108),
                 lambda: resets_core("resets_both", "both", 109),
-                des_mixed, des_only, des_latency, des_cbc, des_keys, des_resets, lambda: config("des")]
+                des_mixed, des_only, des_latency, des_cbc, des_keys, des_resets, lambda: config("des"), des_padding]
     print(f"{'case':16} {'beats':>7} {'egress':>7} {'statuses':>8}")
     for builder in builders:
         name, beats, egress, statuses = builder().write()

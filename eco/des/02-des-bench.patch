@@ -1,6 +1,6 @@
 diff -ruN pristine_tb/tb/README.rst tbwork/tb/README.rst
 --- pristine_tb/tb/README.rst	2026-12-26 05:25:11.000000000 +0000
-+++ tbwork/tb/README.rst	2026-12-26 05:42:15.781081803 +0000
++++ tbwork/tb/README.rst	2026-12-26 14:30:55.453607298 +0000
 @@ -23,7 +23,8 @@
    +test=reset_sweep
    +test=random_start +case=config +verilator+rand+reset+2 +verilator+seed+5
@@ -11,7 +11,7 @@ diff -ruN pristine_tb/tb/README.rst tbwork/tb/README.rst
  ``+show_blocks`` prints where each block ends in the stimulus and its latency, and ``+stall_cycles=N`` and
  ``+time_limit_us=N`` change the watchdog and the time limit.
  
-@@ -58,6 +59,53 @@
+@@ -58,6 +59,57 @@
       - The config case from a random state of every register and memory (in Verilator only when built with
         ``--x-initial unique``, see below). No output is judged before the reset has acted.
  
@@ -26,7 +26,7 @@ diff -ruN pristine_tb/tb/README.rst tbwork/tb/README.rst
 +  +test=errors
 +  +test=quarantine +case=quarantine,des_keys
 +  +test=config +case=des_config
-+  +test=context +case=context,des_cbc
++  +test=context +case=context,des_cbc,des_padding
 +  +test=backpressure +case=context,des_cbc +seed=3
 +  +test=resets +case=resets_ingress,resets_core,resets_both,des_resets
 +  +test=reset_sweep
@@ -55,17 +55,21 @@ diff -ruN pristine_tb/tb/README.rst tbwork/tb/README.rst
 +   * - resets
 +     - The three reset cases and ``des_resets``: each reset cutting a DES frame in mid-block at idle, and each reset
 +       timed 40 to 100 ns after the beat that completes a DES block, which spans the parser's start of that segment
-+       and the block's time in its lane.
++       and the block's time in its lane. Further timed ingress resets come 5 ns after a DES segment whose last beat
++       sits in each of the FIFO's 16 slots, and after a segment cut behind a discarded burst that ended in each slot,
++       so that the close of the frame depends on every slot's entry.
 +   * - quarantine, context, backpressure
 +     - The base's cases followed by ``des_keys`` (held DES PDUs replayed, a SAID changing cipher between keys with
 +       PDUs held, key loads during DES traffic, a frame keeping its cipher when its parity is reloaded with the other
 +       one, a DES timeout) and ``des_cbc`` (segments cut at every byte of a DES block, short final blocks, AES and
-+       DES frames in one flow).
++       DES frames in one flow). The context run also plays ``des_padding``, residuals of 1 to 7 bytes that start at
++       beat byte 1 to 7, for DES and AES, live and replayed from the quarantine, with a MAC header or nothing behind
++       them.
 +
  Checks in every run
  -------------------
  
-@@ -100,9 +148,11 @@
+@@ -100,9 +152,11 @@
  
  The latency of a block runs from the second core edge after the ingress edge that takes the beat holding its last byte
  to the core edge at which egress hands over its last plaintext beat. The testbench follows each flow's bytes through
@@ -80,7 +84,7 @@ diff -ruN pristine_tb/tb/README.rst tbwork/tb/README.rst
  
  Resets away from idle
  ---------------------
-@@ -139,7 +189,8 @@
+@@ -139,7 +193,8 @@
  -------
  
  ``tb/bench.mk`` builds and runs every run (``BENCH_RUNS`` selects some) and prints each run's time, verdict and figures.
@@ -90,7 +94,7 @@ diff -ruN pristine_tb/tb/README.rst tbwork/tb/README.rst
  
  .. list-table::
     :header-rows: 1
-@@ -170,7 +221,10 @@
+@@ -170,7 +225,14 @@
  - The timed reset points are placed for the specification's clock periods. At other periods the runs still pass, but
    the points may miss the moments that they are meant to meet.
  - A ``TRUNCATED`` close after a reset that meets a segment still being parsed may carry the frame's full fields, where
@@ -101,11 +105,15 @@ diff -ruN pristine_tb/tb/README.rst tbwork/tb/README.rst
 +  one: it falls 40 ns after a short segment that continues a frame of the segment just before it on the same flow.
 +  The block was seen to close that frame with its key sequence and length there, and the run fails on it. The same
 +  stimulus with AES keys gives that close on the base revision too, at 20 ns.
++- Surviving mutant 11 of the gearbox, bit 4 of the source index stuck at 0, cannot be seen at the ports. An index
++  of 16 or more wraps into the beat only at positions past the field (for example positions 9 and up with no bytes
++  carried and a take from byte 7), and no later stage reads those bytes, so ``des_padding`` plays that traffic and
++  still passes with the mutant.
  - Egress's write-back valid flag loses only its reset value in the surviving mutant 95: its next edge loads 0 while
    the core is in reset, and its readers are held in reset until then, so no reset of the specified length shows it.
 diff -ruN pristine_tb/tb/bench.mk tbwork/tb/bench.mk
 --- pristine_tb/tb/bench.mk	2026-12-26 05:25:11.000000000 +0000
-+++ tbwork/tb/bench.mk	2026-12-26 05:31:16.479140802 +0000
++++ tbwork/tb/bench.mk	2026-12-26 14:01:00.647227634 +0000
 @@ -3,6 +3,7 @@
  #   make -f tb/bench.mk bench-verilator            every run in Verilator, built as sign-off builds it
  #   make -f tb/bench.mk bench-sim                  every run in the four-state simulator
@@ -143,7 +151,7 @@ diff -ruN pristine_tb/tb/bench.mk tbwork/tb/bench.mk
 +bench_plusargs_des_latency := +test=latency +case=latency,latency_split,des_latency
 +bench_plusargs_des_quarantine := +test=quarantine +case=quarantine,des_keys
 +bench_plusargs_des_config := +test=config +case=des_config
-+bench_plusargs_des_context := +test=context +case=context,des_cbc
++bench_plusargs_des_context := +test=context +case=context,des_cbc,des_padding
 +bench_plusargs_des_backpressure := +test=backpressure +case=context,des_cbc +seed=3
 +bench_plusargs_des_resets := +test=resets +case=resets_ingress,resets_core,resets_both,des_resets
 +bench_plusargs_des_random_start := +test=random_start +case=des_config +verilator+rand+reset+2 +verilator+seed+5
@@ -176,7 +184,7 @@ diff -ruN pristine_tb/tb/bench.mk tbwork/tb/bench.mk
  	rm -rf $(BENCH_BUILD)/verilator $(BENCH_BUILD)/*.log $(BENCH_BUILD)/*.f $(BENCH_BUILD)/*.result
 diff -ruN pristine_tb/tb/sailor_bpi_tb.sv tbwork/tb/sailor_bpi_tb.sv
 --- pristine_tb/tb/sailor_bpi_tb.sv	2026-12-26 05:25:11.000000000 +0000
-+++ tbwork/tb/sailor_bpi_tb.sv	2026-12-26 05:31:05.546990769 +0000
++++ tbwork/tb/sailor_bpi_tb.sv	2026-12-26 14:18:20.389973201 +0000
 @@ -169,6 +169,7 @@
    int        track_event_blocks[$];
    int        track_event_block_count[$];

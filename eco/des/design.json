@@ -74,7 +74,7 @@
       "+test=errors",
       "+test=quarantine +case=quarantine,des_keys",
       "+test=config +case=des_config",
-      "+test=context +case=context,des_cbc",
+      "+test=context +case=context,des_cbc,des_padding",
       "+test=backpressure +case=context,des_cbc +seed=3",
       "+test=resets +case=resets_ingress,resets_core,resets_both,des_resets",
       "+test=reset_sweep",
