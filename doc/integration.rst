@@ -8,14 +8,15 @@ hands the plaintext frames to the upstream MAC, each closed by a status word. It
 southwest corner.
 
 The block comes in two revisions with the same ports, outline, pins, SRAM placement and grid. The base decrypts
-AES-128 and is signed off. The DES revision, the final RTL drop, also decrypts 56-bit DES-CBC, and its layout does not
-route clean yet. Every make target takes ``REVISION=base`` (the default) or ``REVISION=des``, and ``make views``
+AES-128 and is signed off. The DES revision, the final RTL drop, also decrypts 56-bit DES-CBC; its layout routes clean
+but is not signed off, since it misses setup by 0.209 ns and two other checks (README). Every make target takes ``REVISION=base`` (the default) or ``REVISION=des``, and ``make views``
 writes the hand-off views of that revision's routed layout into ``build/views/base`` or ``build/views/des``. The
 folder is named after ``FLOW_VARIANT``, which defaults to the revision name.
 
 The views quoted here were built by ``make views FLOW_VARIANT=r17`` into ``build/views/r17`` from run r17. The base's
 own layout (``base``, signed off in run s11) has r17's final database byte for byte, and its GDS differs from r17's
-only in the date fields of its records. The DES revision has no routed layout, so ``build/views/des`` can't be built.
+only in the date fields of its records. The DES revision's views were built the same way from its layout d19 into
+``build/views/des``, and their timing carries its setup miss.
 
 Ports
 -----
@@ -180,9 +181,8 @@ from it.
 
 In the routed base, chains 0 to 12 on ``clk`` hold 1,003 or 1,004 flops each and chains 13 to 15 on ``ing_clk`` 457
 each, and the scan shift simulation of the routed netlist (``tests/scan_shift``) shifts all 14,420 flops through on
-their own clocks (README, Targets and results). In the DES revision the floorplan check at global routing of d12
-found 16 chains of 457 to 1,027 flops with all 14,712 flops on a chain and each chain on its planned clock. Its shift
-has not been simulated.
+their own clocks (README, Targets and results). In the DES revision's routed netlist (d19) chains 0 to 12 hold 1,026
+or 1,027 flops and chains 13 to 15 hold 457, and the same simulation shifts all 14,721 flops through.
 
 Supplies and grid
 -----------------
@@ -259,8 +259,9 @@ block does not promise beyond them. ``egr_ready`` has the least, because it hold
 Base and DES revision
 ---------------------
 
-The two revisions have the same 211 ports, pins and pin order. The floorplan check at global routing of d12 found the
-DES revision's outline, pins and SRAM placement equal to the base's final DEF, and both use ``flow/pdn.tcl``. At the
+The two revisions have the same 211 ports, pins and pin order. The floorplan check and sign-off's frozen check found
+the DES revision's outline, pins, pin order and SRAM placement equal to the base's final DEF (d19, s13), and both use
+``flow/pdn.tcl``. At the
 ports they differ only where the DES cipher appears (interface document, sections Configuration packets and Egress).
 
 .. list-table::
@@ -287,14 +288,17 @@ ports they differ only where the DES cipher appears (interface document, section
      - 6,549.1 Mbps on AES. DES alone gives 4,535.2 Mbps, and ``ing_ready`` is then low part of the time
    * - slack, setup at slow and hold at fast
      - setup +0.0015 ns in ``func`` and +1.354 ns in ``shift``, hold +0.092 ns, after sign-off's extraction (s11)
-     - setup -0.449 ns and hold +0.100 ns at global routing on estimated wires (d12). Not timed after routing
+     - setup -0.209 ns in ``func`` and +1.338 ns in ``shift``, hold +0.086 ns, after sign-off's extraction (s13)
    * - clock tree
      - 3.10 ns latency, 0.357 ns skew (s11)
-     - 2.75 to 2.83 ns latency, 77 ps skew at a register, as the tree builder reported (d12)
+     - 3.41 ns latency, 0.522 ns skew, port skew 0.264 ns (s13)
 
-Detailed routing of d12 left 470 violations and the ECO stage 241 at best, so the DES revision has no routed layout,
-no parasitics, no views and no sign-off (``signoff/pending``). Until it has, the base's abstract and pin table can
-stand in for the chip's floorplan, because outline, pins and grid script are the same.
+The DES revision's layout d19 routes clean, and sign-off's run on it (s13) passed DRC, LVS, IR drop (0.16% at
+191.2 mW) and the frozen check, but it misses setup by 0.209 ns inside the parser, ten slew and capacitance pins and
+the reset crossing check (``signoff/pending``). Its views are therefore those of a layout that is not signed off. Its
+port budgets are the base's, and every port meets them in its views: ``egr_ready`` has the least setup slack, 0.49 ns
+at the slow corner against 0.96 ns in the base, and ``egr_data`` the least hold slack, 0.071 ns at the fast corner
+against 0.130 ns.
 
 Views
 -----

@@ -55,11 +55,24 @@ the layout runs; ``signoff.csv`` holds the figures of the last whole one, as
    * - ``signoff_r17.rst``
      - s7 on r17
      - the full sign-off run of the design's result: SIGNOFF PASS
+   * - ``extraction.rst``
+     - r17
+     - the flow's final timing on sign-off's own extraction
+   * - ``des.rst``
+     - d1 to d22, s13
+     - the DES revision's layout: lane packing, the parser's block size, routed clean on d19, and its sign-off misses
+   * - ``views.rst``
+     - views of r17 and d19
+     - the hand-off views, Liberty against the block's own timing
+   * - ``release.rst``
+     - s12
+     - the base's release run: SIGNOFF PASS with nothing open
 
 Pictures: ``r0_congestion.png`` (``channels.rst``) and ``r9_congestion.png``
 map the router's crowded gcell edges before and after; ``r9_placement.png``
-shows the placement of r9 by unit (``route.rst``), and ``layout.png`` that
-of r17, the design's result, which the top-level README shows.
+shows the placement of r9 by unit (``route.rst``), ``layout.png`` that
+of r17, the design's result, which the top-level README shows, and
+``des_layout.png`` that of d19, the DES revision's layout (``des.rst``).
 
 Figures
 -------
@@ -617,6 +630,87 @@ whose synthesis gives the same netlist.
      - 187 tracks
      - \-
      - \-
+   * - d14
+     - as d12, lanes at 80%
+     - global route (failed)
+     - \-
+     - \-
+     - \-
+     - 215 tracks in bank 1's channel
+     - \-
+     - \-
+   * - d15
+     - as d12, west mouths open to cells at 40%
+     - global route (failed)
+     - \-
+     - \-
+     - \-
+     - 231 tracks in bank 1's channel
+     - \-
+     - \-
+   * - d16
+     - d14 and d15 together
+     - global route (failed)
+     - \-
+     - \-
+     - \-
+     - 197 tracks in bank 1's channel
+     - \-
+     - \-
+   * - d17
+     - d12's global routes, the router's off-track option
+     - detailed route, stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - 633 at pass 122, as d12
+     - \-
+   * - d18
+     - as d12, response multiplexer west of bank 1's upper row
+     - global route
+     - -0.118
+     - -0.3
+     - \+0.102
+     - 0 / 8,969
+     - \-
+     - \-
+   * - d19
+     - parser with its block size as a register, lanes at 80% (``eco/des/config.mk``)
+     - final, sign-off (s13)
+     - -0.209 after routing (\+0.129 at global route)
+     - -7.2
+     - \+0.086
+     - 1 edge / 10,048
+     - 0
+     - 63.1% at global route
+   * - d20
+     - as d19, cells at the corner held to 40%
+     - global route (failed)
+     - \-
+     - \-
+     - \-
+     - 166 tracks in bank 1's channel
+     - \-
+     - \-
+   * - d21
+     - as d19, placement not timing-driven
+     - placement (failed)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1,487 sites short
+   * - d22
+     - as d19, lanes at 85%
+     - global route (failed)
+     - \-
+     - \-
+     - \-
+     - 265 tracks between lanes 3 and 4
+     - \-
+     - \-
 
 Sign-off runs
 -------------
@@ -701,3 +795,16 @@ fast one for hold.
      - \+0.092
      - SIGNOFF PASS, 29 checks; die area 6,316,056 um2 against its goal; mutants 26 of 30 and 18 of 20, the same
        survivors as s10; 37 minutes at ``-j 6`` beside layout runs
+   * - s12
+     - base, the sources of 443be59 (unchanged since c9f7610), with ``--release``
+     - all, release bars
+     - \+0.0015
+     - \+0.092
+     - SIGNOFF PASS, 30 checks, nothing open (``release.rst``); 43 minutes at ``-j 6`` beside layout runs
+   * - s13
+     - d19, the DES revision's layout
+     - all
+     - -0.209
+     - \+0.086
+     - FAIL: crossings (the parser's reset bypass), electrical (10 pins), record (no DES row yet); slack open;
+       27 checks pass, frozen, routing, DRC, LVS and IR among them (``des.rst``)

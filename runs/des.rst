@@ -21,7 +21,7 @@ Runs
 ----
 
 d1 placed the lanes as the base does, each region sized for 72% packing.
-The lane regions then reached from 200 um to the east edge, against 425 um in
+The lane regions then reached from 200 um to the east edge, against 415 um in
 the base. Placement measured 61.96% by the floorplan check (the target is
 64%, within a point), and the outline, pins and all 14 SRAMs equalled r17's
 final DEF. Global routing passed with one crowded gcell edge, and the repair
@@ -107,6 +107,156 @@ fill and job paths back to the base's depth in synthesis) moved the cells so
 that global routing failed again, 187 tracks short in the middle band
 (d13), and was not taken.
 
+Where d12 fails (d14 to d22)
+----------------------------
+
+400 of d12's 470 violations lie in one square of 150 um at the lower west
+corner of bank 1's upper row (x 450 to 600 um, y 1400 to 1550 um), on
+Metal2 to Metal5, and global routing named the same place its tightest
+(149% of what detailed routing can fill at (446, 1483) um). Of the 473 nets
+whose routes cross the gcells there, 301 have every pin in the logic west of
+the context store, so the corner is crowded by that logic's own wires, not by
+wires that pass. The cells there stand at 90 to 120% in bins of 20 um,
+among them about 970 buffers that timing repair put on the parser's late
+paths. The cause is the room left to the units outside the lanes: with the
+lanes 14% larger their regions reach 165 um from the west edge, against
+415 um in the base, and the placer has to pack the other units at a uniform
+density of 0.86, against 0.77 in r17 (its message GPL-0302), and timing-
+driven placement then raised that target to 1.03.
+
+The runs after d12 each gave those units room, or the corner wiring room,
+in a different way, and were judged at global routing (the router's
+estimate of tracks over 115% of what detailed routing fills, which was
+6,523 for d1, which routed clean, and 11,714 for d12):
+
+- d14: lanes packed to 80%, which takes the units' density to 0.81. The
+  corner stays the tightest place, and global routing fails in bank 1's
+  channel, where 1,363 nets must cross a window of 605 x 194 um that has
+  1,148 tracks.
+- d15 and d16: the two west mouths of the context channels open to cells up
+  to 40% (alone, and with d14's packing). Cells in the mouths add wires to
+  bank 1's channel, which fails again (1,379 and 1,345 nets for 1,148
+  tracks).
+- d17: d12's own global routes, detailed routing with the router's
+  off-track option, which the global router's warning that upper layers are
+  routed off their tracks suggested. The counts were d12's pass for pass
+  (633 at pass 122, after 34 minutes), and it was stopped.
+- d18: the context store's response multiplexer moved from the mouth of
+  bank 1's channel to a column west of bank 1's upper row, so that bank 0's
+  wires end there instead of turning round the corner. Global routing
+  passes, with 8,969 tracks over 115%, but the corner stays the tightest
+  place (148%).
+- d19: the parser with its block size as a register (the change that d13
+  tried at 75%) and lanes packed to 80%. Setup at global routing is
+  +0.129 ns, against -0.449 ns on d12, and global routing passes with
+  10,048 tracks over 115%; the corner is still the tightest place (150%).
+- d20: d19 with the cell density at the corner held to 40% over 90 x 125 um.
+  Global routing fails in bank 1's channel again (1,314 nets for 1,148
+  tracks), and the tightest place moves to the corner above egress.
+- d21: d19 with placement that is not timing-driven. The repair after it
+  adds more buffers, and detailed placement fails 1,487 sites short.
+- d22: lanes packed to 85%, which gives the other units the base's density
+  (0.76), but the lanes themselves then fail global routing between lanes 3
+  and 4 (3,740 nets for 3,475 tracks), with 15,178 tracks over 115%.
+
+The placement settings alone only moved the shortage between the corner,
+bank 1's channel, the lanes and the corner above egress: the DES revision
+has 3 to 5% less routing room than its wires want in the base's outline and
+SRAM placement, in the lanes and outside them alike. Of the runs that passed
+global routing, d19 also had the parser's late paths mended, and it was
+taken on through detailed routing, where it closed:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 96552.   (first round)
+   ...
+   [INFO DRT-0199]   Number of violations = 490.
+   [INFO DRT-0199]   Number of violations = 153.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   Elapsed time: 53:52.19[h:]min:sec. CPU time: user 4972.01 sys 35.64 (154%). Peak memory: 4798456KB.
+
+Its global routes were no better than d12's by the router's estimate (10,048
+tracks over 115% against 11,714, the corner still at 150%), so that estimate
+did not tell the two apart. What differs is the placement that the parser's
+shorter paths allow: setup at global routing is +0.129 ns instead of
+-0.449 ns, timing repair put 1,778 fewer buffers on the die (43,762 against
+45,540), 142 fewer of them in the corner, and the lanes at 80% leave the
+other units a density of 0.80 instead of 0.86. d19 is the DES revision's
+layout: its settings are those of ``eco/des/config.mk`` and its parser that
+of ``eco/des``, and the layout does not depend on the thread count (the same
+run at 3 and at 8 threads gave the same global-routing database, byte for
+byte).
+
+Timing and sign-off of d19 (s13)
+--------------------------------
+
+.. image:: des_layout.png
+   :width: 600
+
+d19's routed layout, one pixel a cell (``flow/placement_map.py`` on its final
+DEF): the lanes (blue) start 340 um from the west edge, and the ingress FIFO
+(yellow), key table logic (orange), quarantine (cyan), parser (red) and
+scheduler (green) fill the west.
+
+
+After the ECO stage (its own extraction read -0.01 ns), fill and the GDS,
+the flow's final timing, which is sign-off's extraction, gave -0.209 ns of
+setup at the slow corner in ``func`` (TNS -7.16 ns over 109 endpoints),
++1.338 ns in ``shift`` and +0.086 ns of hold at the fast corner. The worst
+paths run from the parser's block-shape register, which the parser change
+added, through about 35 cells to the parser's queue write data, and the
+queue registers get their clock 0.50 ns before the shape register does:
+
+.. code-block:: text
+
+   3.645 ^ u_parser.shape[5]$_DFFE_PP0P_/CLK      (launch clock)
+   3.144 + 7.692 ^ u_parser.q_write[111]$_DFFE_PP_/CLK   (capture clock)
+  -0.209   slack (VIOLATED)
+
+Two attempts followed on d19's routed database. A setup margin of 0.25 ns
+in the ECO stage made it much worse at sign-off's extraction (-0.793 ns,
+TNS -73.0 ns), as margins did on the base (``eco.rst``), and was taken out
+again. Two buffers in series before the clock pins of the 143 queue
+registers, on their 32 leaf nets, rerouted clean and gave -0.162 ns (TNS
+-0.97 ns), the worst paths then ending at the parser's end count
+(``ends_sent``), which also launches paths that meet by only a little:
+delaying it as well gave -0.245 ns. That trial was not kept, so d19's layout
+is the one that sign-off judged.
+
+Sign-off's whole run on d19 (s13, 58 minutes at ``-j 5``) passed 27 checks,
+among them frozen (pins, pin order and outline equal to the base's final
+DEF), routing (0 violations), DRC, LVS, IR drop (0.16%), power (191.2 mW on
+the AES workload), gatesim, equivalence and mutants (26 of 30, 18 of 20).
+It failed three, besides the slack that ``signoff/pending`` lists:
+
+.. code-block:: text
+
+   FAIL  crossings    6 of 7 items passed, 462 s
+         fail reset/rst_n: rst_n to u_parser.alloc_answered: stage 1 of 2 (u_parser.alloc_answered)
+         must feed one flip-flop of its own clock and nothing else, ...
+   FAIL  electrical   9 of 19 items passed, 966 s
+         fail slew/func/slow_1p08V_125C: 8 pins over; worst _076831_/B1 3.303 ns (at most 2.507)
+         fail capacitance/func/slow_1p08V_125C: 2 pins over; worst rebuffer20262/Y 767.1 fF (at most 600)
+   OPEN  slack        41 of 42 items passed, 974 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL sailor_bpi-des (not signed off): 27 passed; failed: crossings, electrical, record; open: slack
+
+The crossings failure comes from synthesis. The parser's reset comes from
+its reset synchronizer, whose scan bypass is ``scan_mode ? rst_n_in :
+stage2``, and with the core synchronizer's bypass folded in, synthesis
+mapped it as NAND2(stage2, rst_n), NAND2(scan_mode, rst_n) and
+NAND2(stage2, !scan_mode) into a NAND3: the same function, but with the
+consensus term that carries the raw ``rst_n`` past ``scan_mode`` at 0, so
+the check finds ``rst_n`` reaching 103 parser flops. The base's synthesis
+kept a mux2 there and passes. The electrical misses are ten pins at the
+lower west corner of bank 1's upper row (x 470 to 650 um, y 1340 to
+1610 um), the crowded corner, whose nets detailed routing detoured after the
+ECO's repair had sized their drivers. The record failure only says that the
+DES revision had no row in ``signoff.csv`` yet; a run with ``--record``
+wrote it. So the DES revision is not signed off: its misses are listed in
+``signoff/pending`` with these causes.
+
 .. list-table::
    :header-rows: 1
 
@@ -180,3 +330,48 @@ that global routing failed again, 187 tracks short in the middle band
      - fails, 187 tracks short in the middle band
      - not reached
      - not taken
+   * - d14
+     - 80%
+     - fails, 215 tracks short in bank 1's channel
+     - not reached
+     - \-
+   * - d15
+     - 75%, west mouths open to cells at 40%
+     - fails, 231 tracks short in bank 1's channel
+     - not reached
+     - \-
+   * - d16
+     - 80%, west mouths at 40%
+     - fails, 197 tracks short in bank 1's channel
+     - not reached
+     - \-
+   * - d17
+     - as d12
+     - d12's routes
+     - \-
+     - detailed routing with the router's off-track option, the same as d12 pass for pass; stopped
+   * - d18
+     - 75%, response multiplexer west of bank 1's upper row
+     - passes
+     - -0.118
+     - corner still the tightest place; not routed
+   * - d19
+     - 80%, parser with its block size as a register
+     - passes
+     - \+0.129
+     - detailed routing closed, 0 violations in 54 minutes; the DES revision's layout
+   * - d20
+     - as d19, cells at the corner held to 40%
+     - fails, 166 tracks short in bank 1's channel
+     - not reached
+     - \-
+   * - d21
+     - as d19, placement not timing-driven
+     - not reached
+     - not reached
+     - detailed placement 1,487 sites short
+   * - d22
+     - 85%, parser as d19
+     - fails, 265 tracks short between lanes 3 and 4
+     - not reached
+     - \-

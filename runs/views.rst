@@ -1,5 +1,5 @@
-Hand-off views of the base (r17)
-================================
+Hand-off views (r17 and d19)
+============================
 
 ``make views FLOW_VARIANT=r17`` built every hand-off view from r17's final
 database and DEF in about a minute: GDS, the netlist with and without supply
@@ -66,5 +66,14 @@ rule that makes it was seen to fail on a copy without ``clk``. The GDS is
 compared byte for byte with the layout's. The written netlists, SDC and pin
 table are not checked on their own.
 
-The DES revision's views were not built, since its layout does not route
-clean (``des.rst``).
+DES revision (d19)
+------------------
+
+``make views REVISION=des`` built the same views from d19, the DES
+revision's routed layout, which is not signed off (``des.rst``). Its Liberty
+differs from the block's own timing in the same way: setup arcs by +0.230 to
++0.290 ns, hold arcs by +0.050 ns, clock-to-output arcs by the 5% derate
+(early -0.218 to -0.082 ns and late +0.101 to +0.216 ns at the slow corner).
+Its LEF abstract passed the same check (213 pins for 213 ports), and its
+timing reports read -0.212 ns of setup in ``func`` at the slow corner,
+against -0.209 ns in s13.
