@@ -249,7 +249,9 @@ mapped it as NAND2(stage2, rst_n), NAND2(scan_mode, rst_n) and
 NAND2(stage2, !scan_mode) into a NAND3: the same function, but with the
 consensus term that carries the raw ``rst_n`` past ``scan_mode`` at 0, so
 the check finds ``rst_n`` reaching 103 parser flops. The base's synthesis
-kept a mux2 there and passes. The electrical misses are ten pins at the
+kept a mux2 there and passes. A synthesis that kept every reset synchronizer
+as a module of its own gave the same form inside the module, so the mux must
+come as a kit cell in the synchronizer's wrapper. The electrical misses are ten pins at the
 lower west corner of bank 1's upper row (x 470 to 650 um, y 1340 to
 1610 um), the crowded corner, whose nets detailed routing detoured after the
 ECO's repair had sized their drivers. The record failure only says that the
