@@ -186,7 +186,25 @@ $(LAYOUT_RESULTS)/5_4_eco.odb: $(LAYOUT_RESULTS)/5_3_fillcell.odb $(ECO_RULES) $
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath tools/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco ECO_RULES=$(abspath $(ECO_RULES))
 	test -s $@
 
-$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_4_eco.odb
+# Slew and capacitance repaired on sign-off's parasitics, in the functional
+# mode. The DES revision's crowded corner west of bank 1 has the ECO's last
+# reroute detour nets whose drivers it had sized (runs/des.rst). The base is
+# signed off without this stage, so its route stays the ECO's.
+ifeq ($(REVISION),des)
+ROUTED_STAGE := 5_5_electrical
+else
+ROUTED_STAGE := 5_4_eco
+endif
+
+$(LAYOUT_RESULTS)/5_5_electrical.odb: $(LAYOUT_RESULTS)/5_4_eco.odb $(TIMING_DIR)/5_4_eco_slow.spef \
+		$(TIMING_DIR)/5_4_eco_fast.spef $(FLOW_SDC) $(FLOW_CONFIGS) flow/eco_electrical.tcl
+	rm -f $@
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/eco_electrical.tcl) RUN_LOG_NAME_STEM=5_5_electrical \
+	    ECO_INPUT=5_4_eco.odb ECO_SDC=$(abspath $(FLOW_SDC)) ECO_SLEW_MARGIN=10 \
+	    ECO_SPEF_SLOW=$(abspath $(TIMING_DIR)/5_4_eco_slow.spef) ECO_SPEF_FAST=$(abspath $(TIMING_DIR)/5_4_eco_fast.spef)
+	test -s $@
+
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/$(ROUTED_STAGE).odb
 	cp $< $@
 	$(LAYOUT_MAKE) do-5_route.sdc
 
