@@ -496,42 +496,9 @@ foreach name $lane_names width $widths {
     set x [expr {$x + $width + $halo}]
 }
 
-# The slot write bus from the parser to the quarantine (SLOT_WRITE_REGIONS,
-# DES revision). Placed freely, the parser's write register follows its
-# readers to the south-east, and the parser's write data logic, 35 gates
-# deep, then drives a wire across the die (d19, d24). Held beside the parser
-# alone, it sends the bus into the south channel from the west, which lacks
-# the tracks (d25). So the parser's register stands in the band west of the
-# lanes, the quarantine's input register at the channel's east mouth, and
-# the bus crosses the die between the two.
-proc flops_matching {pattern} {
-    set flops {}
-    foreach inst [$::block getInsts] {
-        if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
-            lappend flops $inst
-        }
-    }
-    return $flops
-}
-
-proc unit_region {name box cells} {
-    set region [odb::dbRegion_create $::block region_$name]
-    odb::dbBox_create $region {*}[lmap value $box { um $value }]
-    set group [odb::dbGroup_create $region group_$name]
-    foreach inst $cells {
-        $group addInst $inst
-    }
-    utl::info FLW 908 "floorplan: region $name, [llength $cells] cells in [join [lmap value $box { format %.0f $value }] { }] um"
-}
-
+# The slot write bus of the DES revision
 if {[info exists ::env(SLOT_WRITE_REGIONS)] && $::env(SLOT_WRITE_REGIONS)} {
-    set lanes_west [expr {$::core_urx - $lane_east_gap - $lanes_width}]
-    unit_region parser_write [list $::core_llx $band_bottom [expr {$lanes_west - $halo}] $band_top] \
-        [flops_matching {u_parser.q_write*}]
-    lassign [row_box $quarantine_rams] - - - quarantine_top
-    lassign [row_box $key_rams] - key_bottom
-    unit_region quarantine_input [list [expr {$south_east + $halo}] [expr {$quarantine_top + $halo}] $::core_urx \
-        [expr {$key_bottom - $halo}]] [flops_matching {u_quarantine.input_*}]
+    source $::env(FLOW_DIR)/slot_write.tcl
 }
 
 # Figures that the pin script reads
