@@ -118,8 +118,7 @@ $(LAYOUT_RESULTS)/1_synth.odb: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1
 	$(LAYOUT_MAKE) do-1_synth
 
 $(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_RESULTS)/1_synth.odb $(FLOW_CONFIGS) \
-		flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl flow/pdn.tcl flow/tracks.tcl flow/routing_layers.tcl \
-		$(if $(filter des,$(REVISION)),flow/slot_write.tcl)
+		flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl flow/pdn.tcl flow/tracks.tcl flow/routing_layers.tcl
 	$(LAYOUT_MAKE) do-floorplan
 
 $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/2_floorplan.odb $(FLOW_CONFIGS) flow/scan_stitch.tcl flow/place.tcl flow/ports.tcl

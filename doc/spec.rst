@@ -554,3 +554,9 @@ frame's header burst was already queued may carry the frame's full fields where 
 alone (reached with egress held, so that the parser falls behind the pins). The DES revision also shortens the
 parser's paths from the FIFO head and its fill count, which its block size had lengthened, by keeping each phase's
 block size and field room in registers.
+
+Two more changes of the DES revision come from its layout. Each reset synchronizer's scan bypass is the kit's mux
+cell, because synthesis of the DES netlist folded the bypass into gates with the term ``rst_n_in & stage2``, which
+passes the raw reset with ``scan_mode`` low. The parser's slot write register loads whenever it is free, as the job
+register does, rather than on the late ``write_load``, whose enable reached all of its bits on the worst paths of the
+first DES layout.

@@ -496,11 +496,6 @@ foreach name $lane_names width $widths {
     set x [expr {$x + $width + $halo}]
 }
 
-# The slot write bus of the DES revision
-if {[info exists ::env(SLOT_WRITE_REGIONS)] && $::env(SLOT_WRITE_REGIONS)} {
-    source $::env(FLOW_DIR)/slot_write.tcl
-}
-
 # Figures that the pin script reads
 set ::floorplan_band [list $band_bottom $band_top]
 set ::floorplan_south_west $south_west

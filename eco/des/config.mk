@@ -13,7 +13,3 @@ include $(FLOW_DIR)/config.mk
 export LANE_DENSITY = 0.80
 export METAL3_ADJUSTMENT = 0.40
 export LANE_EAST_GAP = 80
-
-# The slot write bus runs between a register beside the parser and one at
-# the south channel's east mouth (flow/floorplan.tcl, runs/des.rst)
-export SLOT_WRITE_REGIONS = 1
