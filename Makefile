@@ -65,7 +65,13 @@ DES_SOURCES := $(DES_DIR)/src
 DES_PATCHES := $(sort $(wildcard eco/des/*.patch))
 DES_STAMP := $(DES_DIR)/patched.stamp
 
-$(DES_STAMP): $(DES_PATCHES) $(wildcard rtl/* tb/* tests/unit/*)
+# The list of patches, rewritten only when it changes, so that a patch taken
+# out of the series also makes the sources again
+DES_LIST := $(DES_DIR)/patches.txt
+$(shell mkdir -p $(DES_DIR) && echo $(DES_PATCHES) > $(DES_LIST).new && \
+    { cmp -s $(DES_LIST).new $(DES_LIST) && rm $(DES_LIST).new || mv $(DES_LIST).new $(DES_LIST); })
+
+$(DES_STAMP): $(DES_LIST) $(DES_PATCHES) $(wildcard rtl/* tb/* tests/unit/*)
 	rm -rf $(DES_DIR)/new
 	mkdir -p $(DES_DIR)/new/tests $(DES_SOURCES)
 	cp -r rtl tb $(DES_DIR)/new/
