@@ -192,22 +192,34 @@ $(LAYOUT_RESULTS)/5_4_eco.odb: $(LAYOUT_RESULTS)/5_3_fillcell.odb $(ECO_RULES) $
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath tools/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco ECO_RULES=$(abspath $(ECO_RULES))
 	test -s $@
 
-# Slew and capacitance repaired on sign-off's parasitics, in the functional
-# mode. The DES revision's crowded corner west of bank 1 has the ECO's last
-# reroute detour nets whose drivers it had sized (runs/des.rst). The base is
-# signed off without this stage, so its route stays the ECO's.
+# Two stages of the DES revision on sign-off's parasitics. The parser's slot
+# write register stands beside its readers in the south-east, 2.5 mm from its
+# write data logic, and takes its clock two delay cells later (5_5_skew).
+# Then slew and capacitance are repaired in the functional mode, since the
+# crowded corner west of bank 1 has the ECO's last reroute detour nets whose
+# drivers it had sized (5_6_electrical, runs/des.rst). The base is signed off
+# without them, so its route stays the ECO's.
 ifeq ($(REVISION),des)
-ROUTED_STAGE := 5_5_electrical
+ROUTED_STAGE := 5_6_electrical
 else
 ROUTED_STAGE := 5_4_eco
 endif
 
-$(LAYOUT_RESULTS)/5_5_electrical.odb: $(LAYOUT_RESULTS)/5_4_eco.odb $(TIMING_DIR)/5_4_eco_slow.spef \
-		$(TIMING_DIR)/5_4_eco_fast.spef $(FLOW_SDC) $(FLOW_CONFIGS) flow/eco_electrical.tcl
+$(LAYOUT_RESULTS)/5_5_skew.odb: $(LAYOUT_RESULTS)/5_4_eco.odb $(TIMING_DIR)/5_4_eco_slow.spef \
+		$(TIMING_DIR)/5_4_eco_fast.spef $(FLOW_CONFIGS) flow/clock_skew.tcl
 	rm -f $@
-	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/eco_electrical.tcl) RUN_LOG_NAME_STEM=5_5_electrical \
-	    ECO_INPUT=5_4_eco.odb ECO_SDC=$(abspath $(FLOW_SDC)) ECO_SLEW_MARGIN=10 \
-	    ECO_SPEF_SLOW=$(abspath $(TIMING_DIR)/5_4_eco_slow.spef) ECO_SPEF_FAST=$(abspath $(TIMING_DIR)/5_4_eco_fast.spef)
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/clock_skew.tcl) RUN_LOG_NAME_STEM=5_5_skew \
+	    SKEW_INPUT=5_4_eco.odb SKEW_REGISTERS='u_parser.q_write*' SKEW_EXCLUDE='*q_write_valid*' \
+	    SKEW_CELL=sg13g2_dlygate4sd3_1 SKEW_STAGES=2 SKEW_HOLD_MARGIN=0.05 \
+	    SKEW_SPEF_SLOW=$(abspath $(TIMING_DIR)/5_4_eco_slow.spef) SKEW_SPEF_FAST=$(abspath $(TIMING_DIR)/5_4_eco_fast.spef)
+	test -s $@
+
+$(LAYOUT_RESULTS)/5_6_electrical.odb: $(LAYOUT_RESULTS)/5_5_skew.odb $(TIMING_DIR)/5_5_skew_slow.spef \
+		$(TIMING_DIR)/5_5_skew_fast.spef $(FLOW_SDC) $(FLOW_CONFIGS) flow/eco_electrical.tcl
+	rm -f $@
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/eco_electrical.tcl) RUN_LOG_NAME_STEM=5_6_electrical \
+	    ECO_INPUT=5_5_skew.odb ECO_OUTPUT=5_6_electrical.odb ECO_SDC=$(abspath $(FLOW_SDC)) ECO_SLEW_MARGIN=10 \
+	    ECO_SPEF_SLOW=$(abspath $(TIMING_DIR)/5_5_skew_slow.spef) ECO_SPEF_FAST=$(abspath $(TIMING_DIR)/5_5_skew_fast.spef)
 	test -s $@
 
 $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/$(ROUTED_STAGE).odb

@@ -1,4 +1,4 @@
-# Slew and capacitance repair on sign-off's parasitics (5_5_electrical)
+# Slew and capacitance repair on sign-off's parasitics (5_6_electrical)
 #
 # The ECO stage before this one extracts with the layout tool's own
 # extractor, and its last reroute can detour nets after it has sized their
@@ -49,7 +49,7 @@ proc changed_cells { } {
 # repair changes no cell is written as it came.
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-set output $::env(RESULTS_DIR)/5_5_electrical.odb
+set output $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
 if { [llength [changed_cells]] == 0 } {
     puts "electrical repair: no cell changed"
     write_db $output
@@ -94,7 +94,7 @@ foreach {name net} [array get rerouted] {
 puts "electrical repair: [llength $changed] cells new, resized or moved, [array size rerouted] nets routed again"
 
 global_route -end_incremental
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_electrical_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/[file rootname $::env(ECO_OUTPUT)]_drc.rpt -verbose 1]
 # A further call goes on from the wires that the last one left, and closes
 # what the first call leaves in the crowded corner. Rerouted nets can break
 # the antenna rules again.
