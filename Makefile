@@ -200,7 +200,7 @@ $(LAYOUT_RESULTS)/5_4_eco.odb: $(LAYOUT_RESULTS)/5_3_fillcell.odb $(ECO_RULES) $
 # drivers it had sized (5_6_electrical, runs/des.rst). The base is signed off
 # without them, so its route stays the ECO's.
 ifeq ($(REVISION),des)
-ROUTED_STAGE := 5_6_electrical
+ROUTED_STAGE := 5_7_electrical
 else
 ROUTED_STAGE := 5_4_eco
 endif
@@ -220,6 +220,17 @@ $(LAYOUT_RESULTS)/5_6_electrical.odb: $(LAYOUT_RESULTS)/5_5_skew.odb $(TIMING_DI
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/eco_electrical.tcl) RUN_LOG_NAME_STEM=5_6_electrical \
 	    ECO_INPUT=5_5_skew.odb ECO_OUTPUT=5_6_electrical.odb ECO_SDC=$(abspath $(FLOW_SDC)) ECO_SLEW_MARGIN=10 \
 	    ECO_SPEF_SLOW=$(abspath $(TIMING_DIR)/5_5_skew_slow.spef) ECO_SPEF_FAST=$(abspath $(TIMING_DIR)/5_5_skew_fast.spef)
+	test -s $@
+
+# A second round, since the first one's reroute can lengthen a neighbouring
+# net in the same corner (d28: an inverter left with 0.36 pF and a 2.27 ns edge)
+$(LAYOUT_RESULTS)/5_7_electrical.odb: $(LAYOUT_RESULTS)/5_6_electrical.odb $(TIMING_DIR)/5_6_electrical_slow.spef \
+		$(TIMING_DIR)/5_6_electrical_fast.spef $(FLOW_SDC) $(FLOW_CONFIGS) flow/eco_electrical.tcl
+	rm -f $@
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/eco_electrical.tcl) RUN_LOG_NAME_STEM=5_7_electrical \
+	    ECO_INPUT=5_6_electrical.odb ECO_OUTPUT=5_7_electrical.odb ECO_SDC=$(abspath $(FLOW_SDC)) ECO_SLEW_MARGIN=10 \
+	    ECO_SPEF_SLOW=$(abspath $(TIMING_DIR)/5_6_electrical_slow.spef) \
+	    ECO_SPEF_FAST=$(abspath $(TIMING_DIR)/5_6_electrical_fast.spef)
 	test -s $@
 
 $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/$(ROUTED_STAGE).odb
