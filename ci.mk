@@ -40,14 +40,16 @@ ci-build-base ci-build-des: ci-build-%:
 ci-check-base ci-check-des: ci-check-%:
 	$(MAKE) -j3 ci-revision-checks REVISION=$* THREADS=$(CI_THREADS)
 
-# The DES revision's detailed routing takes 54 minutes at 8 threads (d19,
-# runs/des.rst), and its ECO stage more, which together are about three
-# times CI's aim, so CI takes its layout through the clock tree and global
-# routing only: the early check on its placement, equivalence of the netlist
-# with the clock tree against the RTL, the floorplan check against the base's
-# outline, pins and SRAM placement, and the four-state reset check. Its routed
-# layout is checked by make signoff. The base goes through detailed routing,
-# the ECO and the routed layout's checks.
+# The DES revision's layout takes about 95 minutes from synthesis to its
+# final timing at 8 threads (d28, runs/des.rst): 29 of them in detailed
+# routing, and about 45 in the ECO and the three stages after it, each with an
+# extraction and a reroute. That is three times CI's aim, so CI takes its
+# layout through the clock tree and global routing only: the early check on
+# its placement, equivalence of the netlist with the clock tree against the
+# RTL, the floorplan check against the base's outline, pins and SRAM
+# placement, and the four-state reset check. Its routed layout is checked by
+# make signoff. The base goes through detailed routing, the ECO and the routed
+# layout's checks.
 ifeq ($(REVISION),des)
 CI_FLOW_TARGET := grt
 CI_LAYOUT_DEF := $(LAYOUT_RESULTS)/5_1_grt.def

@@ -59,20 +59,21 @@ the layout runs; ``signoff.csv`` holds the figures of the last whole one, as
      - r17
      - the flow's final timing on sign-off's own extraction
    * - ``des.rst``
-     - d1 to d22, s13
-     - the DES revision's layout: lane packing, the parser's block size, routed clean on d19, and its sign-off misses
+     - d1 to d28, s13, s15
+     - the DES revision's layout: lane packing, the parser's block size, routed clean on d19; s13's misses taken to
+       their causes, the slot write bus, the later clock and the electrical rounds on d28
    * - ``views.rst``
      - views of r17 and d19
      - the hand-off views, Liberty against the block's own timing
    * - ``release.rst``
-     - s12
-     - the base's release run: SIGNOFF PASS with nothing open
+     - s12, s14
+     - the base's release runs: SIGNOFF PASS with nothing open
 
 Pictures: ``r0_congestion.png`` (``channels.rst``) and ``r9_congestion.png``
 map the router's crowded gcell edges before and after; ``r9_placement.png``
 shows the placement of r9 by unit (``route.rst``), ``layout.png`` that
 of r17, the design's result, which the top-level README shows, and
-``des_layout.png`` that of d19, the DES revision's layout (``des.rst``).
+``des_layout.png`` that of d28, the DES revision's layout (``des.rst``).
 
 Figures
 -------
@@ -710,6 +711,60 @@ whose synthesis gives the same netlist.
      - \-
      - 265 tracks between lanes 3 and 4
      - \-
+     - \-
+   * - d23
+     - as d19, the reset bypass as the kit's mux cell
+     - global route (failed)
+     - \-
+     - \-
+     - \-
+     - 183 tracks in bank 1's channel
+     - \-
+     - \-
+   * - d24
+     - d23 and the slot write register loaded whenever free (``eco/des`` 04, 05)
+     - final, flow's timing
+     - -1.099
+     - -105.7
+     - \+0.045
+     - 0 / 10,487
+     - 0 (29 minutes)
+     - \-
+   * - d25
+     - d24, the slot write register in a region west of the lanes
+     - global route (failed)
+     - \-
+     - \-
+     - \-
+     - 281 tracks in the south channel
+     - \-
+     - \-
+   * - d26
+     - d25, and an input register of the quarantine at the south channel's east exit
+     - global route (failed)
+     - \-
+     - \-
+     - \-
+     - 26 tracks in the south channel
+     - \-
+     - \-
+   * - d27
+     - d26 with that register at the foot of the band
+     - global route (failed)
+     - \-
+     - \-
+     - \-
+     - 210 tracks in the middle band
+     - \-
+     - \-
+   * - d28
+     - d24's sources and settings, then 5_5_skew and two rounds of 5_*_electrical (``des.rst``)
+     - final, sign-off (s15)
+     - -0.515
+     - -46.3
+     - \+0.110
+     - 0 / 10,487
+     - 0
      - \-
 
 Sign-off runs

@@ -377,3 +377,154 @@ wrote it. So the DES revision is not signed off: its misses are listed in
      - fails, 265 tracks short between lanes 3 and 4
      - not reached
      - \-
+
+The misses of s13 (d23 to d28)
+------------------------------
+
+Each of s13's three misses was taken to its cause, and every change was laid
+out from synthesis with ``make flow REVISION=des``.
+
+Crossings. The parser's reset synchronizer now instantiates the kit's mux
+cell for its scan bypass (``eco/des/04-reset-bypass-cell.patch``), so the
+netlist carries ``sg13g2_mux2_1`` with ``scan_mode`` at its select, as the
+base's synthesis happened to give. The RTL function is the same, and the DES
+sources check passes on it (design, bench, coverage, mutants). d23 is d19
+with this patch alone: the netlist moved enough that global routing failed in
+bank 1's channel again, as d14, d16 and d20 had:
+
+.. code-block:: text
+
+   [WARNING GRT-1285] 1331 nets must cross the edge of the area from (1310.4, 1332.0) to
+   (1915.2, 1526.4) um, but at these settings the router counts 1148 tracks across it
+
+Of the nets with a pin in that window, most run between bank 1's SRAMs and
+the context store's logic, through repair buffers in the channel (1,302 on
+d23 against 1,081 on d19), so the channel is full in both and the netlist's
+small changes decide which side of its capacity a run lands on.
+
+Setup. d19's worst paths ended at the parser's slot write register, whose
+enable came from the late ``write_load`` decision. The register now loads
+whenever it is free, as the job register does
+(``eco/des/05-parser-write-register.patch``). d24, with both patches, routed
+clean in 29 minutes, but its setup at the slow corner was -1.099 ns on the
+same register: its 143 flops stand at the south-east beside their readers,
+the quarantine's staging registers, 2.5 mm from the parser's write data
+logic, which is about 35 gates deep, and the data reaches them through
+2.4 ns of wire and a clock 0.66 ns early. d19's register stood in the same
+place (median x 2,889 um against 2,872), so the placement, not the enable,
+is the cause, and d19's -0.209 ns was a better draw of the same wires.
+
+Three placements of the write bus were tried, each judged at global
+routing:
+
+- d25: the parser's register in a region west of the lanes, beside the
+  parser. The bus then entered the south channel from the west, where its
+  SRAMs' wires and the traffic between egress and the west units already
+  fill it: 1,907 nets for 1,626 tracks.
+- d26: as d25, with a second register at the quarantine's input (one cycle
+  more on slot writes, which the staging register already allows) in a
+  region at the channel's east exit, so that the bus would cross the die
+  between two registers and enter from the east. Global routing still took
+  the bus through the channel: 1,838 nets for 1,812 tracks.
+- d27: the quarantine's input register at the foot of the band above the
+  east exit, where d24's bus had run. The bus then crossed the lanes, and
+  the middle band failed: 3,685 nets for 3,475 tracks, 5,494 gcell edges
+  short.
+
+So the bus fits in this outline only where the placer puts it by itself, and
+the DES revision keeps d24's RTL and floorplan. The input register and the
+regions were taken out again.
+
+Closure on the routed layout (d28)
+----------------------------------
+
+d28 is d24 built again by ``make flow REVISION=des`` at 8 threads; its
+database after the ECO equals d24's, DEF for DEF, though d24 ran at 6. Three
+stages follow the ECO on the DES revision only, each on the parasitics that
+``flow/extract.tcl`` gives, as sign-off extracts them.
+
+The first (``flow/clock_skew.tcl``, 5_5_skew) clocks the parser's slot write
+register later. Its outputs only go to the quarantine's staging registers
+beside it, which leaves time on that side, so two ``sg13g2_dlygate4sd3_1``
+cells on each of its 54 clock leaf nets move that time to the input side.
+The scan paths into the register then missed hold, which the stage repairs
+on the same parasitics in the layout mode of the constraints (226 hold
+buffers, 47 cells resized); 616 nets were routed again, clean after the
+second router call.
+
+The other two (``flow/eco_electrical.tcl``, 5_6_electrical and
+5_7_electrical) time the layout in the functional mode as sign-off does and
+repair slew and capacitance with 10% margin, then route the changed nets
+again with further router calls until nothing is left. The first round found
+sign-off's kind of misses (4 slew pins, worst 3.14 ns against 2.51, and 2
+capacitance pins), resized 28 cells and added 25 buffers, and its reroute in
+the crowded corner lengthened a neighbouring net: an inverter then drove
+0.36 pF with a 2.27 ns edge, and the worst setup path ran through it at
+-1.737 ns. The second round resized that inverter and 5 more cells and added
+3 buffers (21 nets routed again).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup, slow (ns)
+     - TNS (ns)
+     - hold, fast (ns)
+     - worst path
+   * - ECO (d24's database)
+     - -1.099
+     - -105.7
+     - \+0.045
+     - the parser's write data logic to its slot write register
+   * - 5_5_skew
+     - -0.513
+     - -44.9
+     - \+0.110
+     - the quarantine replay's job kind to lane 2's round key
+   * - 5_6_electrical
+     - -1.737
+     - -47.6
+     - \+0.110
+     - the key table's SRAM address to its write data, through the lengthened net
+   * - 5_7_electrical
+     - -0.515
+     - -46.3
+     - \+0.110
+     - as after 5_5_skew
+
+After the two rounds the worst paths are the quarantine replay's job
+register to the lanes' round keys and state (-0.515 ns, one register that
+feeds all five lanes across the band), the parser's fill count to its end
+count (-0.468 ns) and to its job register (-0.432 ns), and a lane's state to
+its result (-0.392 ns). These are the same families as the base's worst
+paths, which meet by 1.5 ps there; a lane 14% larger stretches each of them.
+A setup repair on sign-off's parasitics after the later clock was tried on
+d24's database and stopped: with a margin of 0.1 ns it resized 6,484 cells
+and added 2,834 buffers, and would have routed 19,863 nets again, where the
+base's round of that kind (e1, ``eco.rst``) already lost more in the reroute
+than it gained.
+
+Utilization. The floorplan check reads 62.64% on d28's routed layout
+(2.720 mm2 of cells), against the specification's 64% within a point. The
+DES cells' area is 7.2% over the base's 2.536 mm2, and d28's repairs placed
+fewer buffers than d19's, which read 63.1% at global routing. The miss is
+listed in ``signoff/pending``; no cells are added to reach the figure.
+
+Mutants. The patches changed the RTL's text, so the sign-off command drew
+other mutants of the DES sources. The check passes at the bars (the DES
+sources check, ``lock,design,bench,coverage,mutants``, on these patches) with
+five survivors, for which no test of the specified behaviour was written in
+this round:
+
+- 8: a bit of the quarantine timer's saturation compare, reached only by a
+  timeout near 49,151 units;
+- 24: the ingress reset synchronizer's bypass select stuck at 1, so that the
+  ingress flops leave reset at the release instead of two ``ing_clk`` edges
+  later. The interface gives no earliest edge for ``ing_ready`` after a
+  release, so no port check fails on it;
+- 29 and 95: the staging register's hit test (a write into a complete PDU's
+  slot, and the abort code of a stale descriptor);
+- 96: egress's write-back valid flag without its reset value, the base's
+  survivor 95.
+
+The base's draw is unchanged (survivors 8, 9, 23, 26, 94 and 95 in s14).

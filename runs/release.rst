@@ -1,5 +1,5 @@
-Release runs (s12)
-==================
+Release runs (s12, s14)
+=======================
 
 The release bars of the sign-off command (``signoff run ... --release``) fail
 any item that is open, so a release run passes only with nothing on
@@ -56,6 +56,32 @@ Its figures equal the README's, which come from s11 on the same layout:
    * - lines, branches, mutants
      - 98.4%, 96.0%, 26 of 30 and 18 of 20
      - 98.4%, 96.0%, 26 of 30 and 18 of 20
+
+s14 ran the same release bars after the DES revision's flow changes of this
+round (``make signoff-revision REVISION=base SIGNOFF_ARGS="--release -j 6"``
+at commit ``15234e0``). The floorplan script had changed and changed back,
+so make rebuilt the base from its floorplan; every stage's DEF came out equal
+to r17's, byte for byte, and the equivalence, four-state, scan-shift,
+floorplan and view steps ran again before the sign-off command. It took 37
+minutes at ``-j 6`` beside a DES layout run.
+
+.. code-block:: text
+
+   PASS  crossings    7 of 7 items passed, 255 s
+   PASS  electrical   19 of 19 items passed, 572 s
+   PASS  slack        42 of 42 items passed, 576 s
+   PASS  drc          3 of 3 items passed, 1567 s
+   PASS  lvs          11 of 11 items passed, 1574 s
+   PASS  ir           2 of 2 items passed, 1709 s
+   PASS  routing      6 of 6 items passed, 1878 s
+   PASS  mutants      2 of 2 items passed, 2177 s
+   SIGNOFF PASS sailor_bpi: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures are s12's to the last digit: setup +0.001535 ns (``func``,
+slow), hold +0.092153 ns (``func``, fast), setup +1.353884 ns (``shift``,
+slow), 174.97 mW, IR drop 0.17% (2.06 mV), clock latency 3.10 ns, skew
+0.357 ns, port skew 0.199 ns, lines 98.4%, branches 96.0%, mutants 26 of 30
+and 18 of 20 with the same six survivors.
 
 DES revision
 ------------

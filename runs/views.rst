@@ -1,5 +1,5 @@
-Hand-off views (r17 and d19)
-============================
+Hand-off views (r17, d19 and d28)
+=================================
 
 ``make views FLOW_VARIANT=r17`` built every hand-off view from r17's final
 database and DEF in about a minute: GDS, the netlist with and without supply
@@ -66,8 +66,8 @@ rule that makes it was seen to fail on a copy without ``clk``. The GDS is
 compared byte for byte with the layout's. The written netlists, SDC and pin
 table are not checked on their own.
 
-DES revision (d19)
-------------------
+DES revision (d19, d28)
+-----------------------
 
 ``make views REVISION=des`` built the same views from d19, the DES
 revision's routed layout, which is not signed off (``des.rst``). Its Liberty
@@ -77,3 +77,37 @@ differs from the block's own timing in the same way: setup arcs by +0.230 to
 Its LEF abstract passed the same check (213 pins for 213 ports), and its
 timing reports read -0.212 ns of setup in ``func`` at the slow corner,
 against -0.209 ns in s13.
+
+The views were built again from d28, the DES revision's present layout, by
+``make signoff-revision REVISION=des`` ahead of its sign-off run (s15). The
+Liberty again differs from the block only by the uncertainty and the derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc (count)
+     - slow, block less model (ns)
+     - typical
+     - fast
+   * - setup (86)
+     - +0.230 to +0.290
+     - +0.230 to +0.290
+     - +0.230 to +0.290
+   * - hold (86)
+     - +0.050
+     - +0.050
+     - +0.050
+   * - clock to output, early (87)
+     - -0.207 to -0.083 (0.950 of the model)
+     - -0.128 to -0.054
+     - -0.086 to -0.038
+   * - clock to output, late (87)
+     - +0.109 to +0.206 (1.049 of the model)
+     - +0.071 to +0.129
+     - +0.048 to +0.086
+
+Its timing reports read -0.517 ns of setup in ``func`` at the slow corner
+(TNS -46.70 ns) and +0.323 ns of hold there, against -0.515 ns in the flow's
+final timing. Its LEF abstract passed the check against the final DEF, and
+that check again failed on the copy without ``clk``. The views are those of a
+layout that is not signed off.
