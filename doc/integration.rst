@@ -9,13 +9,13 @@ southwest corner.
 
 The block comes in two revisions with the same ports, outline, pins, SRAM placement and grid. The base decrypts
 AES-128 and is signed off. The DES revision, the final RTL drop, also decrypts 56-bit DES-CBC; its layout routes clean
-but is not signed off, since it misses setup by 0.209 ns and two other checks (README). Every make target takes ``REVISION=base`` (the default) or ``REVISION=des``, and ``make views``
+but is not signed off, since it misses setup by 0.515 ns and the slew limit at one pin (README). Every make target takes ``REVISION=base`` (the default) or ``REVISION=des``, and ``make views``
 writes the hand-off views of that revision's routed layout into ``build/views/base`` or ``build/views/des``. The
 folder is named after ``FLOW_VARIANT``, which defaults to the revision name.
 
 The views quoted here were built by ``make views FLOW_VARIANT=r17`` into ``build/views/r17`` from run r17. The base's
 own layout (``base``, signed off in run s11) has r17's final database byte for byte, and its GDS differs from r17's
-only in the date fields of its records. The DES revision's views were built the same way from its layout d19 into
+only in the date fields of its records. The DES revision's views were built the same way from its layout d28 into
 ``build/views/des``, and their timing carries its setup miss.
 
 Ports
@@ -181,7 +181,7 @@ from it.
 
 In the routed base, chains 0 to 12 on ``clk`` hold 1,003 or 1,004 flops each and chains 13 to 15 on ``ing_clk`` 457
 each, and the scan shift simulation of the routed netlist (``tests/scan_shift``) shifts all 14,420 flops through on
-their own clocks (README, Targets and results). In the DES revision's routed netlist (d19) chains 0 to 12 hold 1,026
+their own clocks (README, Targets and results). In the DES revision's routed netlist (d28) chains 0 to 12 hold 1,026
 or 1,027 flops and chains 13 to 15 hold 457, and the same simulation shifts all 14,721 flops through.
 
 Supplies and grid
@@ -260,7 +260,7 @@ Base and DES revision
 ---------------------
 
 The two revisions have the same 211 ports, pins and pin order. The floorplan check and sign-off's frozen check found
-the DES revision's outline, pins, pin order and SRAM placement equal to the base's final DEF (d19, s13), and both use
+the DES revision's outline, pins, pin order and SRAM placement equal to the base's final DEF (d28, s15), and both use
 ``flow/pdn.tcl``. At the
 ports they differ only where the DES cipher appears (interface document, sections Configuration packets and Egress).
 
@@ -288,17 +288,19 @@ ports they differ only where the DES cipher appears (interface document, section
      - 6,549.1 Mbps on AES. DES alone gives 4,535.2 Mbps, and ``ing_ready`` is then low part of the time
    * - slack, setup at slow and hold at fast
      - setup +0.0015 ns in ``func`` and +1.354 ns in ``shift``, hold +0.092 ns, after sign-off's extraction (s11)
-     - setup -0.209 ns in ``func`` and +1.338 ns in ``shift``, hold +0.086 ns, after sign-off's extraction (s13)
+     - setup -0.515 ns in ``func`` and +0.626 ns in ``shift``, hold +0.110 ns, after sign-off's extraction (s15)
    * - clock tree
      - 3.10 ns latency, 0.357 ns skew (s11)
-     - 3.41 ns latency, 0.522 ns skew, port skew 0.264 ns (s13)
+     - 2.92 ns latency, 1.468 ns skew with the later clock at the parser's slot write register, port skew 0.306 ns
+       (s15)
 
-The DES revision's layout d19 routes clean, and sign-off's run on it (s13) passed DRC, LVS, IR drop (0.16% at
-191.2 mW) and the frozen check, but it misses setup by 0.209 ns inside the parser, ten slew and capacitance pins and
-the reset crossing check (``signoff/pending``). Its views are therefore those of a layout that is not signed off. Its
-port budgets are the base's, and every port meets them in its views: ``egr_ready`` has the least setup slack, 0.49 ns
-at the slow corner against 0.96 ns in the base, and ``egr_data`` the least hold slack, 0.071 ns at the fast corner
-against 0.130 ns.
+The DES revision's layout d28 routes clean, and sign-off's run on it (s15) passed DRC, LVS, IR drop (0.18% at
+190.1 mW), the reset crossings and the frozen check, but it misses setup by 0.515 ns on the lanes' job and key paths
+and inside the parser, and the slew limit at one pin (``signoff/pending``). Its views are therefore those of a
+layout that is not signed off.
+Its port budgets are the base's, and every port meets them in its views: ``egr_ready`` has the least setup slack,
+0.92 ns at the slow corner against 0.96 ns in the base, and the least hold slack, 0.137 ns at the fast corner, where
+the base's least is ``egr_data`` with 0.130 ns.
 
 Views
 -----

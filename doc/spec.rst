@@ -113,7 +113,7 @@ Size
 The plan put the block at about 105,000 cells: 87,000 for five lanes and 18,000 for the rest. The lanes came out
 close to that, and the rest at almost four times it. The table counts the cells of a synthesis that keeps each unit as a
 module of its own (``make cells``, the slow corner, SRAMs left out); synthesis across the units' borders saves about
-1% of these, and the flow's netlist has 147,125 cells in the base and 161,424 in the DES revision.
+1% of these, and the flow's netlist has 147,125 cells in the base and 161,495 in the DES revision.
 
 .. list-table::
    :header-rows: 1
@@ -124,50 +124,50 @@ module of its own (``make cells``, the slow corner, SRAMs left out); synthesis a
      - where the cells go
    * - ``sailor_lane`` x 5
      - 82,760 (16,552 a lane)
-     - 94,560 (18,912 a lane)
+     - 94,135 (18,827 a lane)
      - round and key step logic, four 128-bit registers; in the DES revision the double round, C and D and a wider
        state multiplexer
    * - ``quarantine``
      - 15,231
-     - 15,392
+     - 15,464
      - 16 descriptors with their flow, key and status fields, the ring pointers, the replay engine's job register
        and the slot data path
    * - ``scheduler``
      - 13,553
-     - 13,446
+     - 13,509
      - the order queue (16 entries of about 170 bits), the merge of the parser's and the replay's jobs and the
        dispatch to every lane
    * - ``key_table``
      - 11,907
-     - 13,621
+     - 13,639
      - the flag table (256 entries), two lookup ports with their key and IV registers, and the key schedule unit's
        two key steps a cycle with its cache; the DES revision's 256 cipher bits and their read
    * - ``parser``
      - 10,370
-     - 10,856
+     - 10,885
      - header checks and CRC-16, block assembly, the working context and the job register
    * - ``ing_fifo``
      - 6,235
-     - 6,335
+     - 6,407
      - 16 beats of 86 bits in flip-flops, written on ``ing_clk``
    * - ``egress``
      - 6,018
-     - 5,990
+     - 5,973
      - two CRC-32 units of 64 bits a beat, the write-back window and the output register
    * - ``ctx_store`` and the rest
      - 2,823
-     - 2,892
+     - 2,898
      - the banks' capture registers and the sweep; resets and wrappers at the top
    * - total
      - 148,897
-     - 163,092
+     - 162,910
      -
 
 The plan's 18,000 cells for the units around the lanes left out their registers: the order queue, the descriptors, the
 flag table, the FIFO storage and the wide key, IV and job registers hold 11,815 of the block's 14,420 flip-flops
 (the lanes 521 each), and each comes with its input multiplexer and, after scan insertion, a scan flop of 64 um2. Synthesis also keeps every register
 of the RTL under its own name, which adds about 5%. The planned size is therefore about 147,000 cells for the base at
-five lanes, 82,800 of them in the lanes, and about 162,000 for the DES revision (9.7% more, 83% of that in the lanes).
+five lanes, 82,800 of them in the lanes, and about 162,000 for the DES revision (9.8% more, 81% of that in the lanes).
 Five lanes are the fewest that keep up with ingress, so the sizing parameter stays at 5.
 
 Memories
@@ -541,6 +541,12 @@ regions would reach 165 um from the west edge and leave the units west of them t
 to 80%, and they end 80 um short of the east edge, which opens a way down to egress for their results. They then
 start 340 um from the west edge, against 415 um in the base. The layout records (``runs/des.rst``) give the runs that
 chose these figures and what each gave.
+
+The DES revision's clock tree is the base's, with one exception made on the routed layout: the parser's slot write
+register stands beside its readers in the south-east, 2.5 mm from its write data logic, and takes its clock through
+two delay cells on each of its 54 leaf nets, which gives its input paths the time that its short output paths to the
+quarantine's staging registers do not use. The tree's skew is therefore 1.47 ns in the DES revision, against 0.36 ns
+in the base.
 
 RTL freeze
 ----------

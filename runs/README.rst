@@ -863,3 +863,16 @@ fast one for hold.
      - \+0.086
      - FAIL: crossings (the parser's reset bypass), electrical (10 pins), record (no DES row yet); slack open;
        27 checks pass, frozen, routing, DRC, LVS and IR among them (``des.rst``)
+   * - s14
+     - base, rebuilt from its floorplan at c3f8b95 to r17's DEFs, with ``--release``
+     - all, release bars
+     - \+0.0015
+     - \+0.092
+     - SIGNOFF PASS, 30 checks, nothing open, figures equal to s12's (``release.rst``); 37 minutes at ``-j 6``
+   * - s15
+     - d28, the DES revision's layout, at 53b7ef0, with ``--record``
+     - all
+     - -0.515
+     - \+0.110
+     - 27 checks pass, crossings among them once its stale pending row is gone; slack (343 endpoints) and
+       electrical (1 slew pin) open (``des.rst``); 51 minutes at ``-j 6``, alone

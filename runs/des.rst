@@ -528,3 +528,39 @@ this round:
   survivor 95.
 
 The base's draw is unchanged (survivors 8, 9, 23, 26, 94 and 95 in s14).
+
+Sign-off of d28 (s15)
+---------------------
+
+``make signoff-revision REVISION=des`` ran the project's checks on d28 (the
+proofs of the netlists against the RTL, the four-state reset check, the scan
+shift of all 14,721 flops through the routed netlist, the floorplan check and
+the views) and then the sign-off command with ``--record``, in 51 minutes at
+``-j 6`` with nothing beside it:
+
+.. code-block:: text
+
+   FAIL  crossings    7 of 8 items passed, 401 s
+         fail pending/*: nothing fails under the pending row sailor_bpi-des:crossings: remove the row
+   OPEN  electrical   17 of 19 items passed, 956 s
+         fail slew/func/slow_1p08V_125C: 1 pins over; worst _066639_/A2 2.948 ns (at most 2.507)
+   OPEN  slack        41 of 42 items passed, 967 s
+         fail setup/func/slow_1p08V_125C: -0.51519 ns (at least 0), u_quarantine.u_replay.job_kind[2]$_DFFE_PP_/Q
+              to g_lane[2].u_lane.round_key[36]$_DFF_PN0_/D; 343 of 30619 endpoints miss, by 46.33 ns in all
+   PASS  frozen       3 of 3 items passed, 1230 s
+   PASS  drc          3 of 3 items passed, 2301 s
+   PASS  lvs          11 of 11 items passed, 2414 s
+   PASS  ir           2 of 2 items passed, 2750 s
+   PASS  routing      6 of 6 items passed, 2871 s
+   PASS  mutants      2 of 2 items passed, 3054 s
+   SIGNOFF FAIL sailor_bpi-des (not signed off): 27 passed; failed: crossings; open: slack, electrical
+
+The reset crossings pass with the mux cell: the only failing item says that
+the pending row of s13's miss is no longer needed, and the row is gone. The
+one slew pin is the input of a gate at (746, 1334) um, driven by a
+``buf_4`` at (514, 1576) um, in the corner west of bank 1's upper row, whose
+net the router took round the crowd; the second electrical round found it
+but no room there for a stronger driver (25 sites short). Against s13, hold
+rose from +0.086 to +0.110 ns, power fell from 191.2 to 190.1 mW, IR drop is
+0.18% (2.10 mV), and the clock tree reads 2.92 ns of latency and 1.47 ns of
+skew, the delay cells at the slot write register included.

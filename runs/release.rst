@@ -58,10 +58,10 @@ Its figures equal the README's, which come from s11 on the same layout:
      - 98.4%, 96.0%, 26 of 30 and 18 of 20
 
 s14 ran the same release bars after the DES revision's flow changes of this
-round (``make signoff-revision REVISION=base SIGNOFF_ARGS="--release -j 6"``
-at commit ``15234e0``). The floorplan script had changed and changed back,
-so make rebuilt the base from its floorplan; every stage's DEF came out equal
-to r17's, byte for byte, and the equivalence, four-state, scan-shift,
+round (``make signoff-revision REVISION=base SIGNOFF_ARGS="--release -j 6"``,
+started at commit ``c3f8b95``). The floorplan script had changed and changed back,
+so make rebuilt the base from its floorplan; its floorplan, routed and final
+DEFs came out equal to r17's, byte for byte, and the equivalence, four-state, scan-shift,
 floorplan and view steps ran again before the sign-off command. It took 37
 minutes at ``-j 6`` beside a DES layout run.
 
@@ -86,6 +86,7 @@ and 18 of 20 with the same six survivors.
 DES revision
 ------------
 
-The DES revision was not run with the release bars: its detailed routing
-does not close (``des.rst``), so it has no final layout, and
-``signoff/pending`` lists its routing and slack.
+The DES revision was not run with the release bars, which fail any open
+item: its sign-off run on d28 (s15, ``des.rst``) leaves setup and one slew
+pin open, and ``signoff/pending`` lists them with the floorplan check's
+utilization.
