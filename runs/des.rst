@@ -556,7 +556,9 @@ the views) and then the sign-off command with ``--record``, in 51 minutes at
    SIGNOFF FAIL sailor_bpi-des (not signed off): 27 passed; failed: crossings; open: slack, electrical
 
 The reset crossings pass with the mux cell: the only failing item says that
-the pending row of s13's miss is no longer needed, and the row is gone. The
+the pending row of s13's miss is no longer needed, and the row is gone. A run
+of that check alone on d28 without the row (``--only crossings``) then gave
+``PASS  crossings    7 of 7 items passed``. The
 one slew pin is the input of a gate at (746, 1334) um, driven by a
 ``buf_4`` at (514, 1576) um, in the corner west of bank 1's upper row, whose
 net the router took round the crowd; the second electrical round found it
