@@ -513,8 +513,8 @@ listed in ``signoff/pending``; no cells are added to reach the figure.
 Mutants. The patches changed the RTL's text, so the sign-off command drew
 other mutants of the DES sources. The check passes at the bars (the DES
 sources check, ``lock,design,bench,coverage,mutants``, on these patches) with
-five survivors, for which no test of the specified behaviour was written in
-this round:
+five survivors, for which no test of the specified behaviour has been
+written yet:
 
 - 8: a bit of the quarantine timer's saturation compare, reached only by a
   timeout near 49,151 units;
