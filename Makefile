@@ -192,15 +192,16 @@ $(LAYOUT_RESULTS)/5_4_eco.odb: $(LAYOUT_RESULTS)/5_3_fillcell.odb $(ECO_RULES) $
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath tools/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco ECO_RULES=$(abspath $(ECO_RULES))
 	test -s $@
 
-# Two stages of the DES revision on sign-off's parasitics. The parser's slot
-# write register stands beside its readers in the south-east, 2.5 mm from its
-# write data logic, and takes its clock two delay cells later (5_5_skew).
-# Then slew and capacitance are repaired in the functional mode, since the
-# crowded corner west of bank 1 has the ECO's last reroute detour nets whose
-# drivers it had sized (5_6_electrical, runs/des.rst). The base is signed off
-# without them, so its route stays the ECO's.
+# Stages of the DES revision after the ECO, most on sign-off's parasitics.
+# The parser's slot write register stands beside its readers in the
+# south-east, 2.5 mm from its write data logic, and takes its clock two delay
+# cells later (5_5_skew). Then slew and capacitance are repaired in the
+# functional mode, since the crowded corner west of bank 1 has the ECO's last
+# reroute detour nets whose drivers it had sized (5_6_electrical,
+# runs/des.rst). The base is signed off without them, so its route stays the
+# ECO's.
 ifeq ($(REVISION),des)
-ROUTED_STAGE := 5_7_electrical
+ROUTED_STAGE := 5_12_electrical
 else
 ROUTED_STAGE := 5_4_eco
 endif
@@ -231,6 +232,65 @@ $(LAYOUT_RESULTS)/5_7_electrical.odb: $(LAYOUT_RESULTS)/5_6_electrical.odb $(TIM
 	    ECO_INPUT=5_6_electrical.odb ECO_OUTPUT=5_7_electrical.odb ECO_SDC=$(abspath $(FLOW_SDC)) ECO_SLEW_MARGIN=10 \
 	    ECO_SPEF_SLOW=$(abspath $(TIMING_DIR)/5_6_electrical_slow.spef) \
 	    ECO_SPEF_FAST=$(abspath $(TIMING_DIR)/5_6_electrical_fast.spef)
+	test -s $@
+
+# Later clocks, register by register, where a register's input misses and its
+# outputs have time to spare (5_8_skew), then a second routed repair of the
+# paths left (5_9_eco) and one more round of slew and capacitance repair on
+# sign-off's parasitics (5_10_electrical)
+USKEW_CELLS := sg13g2_buf_1:0.20 sg13g2_dlygate4sd1_1:0.33 sg13g2_dlygate4sd2_1:0.42 sg13g2_dlygate4sd3_1:0.70
+
+$(LAYOUT_RESULTS)/5_8_skew.odb: $(LAYOUT_RESULTS)/5_7_electrical.odb $(TIMING_DIR)/5_7_electrical_slow.spef \
+		$(TIMING_DIR)/5_7_electrical_fast.spef $(FLOW_SDC) $(FLOW_CONFIGS) flow/useful_skew.tcl
+	rm -f $@
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/useful_skew.tcl) RUN_LOG_NAME_STEM=5_8_skew \
+	    USKEW_INPUT=5_7_electrical.odb USKEW_OUTPUT=5_8_skew.odb USKEW_SDC=$(abspath $(FLOW_SDC)) \
+	    USKEW_MARGIN=0.05 USKEW_PASSES=6 \
+	    USKEW_HOLD_MARGIN=0.05 USKEW_CELLS='$(USKEW_CELLS)' \
+	    USKEW_SPEF_SLOW=$(abspath $(TIMING_DIR)/5_7_electrical_slow.spef) \
+	    USKEW_SPEF_FAST=$(abspath $(TIMING_DIR)/5_7_electrical_fast.spef)
+	test -s $@
+
+$(LAYOUT_RESULTS)/5_9_eco.odb: $(LAYOUT_RESULTS)/5_8_skew.odb $(ECO_RULES) $(FLOW_SDC) $(FLOW_CONFIGS) tools/eco_late.tcl
+	rm -f $@
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath tools/eco_late.tcl) RUN_LOG_NAME_STEM=5_9_eco \
+	    ECO_INPUT=5_8_skew.odb ECO_OUTPUT=5_9_eco.odb ECO_SDC=$(abspath $(FLOW_SDC)) \
+	    ECO_RULES=$(abspath $(ECO_RULES)) ECO_SETUP_MARGIN=0.2
+	test -s $@
+
+$(LAYOUT_RESULTS)/5_10_electrical.odb: $(LAYOUT_RESULTS)/5_9_eco.odb $(TIMING_DIR)/5_9_eco_slow.spef \
+		$(TIMING_DIR)/5_9_eco_fast.spef $(FLOW_SDC) $(FLOW_CONFIGS) flow/eco_electrical.tcl
+	rm -f $@
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/eco_electrical.tcl) RUN_LOG_NAME_STEM=5_10_electrical \
+	    ECO_INPUT=5_9_eco.odb ECO_OUTPUT=5_10_electrical.odb ECO_SDC=$(abspath $(FLOW_SDC)) ECO_SLEW_MARGIN=10 \
+	    ECO_SPEF_SLOW=$(abspath $(TIMING_DIR)/5_9_eco_slow.spef) \
+	    ECO_SPEF_FAST=$(abspath $(TIMING_DIR)/5_9_eco_fast.spef)
+	test -s $@
+
+# Later clocks once more on sign-off's parasitics, for the few paths that the
+# routed repair reads as met and sign-off does not, with the registers at the
+# ends of a register's outputs clocked later first where it needs room
+# (5_11_skew). The cells' delays are those measured on d29's 5_8_skew.
+USKEW_FINE_CELLS := sg13g2_buf_1:0.14 sg13g2_dlygate4sd1_1:0.25 sg13g2_dlygate4sd2_1:0.33 sg13g2_dlygate4sd3_1:0.64
+
+$(LAYOUT_RESULTS)/5_11_skew.odb: $(LAYOUT_RESULTS)/5_10_electrical.odb $(TIMING_DIR)/5_10_electrical_slow.spef \
+		$(TIMING_DIR)/5_10_electrical_fast.spef $(FLOW_SDC) $(FLOW_CONFIGS) flow/useful_skew.tcl
+	rm -f $@
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/useful_skew.tcl) RUN_LOG_NAME_STEM=5_11_skew \
+	    USKEW_INPUT=5_10_electrical.odb USKEW_OUTPUT=5_11_skew.odb USKEW_SDC=$(abspath $(FLOW_SDC)) \
+	    USKEW_MARGIN=0.03 USKEW_PASSES=6 USKEW_FANOUT=1 \
+	    USKEW_HOLD_MARGIN=0.05 USKEW_CELLS='$(USKEW_FINE_CELLS)' \
+	    USKEW_SPEF_SLOW=$(abspath $(TIMING_DIR)/5_10_electrical_slow.spef) \
+	    USKEW_SPEF_FAST=$(abspath $(TIMING_DIR)/5_10_electrical_fast.spef)
+	test -s $@
+
+$(LAYOUT_RESULTS)/5_12_electrical.odb: $(LAYOUT_RESULTS)/5_11_skew.odb $(TIMING_DIR)/5_11_skew_slow.spef \
+		$(TIMING_DIR)/5_11_skew_fast.spef $(FLOW_SDC) $(FLOW_CONFIGS) flow/eco_electrical.tcl
+	rm -f $@
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/eco_electrical.tcl) RUN_LOG_NAME_STEM=5_12_electrical \
+	    ECO_INPUT=5_11_skew.odb ECO_OUTPUT=5_12_electrical.odb ECO_SDC=$(abspath $(FLOW_SDC)) ECO_SLEW_MARGIN=10 \
+	    ECO_SPEF_SLOW=$(abspath $(TIMING_DIR)/5_11_skew_slow.spef) \
+	    ECO_SPEF_FAST=$(abspath $(TIMING_DIR)/5_11_skew_fast.spef)
 	test -s $@
 
 $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/$(ROUTED_STAGE).odb
