@@ -40,10 +40,10 @@ ci-build-base ci-build-des: ci-build-%:
 ci-check-base ci-check-des: ci-check-%:
 	$(MAKE) -j3 ci-revision-checks REVISION=$* THREADS=$(CI_THREADS)
 
-# The DES revision's layout takes about 95 minutes from synthesis to its
-# final timing at 8 threads (d28, runs/des.rst): 29 of them in detailed
-# routing, and about 45 in the ECO and the three stages after it, each with an
-# extraction and a reroute. That is three times CI's aim, so CI takes its
+# The DES revision's layout takes about 135 minutes from synthesis to its
+# final timing at 8 threads (d29, runs/des.rst): 29 of them in detailed
+# routing, and about 85 in the ECO and the seven stages after it, each with an
+# extraction and a reroute. That is over four times CI's aim, so CI takes its
 # layout through the clock tree and global routing only: the early check on
 # its placement, equivalence of the netlist with the clock tree against the
 # RTL, the floorplan check against the base's outline, pins and SRAM

@@ -15,7 +15,7 @@ folder is named after ``FLOW_VARIANT``, which defaults to the revision name.
 
 The views quoted here were built by ``make views FLOW_VARIANT=r17`` into ``build/views/r17`` from run r17. The base's
 own layout (``base``, signed off in run s11) has r17's final database byte for byte, and its GDS differs from r17's
-only in the date fields of its records. The DES revision's views were built the same way from its layout d28 into
+only in the date fields of its records. The DES revision's views were built the same way from its layout d29 into
 ``build/views/des``, and their timing carries its setup miss.
 
 Ports
@@ -181,7 +181,7 @@ from it.
 
 In the routed base, chains 0 to 12 on ``clk`` hold 1,003 or 1,004 flops each and chains 13 to 15 on ``ing_clk`` 457
 each, and the scan shift simulation of the routed netlist (``tests/scan_shift``) shifts all 14,420 flops through on
-their own clocks (README, Targets and results). In the DES revision's routed netlist (d28) chains 0 to 12 hold 1,026
+their own clocks (README, Targets and results). In the DES revision's routed netlist (d29) chains 0 to 12 hold 1,026
 or 1,027 flops and chains 13 to 15 hold 457, and the same simulation shifts all 14,721 flops through.
 
 Supplies and grid
@@ -260,7 +260,7 @@ Base and DES revision
 ---------------------
 
 The two revisions have the same 211 ports, pins and pin order. The floorplan check and sign-off's frozen check found
-the DES revision's outline, pins, pin order and SRAM placement equal to the base's final DEF (d28, s15), and both use
+the DES revision's outline, pins, pin order and SRAM placement equal to the base's final DEF (d29, s16), and both use
 ``flow/pdn.tcl``. At the
 ports they differ only where the DES cipher appears (interface document, sections Configuration packets and Egress).
 
@@ -288,19 +288,19 @@ ports they differ only where the DES cipher appears (interface document, section
      - 6,549.1 Mbps on AES. DES alone gives 4,535.2 Mbps, and ``ing_ready`` is then low part of the time
    * - slack, setup at slow and hold at fast
      - setup +0.0015 ns in ``func`` and +1.354 ns in ``shift``, hold +0.092 ns, after sign-off's extraction (s11)
-     - setup -0.515 ns in ``func`` and +0.626 ns in ``shift``, hold +0.110 ns, after sign-off's extraction (s15)
+     - setup -0.141 ns in ``func`` and +0.633 ns in ``shift``, hold +0.103 ns, after sign-off's extraction (s16)
    * - clock tree
      - 3.10 ns latency, 0.357 ns skew (s11)
-     - 2.92 ns latency, 1.468 ns skew with the later clock at the parser's slot write register, port skew 0.306 ns
-       (s15)
+     - 2.93 ns latency, 1.468 ns skew with later clocks at the parser's slot write register and at over 430 registers
+       whose outputs have time to spare, port skew 0.104 ns in ``func`` (s16)
 
-The DES revision's layout d28 routes clean, and sign-off's run on it (s15) passed DRC, LVS, IR drop (0.18% at
-190.1 mW), the reset crossings and the frozen check, but it misses setup by 0.515 ns on the lanes' job and key paths
-and inside the parser, and the slew limit at one pin (``signoff/pending``). Its views are therefore those of a
-layout that is not signed off.
+The DES revision's layout d29 routes clean, and sign-off's run on it (s16) passed DRC, LVS, IR drop (0.17% at
+191.3 mW), slew and capacitance, the reset crossings and the frozen check, but it misses setup by 0.141 ns at two
+endpoints, the parser's end count and the key table's write data to its second SRAM (``signoff/pending``). Its views
+are therefore those of a layout that is not signed off.
 Its port budgets are the base's, and every port meets them in its views: ``egr_ready`` has the least setup slack,
-0.92 ns at the slow corner against 0.96 ns in the base, and the least hold slack, 0.137 ns at the fast corner, where
-the base's least is ``egr_data`` with 0.130 ns.
+0.66 ns at the slow corner against 0.96 ns in the base, and ``ing_data`` the least hold slack, 0.165 ns at the fast
+corner, where the base's least is ``egr_data`` with 0.130 ns.
 
 Views
 -----

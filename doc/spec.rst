@@ -542,11 +542,13 @@ to 80%, and they end 80 um short of the east edge, which opens a way down to egr
 start 340 um from the west edge, against 415 um in the base. The layout records (``runs/des.rst``) give the runs that
 chose these figures and what each gave.
 
-The DES revision's clock tree is the base's, with one exception made on the routed layout: the parser's slot write
+The DES revision's clock tree is the base's, with later clocks added on the routed layout. The parser's slot write
 register stands beside its readers in the south-east, 2.5 mm from its write data logic, and takes its clock through
 two delay cells on each of its 54 leaf nets, which gives its input paths the time that its short output paths to the
-quarantine's staging registers do not use. The tree's skew is therefore 1.47 ns in the DES revision, against 0.36 ns
-in the base.
+quarantine's staging registers do not use. In the same way over 430 registers whose data crosses the band in one cycle,
+mostly the lanes' round keys and results, take their clock through delay cells of 0.14 to 0.64 ns where their own
+outputs have the time to spare. The tree's skew is therefore larger in the DES revision than the base's 0.36 ns
+(``runs/des.rst``).
 
 RTL freeze
 ----------

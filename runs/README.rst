@@ -59,9 +59,10 @@ the layout runs; ``signoff.csv`` holds the figures of the last whole one, as
      - r17
      - the flow's final timing on sign-off's own extraction
    * - ``des.rst``
-     - d1 to d28, s13, s15
+     - d1 to d29, s13, s15, s16
      - the DES revision's layout: lane packing, the parser's block size, routed clean on d19; s13's misses taken to
-       their causes, the slot write bus, the later clock and the electrical rounds on d28
+       their causes, the slot write bus, the later clock and the electrical rounds on d28; later clocks register
+       by register and a second routed repair on d29
    * - ``views.rst``
      - views of r17 and d19
      - the hand-off views, Liberty against the block's own timing
@@ -73,7 +74,7 @@ Pictures: ``r0_congestion.png`` (``channels.rst``) and ``r9_congestion.png``
 map the router's crowded gcell edges before and after; ``r9_placement.png``
 shows the placement of r9 by unit (``route.rst``), ``layout.png`` that
 of r17, the design's result, which the top-level README shows, and
-``des_layout.png`` that of d28, the DES revision's layout (``des.rst``).
+``des_layout.png`` that of d29, the DES revision's layout (``des.rst``).
 
 Figures
 -------
@@ -766,6 +767,33 @@ whose synthesis gives the same netlist.
      - 0 / 10,487
      - 0
      - \-
+   * - d29a
+     - d28, then 5_8_skew, 5_9_eco with 50 ps margin, 5_10_electrical (``des.rst``)
+     - final timing
+     - -0.119
+     - -0.21
+     - \+0.096
+     - 0 / 10,487
+     - 0
+     - \-
+   * - d29b
+     - as d29a, 5_9_eco with 200 ps margin
+     - final timing
+     - -0.141
+     - -0.24
+     - \+0.095
+     - 0 / 10,487
+     - 0
+     - \-
+   * - d29
+     - d29b, then 5_11_skew and 5_12_electrical, the DES revision's layout at f8649b5
+     - final, sign-off (s16)
+     - -0.141
+     - -0.18
+     - \+0.103
+     - 0 / 10,487
+     - 0
+     - 2.729, 62.85% by the floorplan check
 
 Sign-off runs
 -------------
@@ -876,3 +904,10 @@ fast one for hold.
      - \+0.110
      - 27 checks pass, crossings among them once its stale pending row is gone; slack (343 endpoints) and
        electrical (1 slew pin) open (``des.rst``); 51 minutes at ``-j 6``, alone
+   * - s16
+     - d29, the DES revision's layout, at f8649b5, with ``--record``
+     - all
+     - -0.141
+     - \+0.103
+     - 28 checks pass, electrical among them once s15's pending row is gone (``--only electrical``: PASS); slack
+       open on 2 endpoints (``des.rst``); 42 minutes at ``-j 6``, alone

@@ -191,14 +191,9 @@ byte).
 Timing and sign-off of d19 (s13)
 --------------------------------
 
-.. image:: des_layout.png
-   :width: 600
-
-d19's routed layout, one pixel a cell (``flow/placement_map.py`` on its final
-DEF): the lanes (blue) start 340 um from the west edge, and the ingress FIFO
-(yellow), key table logic (orange), quarantine (cyan), parser (red) and
-scheduler (green) fill the west.
-
+On d19's routed layout the lanes start 340 um from the west edge, and the
+ingress FIFO, key table logic, quarantine, parser and scheduler fill the
+west, as on d29's below.
 
 After the ECO stage (its own extraction read -0.01 ns), fill and the GDS,
 the flow's final timing, which is sign-off's extraction, gave -0.209 ns of
@@ -566,3 +561,228 @@ but no room there for a stronger driver (25 sites short). Against s13, hold
 rose from +0.086 to +0.110 ns, power fell from 191.2 to 190.1 mW, IR drop is
 0.18% (2.10 mV), and the clock tree reads 2.92 ns of latency and 1.47 ns of
 skew, the delay cells at the slot write register included.
+
+Later clocks and a second routed repair (d29)
+---------------------------------------------
+
+d28's 343 failing endpoints sat at registers whose data crosses the band in
+one cycle: the lanes' round keys and states behind the quarantine replay's job
+register, the lanes' results, and the parser's end count. The paths that
+start at those registers mostly stay inside their unit and had time left
+(a lane's round key +0.36 to +0.77 ns, its result register over +1.9 ns).
+d29 keeps d28's sources and stages and adds four stages after them, each
+laid out on the routed database and routed again only where it changed.
+
+The first (``flow/useful_skew.tcl``, 5_8_skew) clocks such a register later.
+It takes the smallest delay cell that covers what the register's inputs miss,
+less a margin of 50 ps, or the largest that the slack at its outputs leaves,
+times the layout again and chooses again, up to six passes. Registers on one
+leaf net that take the same cell share it; clock gates and SRAMs are left
+alone. Hold is then repaired with ``scan_en`` and ``scan_mode`` free, so that
+the shift paths are repaired too. Three tries came before the stage as kept:
+
+- In the layout mode of the constraints every analysis read -1.684 ns on the
+  parser's end count, from the core reset through both reset synchronizers'
+  scan bypasses, a path that neither mode has, since ``func`` selects the
+  synchronizer and ``shift`` the pin. That blocked the end count, so the
+  stage times the functional mode.
+- Read without the built tree, the constraints give the ports ideal clock
+  edges, and hold read -2.32 ns on the ingress inputs, which hold repair
+  would have padded. The stage sets the tree as built before it reads them, as
+  sign-off and the final timing do. ``flow/eco_electrical.tcl`` reads them the
+  same way as before, which leaves its hold report wrong but not its repair.
+- With the SRAMs' clock pins as candidates one SRAM took a cell, and its
+  reroute left 7 router violations after the first call, in the crowded
+  corner. It was stopped and the SRAMs left out.
+
+On d28 the stage put 397 delay cells on 427 registers in five passes (253 on
+400 in the first), repaired hold on 10 endpoints by resizing, and routed 771
+nets again, clean. The cells' delays, measured afterwards on the sign-off
+extraction, are below their Liberty estimates, which the stage took at first
+(sg13g2_buf_1 0.136 ns on average, dlygate4sd1 0.249, dlygate4sd2 0.328,
+dlygate4sd3 0.635).
+
+The second (``tools/eco_late.tcl``, 5_9_eco) is the routed repair of the ECO
+stage again, in the functional mode, on the paths left: long wires behind
+small repeaters, such as the replay's job data to lane 4's state, which went
+through six inverters of size 2 and 4 on 0.1 to 0.17 pF each. It also routes
+any net that stays over the slew limit ahead of the others, which on d28's
+database took the detoured net114343 from 3 mm of wire to 0.5 mm with no
+router violation (a scratch run); on d29 the repair itself had put a buffer
+on that wire, and no net was left. The last two stages are a round of slew
+and capacitance repair on sign-off's parasitics (5_10_electrical, no cell
+changed) and the skew stage once more (5_11_skew, below).
+
+.. list-table:: Setup at the slow corner and hold at the fast one, ``func``, by ``make timing``
+   :header-rows: 1
+
+   * - layout
+     - setup (ns)
+     - TNS (ns)
+     - failing endpoints
+     - hold (ns)
+   * - d28 (5_7_electrical)
+     - -0.515
+     - -46.33
+     - 343
+     - \+0.110
+   * - 5_8_skew
+     - -0.483
+     - -6.96
+     - 79 under 0.05 ns, by the stage
+     - \+0.095
+   * - d29a: 5_9_eco with 50 ps margin
+     - -0.119
+     - -0.21
+     - 5
+     - \+0.096
+   * - d29b: 5_9_eco with 200 ps margin
+     - -0.141
+     - -0.24
+     - 4
+     - \+0.095
+
+The routed repair read its result as met in both (+0.056 ns with the smaller
+margin, +0.054 with the larger, whose last rounds were undone for too little
+gain), where sign-off's extraction reads the parser's end count 0.17 ns
+worse. That path is logic 6.5 ns deep from the fill count through the next
+job's kind to the end count's increment, and 1 ns of it is a chain of seven
+size-16 inverters: the end count stands beside egress's write-back count,
+which it is compared with, far from the parser's job logic. The end count's
+own outputs had +0.13 ns, too little for the smallest delay cell, so
+5_11_skew, on sign-off's parasitics with the measured delays and a 30 ps
+margin, first clocks later the registers at the ends of such a register's
+outputs where their own outputs allow, and the register itself in a later
+pass.
+
+d29 goes on from d29b, whose database the stage had written over d29a's;
+d29a's was not kept. On it 5_11_skew found the four endpoints under its
+margin, put 8 delay cells on 9 registers in its first pass (the end count's
+bits 0, 2 and 3, now clocked 0.21 to 0.35 ns later, and registers at the ends
+of their outputs) and nothing more in its second; hold took 19 buffers and 4
+resized cells, 62 nets were routed again, and the round of slew repair after
+it changed no cell.
+
+.. list-table:: d29, ``make timing`` on its final layout
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ns)
+     - TNS (ns)
+     - hold (ns)
+   * - ``func``, slow
+     - -0.141
+     - -0.18
+     - \+0.317
+   * - ``func``, fast
+     - \+2.972
+     - 0
+     - \+0.103
+   * - ``shift``, slow
+     - \+0.633
+     - 0
+     - \+0.317
+   * - ``shift``, fast
+     - \+4.784
+     - 0
+     - \+0.103
+
+Two endpoints miss. Bit 1 of the end count reads -0.141 ns at its input and
++0.162 ns at its outputs, so the largest delay that its outputs allow would
+leave it at +0.021 ns with no margin, and the smallest delay cell (0.136 ns on
+average) would leave it just short; a later clock alone cannot close it. Its
+launch registers, the burst's flow number and the fill count, have clocks at
+3.03 and 3.31 ns, and no leaf within 150 um runs earlier than 3.03 ns. The
+other is the key table's SRAM address register to the write data of its
+second SRAM (-0.038 ns), whose capture is an SRAM and was left alone. The
+cause of the first is the end count's place: it and its increment and compare
+logic stand at (2,840, 525) um beside egress's write-back count, and the
+paths into and out of it cross the die to the parser's job logic at about
+(600, 660) um. Placed beside the parser, only the four bits of the write-back
+count would cross, once, straight from their register; that needs a region
+for the end count before placement, or the compare against a registered copy
+of the write-back count in the RTL, and a new layout. A setup repair of d29 on
+sign-off's parasitics in the functional mode (a scratch run, not a stage)
+found three endpoints under 50 ps and took every step back for too little
+gain, and did so again when told to spend area more freely.
+
+.. image:: des_layout.png
+   :width: 600
+
+d29's routed layout, one pixel a cell (``flow/placement_map.py`` on its final
+DEF): the lanes (blue) in the middle band, the ingress FIFO (yellow), key
+table logic (orange), quarantine (cyan), parser (red) and scheduler (green)
+in the west, egress (magenta) in the south-east.
+
+Mutant survivors
+----------------
+
+The five survivors of the DES revision's draw (8, 24, 29, 95 and 96, listed
+under d28 above) were each worked through against the specification for a
+stimulus that it defines and that would change the egress stream. The DES
+sources check (``--only lock,design,bench,coverage,mutants`` on the same
+tree) passed again with the same five. None got a test in the bench:
+
+- 8, the timer's saturation compare, differs only once a held PDU has waited
+  49,151 timer units, 12,582,656 core cycles (96.8 ms). The interface allows
+  such a timeout (TIMEOUT is a 16-bit count of 256-cycle units), and a case
+  outside the bench with TIMEOUT 0xD000, a held PDU, a wait of 12.7 million
+  cycles and then ACTKEY passed on the design and failed on a copy with the
+  mutant, which sent a TIMEOUT status where the replayed frame was expected.
+  It runs 95 s in the simulator, and the sign-off command keeps all bench
+  runs under 40 s together, because gates and mutants repeat them.
+- 24 lets the ingress FIFO's write request, the ingress domain's only flop
+  with a reset, leave reset two ``ing_clk`` edges early, so ``ing_ready``
+  rises that much sooner. The interface (section Resets) says only that
+  ``ing_ready`` rises once both resets are released and the FIFO is cleared,
+  so no rule of the ports fixes the edge.
+- 29 and 95 need a write to a complete descriptor, or an abort with a stale
+  descriptor. The parser writes a flow's slots only in its quarantine phases,
+  and the write that completes a descriptor (its last slot, or an abort)
+  leaves the phase in the same step; a descriptor leaves only when complete,
+  contexts are swept after a core reset, and the two cases the interface
+  leaves open (BIND of a flow with held PDUs) are refused. Monitors for both
+  conditions on a scratch copy of the RTL stayed silent in all eleven bench
+  runs and fired on a parser made faulty on purpose. The sign-off command's
+  own proof that they are equivalent stopped at its time limit, so they stay
+  listed.
+- 96 has egress's write-back flag load the segment end at every edge,
+  including in reset, where the segment end is 0 and the flag's readers are
+  held in reset themselves; the first edge of a reset of the specified
+  length (8 cycles) clears it.
+
+Sign-off of d29 (s16)
+---------------------
+
+``make signoff-revision REVISION=des`` ran the project's checks on d29 (the
+proof of the routed netlist against the RTL, the four-state reset check, the
+scan shift of all 14,721 flops, the floorplan check and the views) and then
+the sign-off command with ``--record``, in 42 minutes at ``-j 6`` with
+nothing beside it:
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed, 843 s
+         fail pending/*: nothing fails under the pending row sailor_bpi-des:electrical: remove the row
+   OPEN  slack        41 of 42 items passed, 848 s
+         fail setup/func/slow_1p08V_125C: -0.14108 ns (at least 0), u_parser.burst_flow[2]$_DFFE_PP_/Q
+              to u_parser.ends_sent[1]$_DFFE_PN0P_/D; 2 of 30619 endpoints miss, by 0.1795 ns in all
+   PASS  frozen       3 of 3 items passed, 871 s
+   PASS  lvs          11 of 11 items passed, 1920 s
+   PASS  ir           2 of 2 items passed, 2203 s
+   PASS  routing      6 of 6 items passed, 2347 s
+   PASS  drc          3 of 3 items passed, 2372 s
+   PASS  mutants      2 of 2 items passed, 2551 s
+   SIGNOFF FAIL sailor_bpi-des (not signed off): 28 passed; failed: electrical; open: slack
+
+Slew and capacitance now pass: the electrical item failed only because the
+pending row of s15's slew pin was no longer needed, and a run of that check
+alone without the row (``--only electrical``) gave ``PASS  electrical   19 of
+19 items passed``. Sign-off's setup slack equals the flow's final timing
+(-0.14108 against -0.1411 ns). Against s15, hold is +0.103 ns (from +0.110),
+power 191.3 mW (from 190.1), IR drop 0.17% (2.10 mV), and the clock tree
+reads 2.93 ns of latency and 1.468 ns of skew; port skew is 0.104 ns in
+``func`` and 0.740 ns in ``shift``, where the lanes' round keys count as port
+registers of the scan chains (limits 0.5 and 1.2 ns). The floorplan check
+reads 62.85% (2.729 mm2 of cells). Mutants are 27 of 30 and 18 of 20, with
+the same five survivors.

@@ -1,4 +1,4 @@
-Hand-off views (r17, d19 and d28)
+Hand-off views (r17, d19, d28 and d29)
 =================================
 
 ``make views FLOW_VARIANT=r17`` built every hand-off view from r17's final
@@ -66,8 +66,8 @@ rule that makes it was seen to fail on a copy without ``clk``. The GDS is
 compared byte for byte with the layout's. The written netlists, SDC and pin
 table are not checked on their own.
 
-DES revision (d19, d28)
------------------------
+DES revision (d19, d28, d29)
+----------------------------
 
 ``make views REVISION=des`` built the same views from d19, the DES
 revision's routed layout, which is not signed off (``des.rst``). Its Liberty
@@ -109,5 +109,14 @@ Liberty again differs from the block only by the uncertainty and the derate:
 Its timing reports read -0.517 ns of setup in ``func`` at the slow corner
 (TNS -46.70 ns) and +0.323 ns of hold there, against -0.515 ns in the flow's
 final timing. Its LEF abstract passed the check against the final DEF, and
-that check again failed on the copy without ``clk``. The views are those of a
-layout that is not signed off.
+that check again failed on the copy without ``clk``.
+
+The views were built a third time from d29 by the same target ahead of s16.
+The Liberty's arcs against the block's own timing are those of d28 to the
+last digit shown above at every corner (setup +0.230 to +0.290 ns, hold
++0.050 ns, clock to output early -0.207 to -0.083 ns and late +0.109 to
++0.206 ns at the slow corner), since the later clocks and the second repair
+left the port registers alone. Its timing reports read -0.142 ns of setup in
+``func`` at the slow corner (TNS -0.19 ns) and +0.317 ns of hold there,
+against -0.141 ns in the flow's final timing, and the LEF check passed again.
+The views are those of a layout that is not signed off.
