@@ -570,12 +570,13 @@ one cycle: the lanes' round keys and states behind the quarantine replay's job
 register, the lanes' results, and the parser's end count. The paths that
 start at those registers mostly stay inside their unit and had time left
 (a lane's round key +0.36 to +0.77 ns, its result register over +1.9 ns).
-d29 keeps d28's sources and stages and adds four stages after them, each
-laid out on the routed database and routed again only where it changed.
+d29 keeps d28's sources and stages and adds five stages after them, each
+working on the routed database and routing again only what it changed.
 
 The first (``flow/useful_skew.tcl``, 5_8_skew) clocks such a register later.
-It takes the smallest delay cell that covers what the register's inputs miss,
-less a margin of 50 ps, or the largest that the slack at its outputs leaves,
+It takes the smallest delay cell that covers what the register's inputs miss
+plus a margin of 50 ps, or the largest that the slack at its outputs leaves
+less that margin,
 times the layout again and chooses again, up to six passes. Registers on one
 leaf net that take the same cell share it; clock gates and SRAMs are left
 alone. Hold is then repaired with ``scan_en`` and ``scan_mode`` free, so that
@@ -608,10 +609,12 @@ small repeaters, such as the replay's job data to lane 4's state, which went
 through six inverters of size 2 and 4 on 0.1 to 0.17 pF each. It also routes
 any net that stays over the slew limit ahead of the others, which on d28's
 database took the detoured net114343 from 3 mm of wire to 0.5 mm with no
-router violation (a scratch run); on d29 the repair itself had put a buffer
-on that wire, and no net was left. The last two stages are a round of slew
-and capacitance repair on sign-off's parasitics (5_10_electrical, no cell
-changed) and the skew stage once more (5_11_skew, below).
+router violation (a scratch run). On d29 the repair had already sized that
+net's driver up and put a buffer at the far end of its detour (x = 2,103 um),
+which meets the slew limit though the detour stays, so no net was left for
+that step. Then come a round of slew and capacitance repair on sign-off's
+parasitics (5_10_electrical, no cell changed), the skew stage once more
+(5_11_skew, below) and a last such round (5_12_electrical, no cell changed).
 
 .. list-table:: Setup at the slow corner and hold at the fast one, ``func``, by ``make timing``
    :header-rows: 1
