@@ -68,8 +68,10 @@ DES_STAMP := $(DES_DIR)/patched.stamp
 # The list of patches, rewritten only when it changes, so that a patch taken
 # out of the series also makes the sources again
 DES_LIST := $(DES_DIR)/patches.txt
-$(shell mkdir -p $(DES_DIR) && echo $(DES_PATCHES) > $(DES_LIST).new && \
-    { cmp -s $(DES_LIST).new $(DES_LIST) && rm $(DES_LIST).new || mv $(DES_LIST).new $(DES_LIST); })
+# Each make that reads this file writes its own copy first, since the
+# sign-off and CI targets read it in two makes side by side.
+$(shell mkdir -p $(DES_DIR) && new=$(DES_LIST).new.$$$$ && echo $(DES_PATCHES) > $$new && \
+    { cmp -s $$new $(DES_LIST) && rm $$new || mv $$new $(DES_LIST); })
 
 $(DES_STAMP): $(DES_LIST) $(DES_PATCHES) $(wildcard rtl/* tb/* tests/unit/*)
 	rm -rf $(DES_DIR)/new
@@ -357,23 +359,34 @@ model:
 	$(MAKE) -C model/murphi model
 
 # The whole sign-off of both revisions on their routed layouts, with the
-# project's own scripts and the hand-off views. The DES revision's checks
-# compare its layout with the base's, so the base goes first. A release run
-# holds both to the release bars, with nothing left open.
+# project's own scripts and the hand-off views. The DES revision's layout takes
+# longest (about 135 minutes), so the base's layout, checks and sign-off run
+# beside it. The DES revision's checks compare its layout with the base's, and
+# a sign-off run of either takes about 31 GB of the machine's 47, so its own
+# checks and sign-off follow once both are done. A release run holds both to
+# the release bars, with nothing left open, and records its figures.
 SIGNOFF_ARGS ?=
+SIGNOFF_CORES ?= 6
 
-.PHONY: signoff-revision release
+.PHONY: signoff-revision signoff-base flow-des release
 signoff:
-	$(MAKE) signoff-revision REVISION=base
+	$(MAKE) des-sources REVISION=des
+	$(MAKE) -j2 signoff-base flow-des
 	$(MAKE) signoff-revision REVISION=des
 
+signoff-base:
+	$(MAKE) signoff-revision REVISION=base
+
+flow-des:
+	$(MAKE) flow REVISION=des
+
 release:
-	$(MAKE) signoff SIGNOFF_ARGS=--release
+	$(MAKE) signoff SIGNOFF_ARGS="--release --record"
 
 signoff-revision: flow equiv xcheck scan-shift
 	$(MAKE) floorplan-check
 	$(MAKE) views
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 include ci.mk
 include tools/views.mk
