@@ -567,9 +567,4 @@ Two more changes of the DES revision come from its layout. Each reset synchroniz
 cell, because synthesis of the DES netlist folded the bypass into gates with the term ``rst_n_in & stage2``, which
 passes the raw reset with ``scan_mode`` low. The parser's slot write register loads whenever it is free, as the job
 register does, rather than on the late ``write_load``, whose enable reached all of its bits on the worst paths of the
-first DES layout. The parser's hold on a new segment's context read at 7 outstanding segment ends counts against
-``wb_count`` as it stood a cycle earlier, in a register of the parser's own. On d29 the end count and its compare
-stood beside egress's write-back count, 2.3 mm from the parser's job logic, and missed setup by 0.141 ns. The count
-seen can lag egress's by one write-back, so a read is held at most a cycle longer and never released early, and the
-window of 8 still covers every write-back between the read and the segment-start job. The job's ``tag`` still takes
-``wb_count`` itself.
+first DES layout.
