@@ -59,10 +59,10 @@ the layout runs; ``signoff.csv`` holds the figures of the last whole one, as
      - r17
      - the flow's final timing on sign-off's own extraction
    * - ``des.rst``
-     - d1 to d29, s13, s15, s16
+     - d1 to d30, s13, s15, s16
      - the DES revision's layout: lane packing, the parser's block size, routed clean on d19; s13's misses taken to
        their causes, the slot write bus, the later clock and the electrical rounds on d28; later clocks register
-       by register and a second routed repair on d29
+       by register and a second routed repair on d29; the end-count patch, whose placement did not route (d30)
    * - ``views.rst``
      - views of r17 and d19
      - the hand-off views, Liberty against the block's own timing
@@ -794,6 +794,16 @@ whose synthesis gives the same netlist.
      - 0 / 10,487
      - 0
      - 2.729, 62.85% by the floorplan check
+   * - d30
+     - d29's settings with a seventh patch, the end-count hold on a registered copy of the write-back count
+       (``des.rst``), at feadb8f, in a clean checkout
+     - global routing, failed
+     - -0.475 (at global routing, repair in progress)
+     - -18.8
+     - \-
+     - 8 / 50,932
+     - \-
+     - \-
 
 Sign-off runs
 -------------

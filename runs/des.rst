@@ -789,3 +789,67 @@ reads 2.93 ns of latency and 1.468 ns of skew; port skew is 0.104 ns in
 registers of the scan chains (limits 0.5 and 1.2 ns). The floorplan check
 reads 62.85% (2.729 mm2 of cells). Mutants are 27 of 30 and 18 of 20, with
 the same five survivors.
+
+The end count at its cause (d30)
+--------------------------------
+
+d29's remaining miss is the parser's end count, whose register, increment
+and compare with egress's ``wb_count`` the placer puts beside egress, so that
+the path from the parser's job logic into the count and the path from the
+compare back to the parser's start logic both cross the die. A seventh patch
+had the hold compare against a copy of ``wb_count`` registered in the parser
+a cycle earlier, which gives the wire from egress a cycle of its own; the
+count seen can only lag, so a read is held at most a cycle longer. The
+sign-off bench passed with it at the same figures (6,549.1 Mbps, 16 cycles,
+DES 4,535.2 and 5,062.5 Mbps), coverage passed, and the mutant draw kept its
+five survivors. Synthesis gave 161,364 cells.
+
+The layout was started from a clean checkout (feadb8f, in the first try of
+the release run) and stopped at global routing. Four flops changed the
+placement as a whole, and the setup repair on the legal placement
+(``flow/place.tcl``) no longer converged:
+
+.. code-block:: text
+
+        0 |     0 |      0 |     0 |  0 |   0 | +0.0% |  -9.923 | -4476.9 | 2393 | g_lane[2].u_lane.result[102]/D
+       2r | 11495 |  45021 |  6646 |  0 | 186 | +1.3% |  -5.724 | -2313.7 | 2325 | g_lane[3].u_lane.state[91]/D
+       3r | 15843 |  63156 | 10449 |  0 | 376 | +1.0% |  -8.483 | -3396.3 | 2517 | g_lane[4].u_lane.round_key[13]/D
+    final | 22849 | 114839 | 17973 |  0 | 727 | +1.0% |  -5.186 | -1887.9 | 1827 | g_lane[3].u_lane.round_key[33]/D
+   [INFO RSZ-9960] The target was taken to be out of reach ...
+   [INFO LPN-0116] The worst path runs from u_parser.job_valid ... to g_lane[3].u_lane.round_key[33] ...,
+                   with slack -5.020. It needs a period of 12.712 of clk.
+
+d28's placement, from which d29 comes, went from -6.920 to +0.503 ns in the
+same step. The repair rebuilt more logic: the placed netlist had 2,906 more
+remapped gates and 1,632 more buffers than d29's, most of them in the lower
+half of the lane band east of lane 2 and in front of egress, and egress's
+registers were packed into the south-east pocket (10th to 90th percentile of
+y from 49 to 862 um, against 49 to 953 um). Global routing then failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - d29
+     - d30
+   * - gcell edges short of tracks
+     - 0
+     - 8
+   * - overflow into the reserve (tracks)
+     - 39,214
+     - 50,932
+   * - die above what detailed routing can fill
+     - 15.6%, worst 145% at (504, 1,498) um
+     - 19.0%, worst 162% at (2,822, 691) um, egress's north-west corner
+   * - wire length
+     - 21.16 m
+     - 21.48 m
+
+The router also reported 3,545 nets across the edge of lane 2's region
+against 3,475 tracks, which d29 did not. The release run was then started
+again without the patch, from d29's sources. A layout with the patch needs
+its placement repair brought to converge first (d28's ended with 12,230
+inserted buffers where d30's had 17,973), and then the five stages after the
+ECO tuned to it again, more rounds than this release could hold. The patch
+stands in commit ``feadb8f`` and was taken out of the series in the next
+one.
