@@ -364,7 +364,8 @@ model:
 # beside it. The DES revision's checks compare its layout with the base's, and
 # a sign-off run of either takes about 31 GB of the machine's 47, so its own
 # checks and sign-off follow once both are done. A release run holds both to
-# the release bars, with nothing left open, and records its figures.
+# the release bars, with nothing left open, and compares its figures with
+# those that the last recorded run wrote to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 SIGNOFF_CORES ?= 6
 
@@ -381,7 +382,7 @@ flow-des:
 	$(MAKE) flow REVISION=des
 
 release:
-	$(MAKE) signoff SIGNOFF_ARGS="--release --record"
+	$(MAKE) signoff SIGNOFF_ARGS=--release
 
 signoff-revision: flow equiv xcheck scan-shift
 	$(MAKE) floorplan-check
