@@ -40,15 +40,15 @@ ci-build-base ci-build-des: ci-build-%:
 ci-check-base ci-check-des: ci-check-%:
 	$(MAKE) -j3 ci-revision-checks REVISION=$* THREADS=$(CI_THREADS)
 
-# The DES revision's layout takes about 135 minutes from synthesis to its
-# final timing at 8 threads (d29, runs/des.rst): 29 of them in detailed
-# routing, and about 85 in the ECO and the seven stages after it, each with an
-# extraction and a reroute. That is over four times CI's aim, so CI takes its
-# layout through the clock tree and global routing only: the early check on
-# its placement, equivalence of the netlist with the clock tree against the
-# RTL, the floorplan check against the base's outline, pins and SRAM
-# placement, and the four-state reset check. Its routed layout is checked by
-# make signoff. The base goes through detailed routing, the ECO and the routed
+# The DES revision's layout took 104 minutes from synthesis to its final
+# timing at 8 threads in release 1.0's clean run (runs/release.rst): 31 of
+# them in detailed routing, and about 70 in the ECO and the seven stages after
+# it, each with an extraction and a reroute. That is over three times CI's
+# aim, so CI takes its layout through the clock tree and global routing only:
+# the early check on its placement, equivalence of the netlist with the
+# clock tree against the RTL, the floorplan check against the base's outline,
+# pins and SRAM placement, and the four-state reset check. Its routed layout
+# is checked by make signoff. The base goes through detailed routing, the ECO and the routed
 # layout's checks.
 ifeq ($(REVISION),des)
 CI_FLOW_TARGET := grt

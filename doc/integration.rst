@@ -9,14 +9,15 @@ southwest corner.
 
 The block comes in two revisions with the same ports, outline, pins, SRAM placement and grid. The base decrypts
 AES-128 and is signed off. The DES revision, the final RTL drop, also decrypts 56-bit DES-CBC; its layout routes clean
-but is not signed off, since it misses setup by 0.515 ns and the slew limit at one pin (README). Every make target takes ``REVISION=base`` (the default) or ``REVISION=des``, and ``make views``
+but is not signed off, since it misses setup by 0.141 ns at two endpoints (README). Every make target takes ``REVISION=base`` (the default) or ``REVISION=des``, and ``make views``
 writes the hand-off views of that revision's routed layout into ``build/views/base`` or ``build/views/des``. The
 folder is named after ``FLOW_VARIANT``, which defaults to the revision name.
 
 The views quoted here were built by ``make views FLOW_VARIANT=r17`` into ``build/views/r17`` from run r17. The base's
 own layout (``base``, signed off in run s11) has r17's final database byte for byte, and its GDS differs from r17's
 only in the date fields of its records. The DES revision's views were built the same way from its layout d29 into
-``build/views/des``, and their timing carries its setup miss.
+``build/views/des``, and their timing carries its setup miss. Release 1.0 (``runs/release.rst``) rebuilt both layouts and their views
+from a clean checkout with ``make release``; its DEFs equal those of the layouts ``base`` and d29.
 
 Ports
 -----

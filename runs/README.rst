@@ -67,8 +67,9 @@ the layout runs; ``signoff.csv`` holds the figures of the last whole one, as
      - views of r17 and d19
      - the hand-off views, Liberty against the block's own timing
    * - ``release.rst``
-     - s12, s14
-     - the base's release runs: SIGNOFF PASS with nothing open
+     - s12, s14, s17, s18
+     - the base's release runs: SIGNOFF PASS with nothing open; release 1.0, one ``make release`` from a clean
+       checkout: the base passes, the DES revision fails on setup alone
 
 Pictures: ``r0_congestion.png`` (``channels.rst``) and ``r9_congestion.png``
 map the router's crowded gcell edges before and after; ``r9_placement.png``
@@ -921,3 +922,17 @@ fast one for hold.
      - \+0.103
      - 28 checks pass, electrical among them once s15's pending row is gone (``--only electrical``: PASS); slack
        open on 2 endpoints (``des.rst``); 42 minutes at ``-j 6``, alone
+   * - s17
+     - base, rebuilt from a clean checkout of 6bd7628 by ``make release`` (release 1.0), DEFs equal to s14's
+     - all, release bars
+     - \+0.0015
+     - \+0.092
+     - SIGNOFF PASS, 30 checks, nothing open, figures equal to the record (``release.rst``); 48 minutes at
+       ``-j 6`` beside the DES layout
+   * - s18
+     - d29, rebuilt in the same run, DEFs equal to d29's
+     - all, release bars
+     - -0.141
+     - \+0.103
+     - FAIL on slack alone (2 endpoints, listed in ``signoff/pending``), 30 checks pass, figures equal to the record
+       (``release.rst``); 42 minutes at ``-j 6``, alone

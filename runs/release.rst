@@ -1,5 +1,5 @@
-Release runs (s12, s14)
-=======================
+Release runs (s12, s14, s17, s18)
+=================================
 
 The release bars of the sign-off command (``signoff run ... --release``) fail
 any item that is open, so a release run passes only with nothing on
@@ -86,7 +86,129 @@ and 18 of 20 with the same six survivors.
 DES revision
 ------------
 
-The DES revision was not run with the release bars, which fail any open
-item: its sign-off run on d28 (s15, ``des.rst``) leaves setup and one slew
-pin open, and ``signoff/pending`` lists them with the floorplan check's
-utilization.
+The DES revision was first not run with the release bars, which fail any
+open item: its sign-off run on d28 (s15, ``des.rst``) left setup and one
+slew pin open. Its first run with them is part of release 1.0 below.
+
+Release 1.0 (s17, s18)
+----------------------
+
+Release 1.0 is commit ``6bd7628``. One ``make release`` in a clean clone
+of it, with an empty build folder and an empty HOME, rebuilt both revisions
+from synthesis to GDS, the ECO and the DES revision's stages after it
+included, ran the project's checks on each (the proof of the routed netlist
+against the RTL, the four-state reset check, the scan shift through every
+chain, the floorplan check) and built both revisions' views, and then ran
+the sign-off command with the release bars on each, the base as s17 and the
+DES revision as s18. It took 151 minutes on the machine's 15 cores with
+nothing else running:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - base layout, synthesis to GDS and final timing
+     - 13 minutes
+   * - base checks and views
+     - 4 minutes
+   * - base sign-off (s17, ``-j 6``, beside the DES layout)
+     - 48 minutes
+   * - DES layout, synthesis to GDS and final timing
+     - 104 minutes, from the start
+   * - DES checks and views
+     - 5 minutes
+   * - DES sign-off (s18, ``-j 6``, alone)
+     - 42 minutes
+
+Both layouts came out as they were signed off before. The base's floorplan,
+global-routed and final DEFs equal those of the layout ``base`` that s14
+signed off, byte for byte, and its GDS differs from that build's only in the
+date stamps of its library and structure records. Its floorplan and
+global-routed DEFs also equal r17's; the copy of r17's final DEF kept in its
+build folder differs from the rebuild in its header line and its BLOCKAGES
+section (31 routing blockages there, over the monitor keep-out on each layer
+and on Metal2 and Metal4 strips, against 1 in the rebuild), which this run
+did not trace further. The DES revision's global-routed and final DEFs equal
+d29's byte for byte.
+
+.. code-block:: text
+
+   signoff run signoff/sailor_bpi.toml -j 6 --release
+   PASS  crossings    7 of 7 items passed, 300 s
+   PASS  equiv        6 of 6 items passed, 488 s
+   PASS  electrical   19 of 19 items passed, 657 s
+   PASS  slack        42 of 42 items passed, 663 s
+   PASS  drc          3 of 3 items passed, 2017 s
+   PASS  lvs          11 of 11 items passed, 2078 s
+   PASS  routing      6 of 6 items passed, 2250 s
+   PASS  ir           2 of 2 items passed, 2575 s
+   PASS  mutants      2 of 2 items passed, 2704 s
+   PASS  rtl          7 of 7 items passed, 2840 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sailor_bpi: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   signoff run signoff/sailor_bpi_des.toml -j 6 --release
+   PASS  electrical   19 of 19 items passed, 954 s
+   FAIL  slack        41 of 42 items passed, 968 s
+         fail setup/func/slow_1p08V_125C: -0.14108 ns (at least 0), u_parser.burst_flow[2]$_DFFE_PP_/Q
+              to u_parser.ends_sent[1]$_DFFE_PN0P_/D; 2 of 30619 endpoints miss, by 0.1795 ns in all [open: ...]
+   PASS  frozen       3 of 3 items passed, 975 s
+   PASS  drc          3 of 3 items passed, 1727 s
+   PASS  ir           2 of 2 items passed, 1727 s
+   PASS  rtl          7 of 7 items passed, 2304 s
+   PASS  mutants      2 of 2 items passed, 2389 s
+   PASS  lvs          11 of 11 items passed, 2460 s
+   PASS  routing      6 of 6 items passed, 2480 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL sailor_bpi-des (not signed off): 30 passed; failed: slack; not applicable: rebuilt, levels, faults
+
+The base is signed off with the release bars. The DES revision is not: its
+only failing check is setup, which ``signoff/pending`` lists with its cause
+and the attempts made (``des.rst``), and the release bars fail an open item.
+The DES floorplan check, one of the project's own, read 62.85% against 64%
+within a point and stands listed in ``signoff/pending`` too; the make went on
+past it because the row is listed. The release therefore goes on from the
+best routed databases, r17's for the base and d29's for the DES revision.
+
+The record check compares each run's figures with ``runs/signoff.csv``,
+written by s14's base run and s16's DES run, and passed for both (18 and 20
+items). The figures below are those of the README, which come from s14 and
+s16 on the same layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base, s17
+     - DES, s18
+   * - setup slack, ``func`` slow
+     - +0.001535 ns
+     - -0.14108 ns (2 endpoints)
+   * - hold slack, ``func`` fast
+     - +0.092153 ns
+     - +0.102771 ns
+   * - setup slack, ``shift`` slow
+     - +1.353884 ns
+     - +0.633184 ns
+   * - throughput, latency
+     - 6,549.1 Mbps, 16 cycles
+     - 6,549.1 Mbps, 16 cycles; DES 4,535.2 Mbps, two thirds DES 5,062.5 Mbps
+   * - synthesized cells, placed cells
+     - 147,125, 189,643
+     - 161,495, 207,915
+   * - power, IR drop
+     - 174.97 mW, 0.17% (2.06 mV)
+     - 191.30 mW, 0.17% (2.10 mV)
+   * - clock latency, skew, port skew
+     - 3.10 ns, 0.357 ns, 0.199 ns
+     - 2.93 ns, 1.468 ns, 0.740 ns (in ``shift``; 0.104 ns in ``func``, s16)
+   * - lines, branches, mutants
+     - 98.4%, 96.0%, 26 of 30 and 18 of 20
+     - 98.6%, 96.5%, 27 of 30 and 18 of 20
+
+The survivors are the same as before: six in the base's draw and five in the
+DES revision's (``des.rst``). Not run in the release: the kit's extra DRC
+rules and its density rules, which the sign-off command leaves out at this
+size, and the Murphi models (``make model``), which stand outside make
+signoff.
