@@ -121,6 +121,14 @@ nothing else running:
    * - DES sign-off (s18, ``-j 6``, alone)
      - 42 minutes
 
+Two earlier tries of the same command did not finish. The first, at
+``65bd9d8``, carried the end-count patch of d30, whose DES layout failed at
+global routing (``des.rst``). The second, at ``9ad9351``, had ``make
+release`` pass ``--record`` with the release bars, which the sign-off
+command refuses (``SIGNOFF ERROR: CI and releases compare figures with the
+record``). It stopped at the base's sign-off after 26 minutes, once the
+base's layout, checks and views were built, and ``6bd7628`` drops the flag.
+
 Both layouts came out as they were signed off before. The base's floorplan,
 global-routed and final DEFs equal those of the layout ``base`` that s14
 signed off, byte for byte, and its GDS differs from that build's only in the
