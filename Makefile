@@ -203,7 +203,7 @@ $(LAYOUT_RESULTS)/5_4_eco.odb: $(LAYOUT_RESULTS)/5_3_fillcell.odb $(ECO_RULES) $
 # runs/des.rst). The base is signed off without them, so its route stays the
 # ECO's.
 ifeq ($(REVISION),des)
-ROUTED_STAGE := 5_12_electrical
+ROUTED_STAGE := 5_14_electrical
 else
 ROUTED_STAGE := 5_4_eco
 endif
@@ -293,6 +293,33 @@ $(LAYOUT_RESULTS)/5_12_electrical.odb: $(LAYOUT_RESULTS)/5_11_skew.odb $(TIMING_
 	    ECO_INPUT=5_11_skew.odb ECO_OUTPUT=5_12_electrical.odb ECO_SDC=$(abspath $(FLOW_SDC)) ECO_SLEW_MARGIN=10 \
 	    ECO_SPEF_SLOW=$(abspath $(TIMING_DIR)/5_11_skew_slow.spef) \
 	    ECO_SPEF_FAST=$(abspath $(TIMING_DIR)/5_11_skew_fast.spef)
+	test -s $@
+
+# The parser's end count and the logic of its cones east of x = 1,800 um go
+# beside the parser's job logic, where both its input and its output paths
+# had crossed the die from the south-east; the repeaters of those wires go,
+# the registers take clock, reset and scan enable leaves near their new
+# place, and the routed repair buffers what now crosses: the write-back
+# count's four bits, straight from their registers (5_13_relocate). Then a
+# round of slew and capacitance repair on sign-off's parasitics
+# (5_14_electrical).
+$(LAYOUT_RESULTS)/5_13_relocate.odb: $(LAYOUT_RESULTS)/5_12_electrical.odb $(ECO_RULES) $(FLOW_SDC) $(FLOW_CONFIGS) \
+		tools/relocate.tcl
+	rm -f $@
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath tools/relocate.tcl) RUN_LOG_NAME_STEM=5_13_relocate \
+	    RELOCATE_INPUT=5_12_electrical.odb RELOCATE_OUTPUT=5_13_relocate.odb RELOCATE_SDC=$(abspath $(FLOW_SDC)) \
+	    RELOCATE_REGISTERS='u_parser.ends_sent*' RELOCATE_EAST_OF=1800 RELOCATE_LEAF_FANOUT=8 \
+	    RELOCATE_INVERTER=sg13g2_inv_4 RELOCATE_TREE_PINS='RESET_B SCE' \
+	    RELOCATE_RULES=$(abspath $(ECO_RULES)) RELOCATE_SETUP_MARGIN=0.1
+	test -s $@
+
+$(LAYOUT_RESULTS)/5_14_electrical.odb: $(LAYOUT_RESULTS)/5_13_relocate.odb $(TIMING_DIR)/5_13_relocate_slow.spef \
+		$(TIMING_DIR)/5_13_relocate_fast.spef $(FLOW_SDC) $(FLOW_CONFIGS) flow/eco_electrical.tcl
+	rm -f $@
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/eco_electrical.tcl) RUN_LOG_NAME_STEM=5_14_electrical \
+	    ECO_INPUT=5_13_relocate.odb ECO_OUTPUT=5_14_electrical.odb ECO_SDC=$(abspath $(FLOW_SDC)) ECO_SLEW_MARGIN=10 \
+	    ECO_SPEF_SLOW=$(abspath $(TIMING_DIR)/5_13_relocate_slow.spef) \
+	    ECO_SPEF_FAST=$(abspath $(TIMING_DIR)/5_13_relocate_fast.spef)
 	test -s $@
 
 $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/$(ROUTED_STAGE).odb
