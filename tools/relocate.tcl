@@ -30,6 +30,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set east_of [expr {round($::env(RELOCATE_EAST_OF) * $dbu)}]
 set leaf_limit $::env(RELOCATE_LEAF_FANOUT)
+set tree_limit $::env(RELOCATE_TREE_FANOUT)
 set inverter_master $::env(RELOCATE_INVERTER)
 
 proc um {value} {
@@ -395,9 +396,35 @@ dict for {name inst} $repeaters {
     odb::dbInst_destroy $inst
 }
 
-# The registers' clocks: a leaf of the same clock near the target with room
-# under the fanout limit. Between a leaf and a pin there may be delay cells
-# of the later clocks, which go where they are left without a load.
+# The cone to the target; legalization places it and nothing else
+foreach inst [concat $registers $logic] {
+    $inst setLocation $target_x $target_y
+    $inst setPlacementStatus PLACED
+}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+        && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+foreach inst [concat $registers $logic] {
+    utl::info FLW 958 "relocate: [$inst getName] now at [place_of $inst]"
+}
+
+# The registers' clocks, once they stand in their new places: the nearest
+# leaf of the same clock that has room under RELOCATE_LEAF_FANOUT sinks with
+# the register and has taken no other moved register, so that no leaf net
+# grows by more than one branch. Between a leaf and a pin there may be delay
+# cells of the later clocks, which go where they are left without a load.
 proc leaf_of {inst} {
     set net [[$inst findITerm CLK] getNet]
     set delay_cells {}
@@ -422,16 +449,10 @@ proc leaf_clock {net} {
 }
 set leaves {}
 foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]]} {
-        continue
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+        lappend leaves $inst
     }
-    set output [lindex [signal_outputs $inst] 0]
-    set net [$output getNet]
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
-    lappend leaves [list $distance $net [llength [loads_of $net]]]
 }
-set leaves [lsort -integer -index 0 $leaves]
 array set added_sinks {}
 foreach inst $registers {
     lassign [leaf_of $inst] old_leaf delay_cells
@@ -439,32 +460,28 @@ foreach inst $registers {
     if {$clock_name eq ""} {
         error "relocate: clock leaf [$old_leaf getName] of [$inst getName] has no clock name"
     }
-    # Of the six nearest leaves with room, the one with the fewest sinks
-    set chosen ""
-    set chosen_sinks ""
-    set looked 0
-    foreach leaf $leaves {
-        lassign $leaf distance net sinks
+    lassign [$inst getLocation] register_x register_y
+    set near {}
+    foreach leaf_inst $leaves {
+        set net [[lindex [signal_outputs $leaf_inst] 0] getNet]
         if {[leaf_clock $net] ne $clock_name} {
             continue
         }
+        lassign [$leaf_inst getLocation] x y
+        lappend near [list [expr {abs($x - $register_x) + abs($y - $register_y)}] $net]
+    }
+    set chosen ""
+    foreach leaf [lsort -integer -index 0 $near] {
+        lassign $leaf distance net
         set name [$net getName]
-        set extra [expr {[info exists added_sinks($name)] ? $added_sinks($name) : 0}]
-        set total [expr {$sinks + $extra}]
-        if {$total >= $leaf_limit} {
+        if {[info exists added_sinks($name)] || [llength [loads_of $net]] + 1 > $leaf_limit} {
             continue
         }
-        if {$chosen eq "" || $total < $chosen_sinks} {
-            set chosen $net
-            set chosen_sinks $total
-        }
-        if {[incr looked] == 6} {
-            break
-        }
+        set chosen $net
+        set added_sinks($name) 1
+        break
     }
-    if {$chosen ne ""} {
-        incr added_sinks([$chosen getName])
-    } else {
+    if {$chosen eq ""} {
         error "relocate: no leaf of $clock_name with room for [$inst getName]"
     }
     set clock_pin [$inst findITerm CLK]
@@ -493,11 +510,12 @@ foreach inst $registers {
         utl::info FLW 956 "relocate: delay cell [$delay_cell getName] removed"
         odb::dbInst_destroy $delay_cell
     }
-    utl::info FLW 957 "relocate: [$inst getName] clocked from [$chosen getName]"
+    utl::info FLW 957 "relocate: [$inst getName] clocked from [$chosen getName], [llength [loads_of $chosen]] sinks"
 }
 
 # The registers' reset and scan enable pins: the nearest net of the same
-# signal (the same net behind buffers) with room under the fanout limit
+# signal (the same net behind buffers) with room under RELOCATE_TREE_FANOUT
+# loads with the register
 proc root_of {net} {
     while {1} {
         set driver [driver_of $net]
@@ -518,6 +536,7 @@ foreach pin_name $::env(RELOCATE_TREE_PINS) {
             continue
         }
         set root [[root_of [$iterm getNet]] getName]
+        lassign [$inst getLocation] register_x register_y
         set best ""
         set best_distance ""
         foreach other [$block getInsts] {
@@ -529,53 +548,27 @@ foreach pin_name $::env(RELOCATE_TREE_PINS) {
                 continue
             }
             lassign [$other getLocation] x y
-            set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+            set distance [expr {abs($x - $register_x) + abs($y - $register_y)}]
             if {$best ne "" && $distance >= $best_distance} {
                 continue
             }
             set net [$other_iterm getNet]
             set name [$net getName]
-            set extra [expr {[info exists added_sinks($name)] ? $added_sinks($name) : 0}]
-            if {[llength [loads_of $net]] + $extra >= $leaf_limit || [[root_of $net] getName] ne $root} {
+            if {[llength [loads_of $net]] + 1 > $tree_limit || [[root_of $net] getName] ne $root} {
                 continue
             }
             set best $net
             set best_distance $distance
         }
         if {$best eq ""} {
-            error "relocate: no net of $root near the target for [$inst getName]/$pin_name"
+            error "relocate: no net of $root with room for [$inst getName]/$pin_name"
         }
-        incr added_sinks([$best getName])
         touch [$iterm getNet]
         $iterm disconnect
         $iterm connect $best
         touch $best
         utl::info FLW 960 "relocate: [$inst getName]/$pin_name from [$best getName] (root $root)"
     }
-}
-
-# The cone to the target; legalization places it and nothing else
-foreach inst [concat $registers $logic] {
-    $inst setLocation $target_x $target_y
-    $inst setPlacementStatus PLACED
-}
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
-        && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement
-foreach inst [concat $registers $logic] {
-    utl::info FLW 958 "relocate: [$inst getName] now at [place_of $inst]"
 }
 
 # Nets of moved and new cells are routed again
