@@ -308,7 +308,7 @@ $(LAYOUT_RESULTS)/5_13_relocate.odb: $(LAYOUT_RESULTS)/5_12_electrical.odb $(ECO
 	rm -f $@
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath tools/relocate.tcl) RUN_LOG_NAME_STEM=5_13_relocate \
 	    RELOCATE_INPUT=5_12_electrical.odb RELOCATE_OUTPUT=5_13_relocate.odb RELOCATE_SDC=$(abspath $(FLOW_SDC)) \
-	    RELOCATE_REGISTERS='u_parser.ends_sent*' RELOCATE_EAST_OF=1800 RELOCATE_LEAF_FANOUT=8 \
+	    RELOCATE_REGISTERS='u_parser.ends_sent*' RELOCATE_EAST_OF=1800 RELOCATE_LEAF_FANOUT=6 RELOCATE_TREE_FANOUT=8 \
 	    RELOCATE_INVERTER=sg13g2_inv_4 RELOCATE_TREE_PINS='RESET_B SCE' \
 	    RELOCATE_RULES=$(abspath $(ECO_RULES)) RELOCATE_SETUP_MARGIN=0.1
 	test -s $@
