@@ -19,7 +19,7 @@ sailor_bpi-des,bench_des_mixed_throughput_mbps,5062.5
 sailor_bpi-des,bench_des_throughput_mbps,4535.2
 sailor_bpi-des,bench_latency_cycles,16
 sailor_bpi-des,bench_throughput_mbps,6549.1
-sailor_bpi-des,cell_area_um2,2.72892e+06
+sailor_bpi-des,cell_area_um2,2.72841e+06
 sailor_bpi-des,core_area_um2,6.2065e+06
 sailor_bpi-des,die_area_um2,6.31606e+06
 sailor_bpi-des,excepted_endpoints,7256
@@ -28,8 +28,8 @@ sailor_bpi-des,hold_slack_ns,0.102771
 sailor_bpi-des,max_delays_ns,7.692
 sailor_bpi-des,multicycles,3
 sailor_bpi-des,period_ns,7.692
-sailor_bpi-des,power_mw,191.299
-sailor_bpi-des,setup_slack_ns,-0.141084
+sailor_bpi-des,power_mw,191.307
+sailor_bpi-des,setup_slack_ns,0.050649
 sailor_bpi-des,synth_cells,161495
 sailor_bpi-des,timed_endpoints,76954
-sailor_bpi-des,wire_length_um,1.67731e+07
+sailor_bpi-des,wire_length_um,1.6788e+07
