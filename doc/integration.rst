@@ -8,16 +8,15 @@ hands the plaintext frames to the upstream MAC, each closed by a status word. It
 southwest corner.
 
 The block comes in two revisions with the same ports, outline, pins, SRAM placement and grid. The base decrypts
-AES-128 and is signed off. The DES revision, the final RTL drop, also decrypts 56-bit DES-CBC; its layout routes clean
-but is not signed off, since it misses setup by 0.141 ns at two endpoints (README). Every make target takes ``REVISION=base`` (the default) or ``REVISION=des``, and ``make views``
-writes the hand-off views of that revision's routed layout into ``build/views/base`` or ``build/views/des``. The
+AES-128, and the DES revision, the final RTL drop, also decrypts 56-bit DES-CBC; both are signed off (README). Every
+make target takes ``REVISION=base`` (the default) or ``REVISION=des``, and ``make views`` writes the hand-off views of that revision's routed layout into ``build/views/base`` or ``build/views/des``. The
 folder is named after ``FLOW_VARIANT``, which defaults to the revision name.
 
 The views quoted here were built by ``make views FLOW_VARIANT=r17`` into ``build/views/r17`` from run r17. The base's
 own layout (``base``, signed off in run s11) has r17's final database byte for byte, and its GDS differs from r17's
-only in the date fields of its records. The DES revision's views were built the same way from its layout d29 into
-``build/views/des``, and their timing carries its setup miss. Release 1.0 (``runs/release.rst``) rebuilt both layouts and their views
-from a clean checkout with ``make release``; its DEFs equal those of the layouts ``base`` and d29.
+only in the date fields of its records. The DES revision's views quoted here were built from its layout d32 into
+``build/views/des`` by release 1.1 (``runs/release.rst``), which rebuilt both layouts and their views from a clean
+checkout with ``make release`` and signed both off (s20, s21).
 
 Ports
 -----
@@ -182,7 +181,7 @@ from it.
 
 In the routed base, chains 0 to 12 on ``clk`` hold 1,003 or 1,004 flops each and chains 13 to 15 on ``ing_clk`` 457
 each, and the scan shift simulation of the routed netlist (``tests/scan_shift``) shifts all 14,420 flops through on
-their own clocks (README, Targets and results). In the DES revision's routed netlist (d29) chains 0 to 12 hold 1,026
+their own clocks (README, Targets and results). In the DES revision's routed netlist (d32) chains 0 to 12 hold 1,026
 or 1,027 flops and chains 13 to 15 hold 457, and the same simulation shifts all 14,721 flops through.
 
 Supplies and grid
@@ -261,7 +260,7 @@ Base and DES revision
 ---------------------
 
 The two revisions have the same 211 ports, pins and pin order. The floorplan check and sign-off's frozen check found
-the DES revision's outline, pins, pin order and SRAM placement equal to the base's final DEF (d29, s16), and both use
+the DES revision's outline, pins, pin order and SRAM placement equal to the base's final DEF (d32, s21), and both use
 ``flow/pdn.tcl``. At the
 ports they differ only where the DES cipher appears (interface document, sections Configuration packets and Egress).
 
@@ -288,17 +287,16 @@ ports they differ only where the DES cipher appears (interface document, section
      - 6,549.1 Mbps
      - 6,549.1 Mbps on AES. DES alone gives 4,535.2 Mbps, and ``ing_ready`` is then low part of the time
    * - slack, setup at slow and hold at fast
-     - setup +0.0015 ns in ``func`` and +1.354 ns in ``shift``, hold +0.092 ns, after sign-off's extraction (s11)
-     - setup -0.141 ns in ``func`` and +0.633 ns in ``shift``, hold +0.103 ns, after sign-off's extraction (s16)
+     - setup +0.0015 ns in ``func`` and +1.354 ns in ``shift``, hold +0.092 ns, after sign-off's extraction (s20)
+     - setup +0.022 ns in ``func`` and +0.629 ns in ``shift``, hold +0.103 ns, after sign-off's extraction (s21)
    * - clock tree
-     - 3.10 ns latency, 0.357 ns skew (s11)
+     - 3.10 ns latency, 0.357 ns skew (s20)
      - 2.93 ns latency, 1.468 ns skew with later clocks at the parser's slot write register and at over 430 registers
-       whose outputs have time to spare, port skew 0.104 ns in ``func`` (s16)
+       whose outputs have time to spare, port skew 0.102 ns in ``func`` (s21)
 
-The DES revision's layout d29 routes clean, and sign-off's run on it (s16) passed DRC, LVS, IR drop (0.17% at
-191.3 mW), slew and capacitance, the reset crossings and the frozen check, but it misses setup by 0.141 ns at two
-endpoints, the parser's end count and the key table's write data to its second SRAM (``signoff/pending``). Its views
-are therefore those of a layout that is not signed off.
+The DES revision's layout d32 routes clean and gave SIGNOFF PASS with the release bars (s21): DRC, LVS, IR drop
+(0.17% at 191.3 mW), slew and capacitance, clock slew (124 ps at typical), the reset crossings and the frozen check
+among its 31 checks.
 Its port budgets are the base's, and every port meets them in its views: ``egr_ready`` has the least setup slack,
 0.66 ns at the slow corner against 0.96 ns in the base, and ``ing_data`` the least hold slack, 0.165 ns at the fast
 corner, where the base's least is ``egr_data`` with 0.130 ns.

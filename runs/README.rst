@@ -56,26 +56,28 @@ the layout runs; ``signoff.csv`` holds the figures of the last whole one, as
      - s7 on r17
      - the full sign-off run of the design's result: SIGNOFF PASS
    * - ``extraction.rst``
-     - r17
-     - the flow's final timing on sign-off's own extraction
+     - r17, d32 (s21)
+     - the flow's final timing on sign-off's own extraction, equal to sign-off's on both revisions
    * - ``des.rst``
-     - d1 to d30, s13, s15, s16
+     - d1 to d32, s13, s15, s16, s19
      - the DES revision's layout: lane packing, the parser's block size, routed clean on d19; s13's misses taken to
        their causes, the slot write bus, the later clock and the electrical rounds on d28; later clocks register
-       by register and a second routed repair on d29; the end-count patch, whose placement did not route (d30)
+       by register and a second routed repair on d29; the end-count patch, whose placement did not route (d30);
+       the end count moved beside the parser on the routed layout (d31), its registers' clock leaves (d32)
    * - ``views.rst``
-     - views of r17 and d19
+     - views of r17, d19, d28, d29 and d32
      - the hand-off views, Liberty against the block's own timing
    * - ``release.rst``
-     - s12, s14, s17, s18
+     - s12, s14, s17, s18, s20, s21
      - the base's release runs: SIGNOFF PASS with nothing open; release 1.0, one ``make release`` from a clean
-       checkout: the base passes, the DES revision fails on setup alone
+       checkout: the base passes, the DES revision fails on setup alone; release 1.1, the same: both revisions
+       give SIGNOFF PASS
 
 Pictures: ``r0_congestion.png`` (``channels.rst``) and ``r9_congestion.png``
 map the router's crowded gcell edges before and after; ``r9_placement.png``
 shows the placement of r9 by unit (``route.rst``), ``layout.png`` that
 of r17, the design's result, which the top-level README shows, and
-``des_layout.png`` that of d29, the DES revision's layout (``des.rst``).
+``des_layout.png`` that of d32, the DES revision's layout (``des.rst``).
 
 Figures
 -------
@@ -805,6 +807,25 @@ whose synthesis gives the same netlist.
      - 8 / 50,932
      - \-
      - \-
+   * - d31
+     - d29, then 5_13_relocate (the end count beside the parser) and 5_14_electrical (``des.rst``), at 79c2939
+     - final, sign-off (s19)
+     - \+0.051
+     - 0
+     - \+0.103
+     - 0 / 10,487
+     - 0
+     - 2.728, 62.83% by the floorplan check
+   * - d32
+     - as d31, each moved register on a clock leaf of its own near it, at 8bf6baf (``des.rst``); rebuilt by
+       release 1.1 at 13f6f6c
+     - final, sign-off (s21)
+     - \+0.022
+     - 0
+     - \+0.103
+     - 0 / 10,487
+     - 0
+     - 2.728, 62.84% by the floorplan check
 
 Sign-off runs
 -------------
@@ -936,3 +957,25 @@ fast one for hold.
      - \+0.103
      - FAIL on slack alone (2 endpoints, listed in ``signoff/pending``), 30 checks pass, figures equal to the record
        (``release.rst``); 42 minutes at ``-j 6``, alone
+   * - s19
+     - d31, at 79c2939 with the DES setup row out of ``signoff/pending`` (committed after it), with ``--record``
+     - all
+     - \+0.0506
+     - \+0.103
+     - FAIL on clocks alone: 150.78 ps of clock slew at typical on the four moved registers (limit 150); 29 checks
+       pass, slack, electrical, frozen, routing, DRC, LVS and IR among them (``des.rst``); 41 minutes at ``-j 6``,
+       alone, after 9 minutes of the project's checks and views
+   * - s20
+     - base, rebuilt from a clean checkout of 13f6f6c by ``make release`` (release 1.1)
+     - all, release bars
+     - \+0.0015
+     - \+0.092
+     - SIGNOFF PASS, 30 checks, nothing open, figures equal to s17's (``release.rst``); 32 minutes at ``-j 6``
+       beside the DES layout
+   * - s21
+     - d32, rebuilt in the same run
+     - all, release bars
+     - \+0.022
+     - \+0.103
+     - SIGNOFF PASS, 31 checks, no check open, frozen outline, pins and pin order against the base's final layout
+       among them; figures within the record's bounds (``release.rst``); 37 minutes at ``-j 6``, alone

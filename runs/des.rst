@@ -712,8 +712,9 @@ gain, and did so again when told to spend area more freely.
 .. image:: des_layout.png
    :width: 600
 
-d29's routed layout, one pixel a cell (``flow/placement_map.py`` on its final
-DEF): the lanes (blue) in the middle band, the ingress FIFO (yellow), key
+The DES revision's routed layout, one pixel a cell (``flow/placement_map.py``
+on d32's final DEF, which differs from d29's placement in the 30 cells that
+d32 moved or added and the cells its repairs changed, below): the lanes (blue) in the middle band, the ingress FIFO (yellow), key
 table logic (orange), quarantine (cyan), parser (red) and scheduler (green)
 in the west, egress (magenta) in the south-east.
 
@@ -853,3 +854,94 @@ inserted buffers where d30's had 17,973), and then the five stages after the
 ECO tuned to it again, more rounds than this release could hold. The patch
 stands in commit ``feadb8f`` and was taken out of the series in the next
 one.
+
+The end count beside the parser (d31, d32)
+------------------------------------------
+
+d31 and d32 are d29's routed layout with two more stages, so that the end
+count stands where its paths begin and end, with no change of the RTL and no
+new placement of the rest. ``tools/relocate.tcl`` (5_13_relocate) takes the
+four registers of ``u_parser.ends_sent``, follows their cones upstream from
+their data inputs and downstream from their outputs through the cells east of
+x = 1,800 um and through buffers and inverters, and keeps a cell only where
+each of its loads is in the cone or west of that line (a repeater that was
+reached upstream west of it only where all its loads are in the cone, so that
+no buffer of the parser's own nets goes). On d29 that gave the four
+registers, 24 cells of logic (the increment, the compare with ``wb_count``
+and the registers' hold logic) and 36 repeaters, the inverter chains of 1.7
+to 2.3 mm that the repairs had put on the wires to and from the parser. The
+repeaters were taken out, each load going back to the net at the root of its
+chain, or through one new inverter where its polarity is the other (two
+loads on each of two nets). The registers and logic went to the middle of
+their nets' pins west of the line, (590.5, 676.2) um, and were legalized
+there with every other cell locked; six delay cells of the later clocks that
+were left without a load went, and the registers took clock, reset and scan
+enable from nets of the same signals nearby. 30 cells moved or were new. The
+routed repair then mended the wires that now cross, from the four
+``wb_count`` registers to the compare, which had no repeaters yet (setup
+-2.4 ns on the layout tool's extraction right after the route), and a round
+of slew and capacitance repair on sign-off's parasitics followed
+(5_14_electrical, 3 cells changed and 4 nets routed again). The two stages
+take about 5 minutes at 8 threads, with 2 minutes of extraction between them.
+
+In d31 the four registers took their clock from one leaf of ``clk``, a
+``sg13g2_buf_2`` at (624, 658) um, chosen before legalization as the one
+with fewest sinks of the six nearest the target, whose net then reached them
+over 40 to 65 um of branches. Its sign-off run with ``--record`` (s19) passed
+29 checks, slack among them at +0.0506 ns, and failed ``clocks``: 150.78 ps of
+slew at the typical corner on the four clock pins, against 150 (the flow
+does not time that corner; an own report at typical on the same SPEF read
+the same 150.78 ps on the same four pins and no other pin over 140 ps). In
+d32 each register takes, once legalized, the nearest leaf of its clock that
+has no other moved register and stays at six sinks or fewer with it
+(``RELOCATE_LEAF_FANOUT``; reset and scan enable nets up to the kit's eight,
+``RELOCATE_TREE_FANOUT``): four leaves, of 2 to 5 sinks with them, and no
+clock pin over 140 ps at typical in the same report. The repair's rounds
+then came out otherwise: 3 buffers on 3 nets, 111 cells resized over three
+kept rounds, and +0.105 ns by its own extraction.
+
+.. list-table:: ``make timing`` on the final layouts, on sign-off's extraction
+   :header-rows: 1
+
+   * - figure
+     - d29
+     - d31
+     - d32
+   * - setup, ``func``, slow (ns)
+     - -0.141 (TNS -0.18)
+     - \+0.051
+     - \+0.022
+   * - worst path
+     - the end count's bit 1
+     - the replay's job kind to lane 2's round key
+     - the key table's DES command flag to its second SRAM's write data
+   * - hold, fast (ns)
+     - \+0.103
+     - \+0.103
+     - \+0.103
+   * - setup, ``shift``, slow (ns)
+     - \+0.633
+     - \+0.632
+     - \+0.629
+
+On d31 the end count's inputs had +0.70 to +0.78 ns and its outputs +0.49 to
++0.75 ns (-0.141 and +0.099 on d29), and ``wb_count``'s outputs +0.17 ns: the
+input path ends 0.75 ns earlier than beside egress, and the register's clock
+arrives 0.27 ns later (2.93 against 2.67 ns). The worst paths left are those
+of the base's kind, one-cycle job paths across the band, and the key table's
+SRAM write data, whose driver the repair sizes differently in each run: on
+d32 it has +0.022 ns at sign-off and +0.105 ns by the repair's own
+extraction, the widest gap between the two readings on these layouts. d31's
+routed netlist was proved equal to the RTL, and the scan shift passed through
+all 14,721 flops of d31, whose chain order is unchanged (the end count's chain
+now runs to the parser and back). The floorplan check reads 62.83% on d31 and
+62.84% on d32 (62.85% on d29). Each layout rebuilt through make equals its
+scratch run byte for byte.
+
+Release 1.1 (``release.rst``) rebuilt d32 from a clean checkout of
+``13f6f6c`` with the same figures (setup +0.0223 ns, 207,884 cells, 62.84%),
+proved its synthesized and routed netlists equal to the RTL, shifted all
+14,721 flops through its chains, and signed it off with the release bars
+(s21, SIGNOFF PASS in 31 checks): setup +0.022269 ns on the key table's path
+above, and at most 123.84 ps of clock slew at typical, on a register of the
+parser's queue write, not on a moved one.

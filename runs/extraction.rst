@@ -1,5 +1,5 @@
-Extraction against sign-off (r17)
-=================================
+Extraction against sign-off (r17, d32)
+======================================
 
 The setup slack of r17 at sign-off was +1.5 ps, and the ECO stage had read
 its worst paths between 80 ps worse and 85 ps better than sign-off did
@@ -100,3 +100,36 @@ The repair itself can read these parasitics: the layout tool's
 ``repair_timing``, after ``read_spef`` of each corner, reported r17's worst
 setup slack as +0.001 ns and hold as +0.092 ns, sign-off's figures. What that
 gives as an ECO stage is in ``eco.rst``.
+
+The DES revision in release 1.1
+-------------------------------
+
+The same final timing on d32, rebuilt in release 1.1 (``release.rst``),
+against its sign-off run s21, at the two corners that the flow times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup, flow / sign-off (ns)
+     - hold, flow / sign-off (ns)
+   * - func
+     - slow
+     - 0.0223 / 0.0223
+     - 0.3213 / 0.3213
+   * - func
+     - fast
+     - 2.9718 / 2.9718
+     - 0.1028 / 0.1028
+   * - shift
+     - slow
+     - 0.6287 / 0.6287
+     - 0.3214 / 0.3214
+   * - shift
+     - fast
+     - 4.7831 / 4.7831
+     - 0.1028 / 0.1028
+
+The repair rounds before it read their own extraction and differ: the last
+one read +0.105 ns on d32's worst path (``des.rst``).

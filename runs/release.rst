@@ -1,5 +1,5 @@
-Release runs (s12, s14, s17, s18)
-=================================
+Release runs (s12, s14, s17, s18, s20, s21)
+===========================================
 
 The release bars of the sign-off command (``signoff run ... --release``) fail
 any item that is open, so a release run passes only with nothing on
@@ -220,3 +220,155 @@ DES revision's (``des.rst``). Not run in the release: the kit's extra DRC
 rules and its density rules, which the sign-off command leaves out at this
 size, and the Murphi models (``make model``), which stand outside make
 signoff.
+
+Release 1.1 (s20, s21)
+----------------------
+
+Release 1.1 is commit ``13f6f6c``. It differs from release 1.0 in the DES
+revision's layout alone: the two stages after the ECO rounds that move the
+parser's end count beside the parser on the routed database and repair its
+wires (5_13_relocate with ``tools/relocate.tcl``, and 5_14_electrical), the
+clock leaves of the moved registers (d31, d32, ``des.rst``), and the DES
+setup row taken out of ``signoff/pending``. The base's sources, constraints
+and layout settings are those of release 1.0.
+
+One ``make release`` in a clean clone of it, with an empty build folder and
+an empty HOME, on a newly started machine of the same kind with nothing else
+running, rebuilt both revisions from synthesis to GDS, ran the project's
+checks on each (the proof of the synthesized and of the routed netlist
+against the RTL, the four-state reset check, the scan shift through every
+chain, the floorplan check), built both revisions' views, and ran the
+sign-off command with the release bars on each, the base as s20 and the DES
+revision as s21. It took 120 minutes (7,176 s), read from the files' times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - base layout, synthesis to GDS and final timing
+     - 10 minutes
+   * - base checks and views
+     - 4 minutes
+   * - base sign-off (s20, ``-j 6``, beside the DES layout)
+     - 32 minutes
+   * - DES layout, synthesis to GDS and final timing
+     - 78 minutes from the start: 28 in detailed routing, 44 in the stages
+       from the first ECO to 5_14_electrical
+   * - DES checks and views
+     - 4 minutes
+   * - DES sign-off (s21, ``-j 6``, alone)
+     - 37 minutes
+
+Release 1.0's run of the same commands took 151 minutes; this one's base
+layout took 10 minutes against 13, its DES layout 78 against 104 with two
+stages more, and its sign-off runs 32 and 37 minutes against 48 and 42. The
+run does not show why the same commands ran faster. The DES revision's final timing read setup +0.0223 ns in
+``func`` at the slow corner, hold +0.1028 ns at the fast one and +0.6287 ns
+of setup in ``shift``, and its floorplan check 62.84% with 207,884 cells,
+d32's figures; the picture of its final DEF (``placement_map.py`` at scale
+5) equals ``des_layout.png``, which was drawn from d32's, byte for byte, and
+that of the base's final DEF equals ``layout.png``, drawn from r17's. The
+DEFs of d32 and r17 themselves were not kept on this machine, so the DEFs
+were not compared.
+
+.. code-block:: text
+
+   signoff run signoff/sailor_bpi.toml -j 6 --release
+   PASS  crossings    7 of 7 items passed, 202 s
+   PASS  equiv        6 of 6 items passed, 314 s
+   PASS  electrical   19 of 19 items passed, 483 s
+   PASS  slack        42 of 42 items passed, 486 s
+   PASS  rtl          7 of 7 items passed, 1204 s
+   PASS  lvs          11 of 11 items passed, 1312 s
+   PASS  ir           2 of 2 items passed, 1415 s
+   PASS  drc          3 of 3 items passed, 1469 s
+   PASS  routing      6 of 6 items passed, 1563 s
+   PASS  mutants      2 of 2 items passed, 1905 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sailor_bpi: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   signoff run signoff/sailor_bpi_des.toml -j 6 --release
+   PASS  crossings    7 of 7 items passed, 215 s
+   PASS  equiv        6 of 6 items passed, 278 s
+   PASS  frozen       3 of 3 items passed, 646 s
+   PASS  electrical   19 of 19 items passed, 779 s
+   PASS  slack        42 of 42 items passed, 785 s
+         setup/func/slow_1p08V_125C | 0.022269 ns (at least 0),
+         u_key_table.command_des$_DFF_P_/Q to u_key_table.u_ram1.u_macro/A_DIN[13]
+   PASS  lvs          11 of 11 items passed, 1398 s
+   PASS  drc          3 of 3 items passed, 1474 s
+   PASS  clocks       16 of 16 items passed, 1609 s
+         slew/func/typ_1p20V_25C | 123.84 ps (at most 150),
+         u_parser.q_write[37]$_DFFE_PP_/CLK; 0 of 14721 pins over
+   PASS  ir           2 of 2 items passed, 1621 s
+   PASS  mutants      2 of 2 items passed, 1798 s
+   PASS  rtl          7 of 7 items passed, 1852 s
+   PASS  routing      6 of 6 items passed, 2235 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS sailor_bpi-des: 31 passed; not applicable: rebuilt, levels, faults
+
+The lines under slack and clocks are the items' texts from the run's
+``report.json``; the rest are the run's own lines, those of the other
+checks (lock, design, size, bench, placement, grid, structure, antenna,
+coverage, macros, gatesim, parasitics, corners, power, constrained, sdc,
+exceptions), all PASS, left out. The record check compared each run with
+``runs/signoff.csv`` (s14's base figures and s19's DES figures, on d31):
+the DES setup slack read +0.022269 ns against s19's +0.050649 ns, within
+the check's 0.154 ns, and the rest as recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base, s20
+     - DES, s21
+     - change
+   * - setup slack, ``func`` slow
+     - +0.001535 ns
+     - +0.022269 ns
+     - +0.020734 ns
+   * - hold slack, ``func`` fast
+     - +0.092153 ns
+     - +0.102771 ns
+     - +0.010618 ns
+   * - setup slack, ``shift`` slow
+     - +1.353884 ns
+     - +0.628702 ns
+     - -0.725182 ns
+   * - throughput, latency
+     - 6,549.1 Mbps, 16 cycles
+     - 6,549.1 Mbps, 16 cycles; DES 4,535.2 Mbps, two thirds DES 5,062.5 Mbps
+     - none on AES
+   * - synthesized cells, placed cells
+     - 147,125, 189,643
+     - 161,495, 207,884
+     - +14,370 (+9.8%), +18,241 (+9.6%)
+   * - cell area (sign-off), utilization by the floorplan check
+     - 2.536 mm2, 58.4%
+     - 2.728 mm2, 62.84%
+     - +7.6%, +4.4 points
+   * - power, IR drop
+     - 174.97 mW, 0.17% (2.06 mV)
+     - 191.30 mW, 0.17% (2.10 mV)
+     - +16.3 mW
+   * - clock latency, skew, slew at typical
+     - 3.10 ns, 0.357 ns, 75 ps
+     - 2.93 ns, 1.468 ns, 124 ps
+     - -0.17 ns, +1.111 ns, +49 ps
+   * - port skew
+     - 0.199 ns
+     - 0.102 ns in ``func``, 0.739 ns in ``shift``
+     -
+   * - lines, branches, mutants
+     - 98.4%, 96.0%, 26 of 30 and 18 of 20
+     - 98.6%, 96.5%, 27 of 30 and 18 of 20
+     -
+
+The base's figures equal s17's of release 1.0 to the last digit shown. The
+survivors are those of release 1.0: six in the base's draw and five in the
+DES revision's (8, 24, 29, 95 and 96, ``des.rst``). Not run in the release,
+as in release 1.0: the kit's extra DRC rules and its density rules, which
+the sign-off command leaves out at this size, and the Murphi models (``make
+model``), which stand outside make signoff.

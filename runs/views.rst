@@ -1,5 +1,5 @@
-Hand-off views (r17, d19, d28 and d29)
-=================================
+Hand-off views (r17, d19, d28, d29 and d32)
+===========================================
 
 ``make views FLOW_VARIANT=r17`` built every hand-off view from r17's final
 database and DEF in about a minute: GDS, the netlist with and without supply
@@ -66,8 +66,8 @@ rule that makes it was seen to fail on a copy without ``clk``. The GDS is
 compared byte for byte with the layout's. The written netlists, SDC and pin
 table are not checked on their own.
 
-DES revision (d19, d28, d29)
-----------------------------
+DES revision (d19, d28, d29, d32)
+---------------------------------
 
 ``make views REVISION=des`` built the same views from d19, the DES
 revision's routed layout, which is not signed off (``des.rst``). Its Liberty
@@ -120,3 +120,19 @@ left the port registers alone. Its timing reports read -0.142 ns of setup in
 ``func`` at the slow corner (TNS -0.19 ns) and +0.317 ns of hold there,
 against -0.141 ns in the flow's final timing, and the LEF check passed again.
 The views are those of a layout that is not signed off.
+
+Release 1.1 built the views of both revisions again in its clean run
+(``release.rst``), the DES revision's from d32, which is signed off (s21).
+The DES Liberty's arcs against the block's own timing are d28's and d29's
+to the last digit shown above at all three corners (setup +0.230 to +0.290
+ns, hold +0.050 ns, clock to output early -0.207 to -0.083 ns and late
++0.109 to +0.206 ns at the slow corner), since the moved end count has no
+port. Its timing reports read +0.0175 ns of setup in ``func`` at the slow
+corner and +0.1028 ns of hold at the fast one, against +0.022269 and
++0.102771 ns in s21; the 4.8 ps of setup between the two readings were not
+traced. The port budgets are met with the same least slacks as d29's:
+``egr_ready`` 0.664 ns of setup at the slow corner, ``ing_data`` 0.165 ns
+of hold at the fast one. The LEF check passed (213 pins for 213 ports) and
+failed on the copy without ``clk``. Each revision's GDS view equals its
+layout's GDS byte for byte. The base's timing reports read +0.0013 ns of
+setup in ``func`` at the slow corner, as r17's did.
