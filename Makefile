@@ -194,18 +194,34 @@ $(LAYOUT_RESULTS)/5_4_eco.odb: $(LAYOUT_RESULTS)/5_3_fillcell.odb $(ECO_RULES) $
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath tools/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco ECO_RULES=$(abspath $(ECO_RULES))
 	test -s $@
 
+# The base's worst setup paths after the ECO are one-cycle job paths from the
+# parser and the replay in the west to lanes 3 and 4 in the east, whose end
+# registers' outputs stay inside their lane with time to spare. Those
+# registers take their clock through a delay cell, chosen on sign-off's
+# parasitics, until each path has 50 ps or the outputs leave no room, and hold
+# is repaired on the changed nets (5_5_uskew, runs/eco.rst).
+$(LAYOUT_RESULTS)/5_5_uskew.odb: $(LAYOUT_RESULTS)/5_4_eco.odb $(TIMING_DIR)/5_4_eco_slow.spef \
+		$(TIMING_DIR)/5_4_eco_fast.spef $(FLOW_SDC) $(FLOW_CONFIGS) flow/useful_skew.tcl
+	rm -f $@
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/useful_skew.tcl) RUN_LOG_NAME_STEM=5_5_uskew \
+	    USKEW_INPUT=5_4_eco.odb USKEW_OUTPUT=5_5_uskew.odb USKEW_SDC=$(abspath $(FLOW_SDC)) \
+	    USKEW_MARGIN=0.05 USKEW_PASSES=6 USKEW_FANOUT=1 \
+	    USKEW_HOLD_MARGIN=0.05 USKEW_CELLS='$(USKEW_FINE_CELLS)' \
+	    USKEW_SPEF_SLOW=$(abspath $(TIMING_DIR)/5_4_eco_slow.spef) \
+	    USKEW_SPEF_FAST=$(abspath $(TIMING_DIR)/5_4_eco_fast.spef)
+	test -s $@
+
 # Stages of the DES revision after the ECO, most on sign-off's parasitics.
 # The parser's slot write register stands beside its readers in the
 # south-east, 2.5 mm from its write data logic, and takes its clock two delay
 # cells later (5_5_skew). Then slew and capacitance are repaired in the
 # functional mode, since the crowded corner west of bank 1 has the ECO's last
 # reroute detour nets whose drivers it had sized (5_6_electrical,
-# runs/des.rst). The base is signed off without them, so its route stays the
-# ECO's.
+# runs/des.rst). The base takes only the useful skew stage above.
 ifeq ($(REVISION),des)
 ROUTED_STAGE := 5_14_electrical
 else
-ROUTED_STAGE := 5_4_eco
+ROUTED_STAGE := 5_5_uskew
 endif
 
 $(LAYOUT_RESULTS)/5_5_skew.odb: $(LAYOUT_RESULTS)/5_4_eco.odb $(TIMING_DIR)/5_4_eco_slow.spef \
