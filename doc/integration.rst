@@ -12,11 +12,10 @@ AES-128, and the DES revision, the final RTL drop, also decrypts 56-bit DES-CBC;
 make target takes ``REVISION=base`` (the default) or ``REVISION=des``, and ``make views`` writes the hand-off views of that revision's routed layout into ``build/views/base`` or ``build/views/des``. The
 folder is named after ``FLOW_VARIANT``, which defaults to the revision name.
 
-The views quoted here were built by ``make views FLOW_VARIANT=r17`` into ``build/views/r17`` from run r17. The base's
-own layout (``base``, signed off in run s11) has r17's final database byte for byte, and its GDS differs from r17's
-only in the date fields of its records. The DES revision's views quoted here were built from its layout d32 into
-``build/views/des`` by release 1.1 (``runs/release.rst``), which rebuilt both layouts and their views from a clean
-checkout with ``make release`` and signed both off (s20, s21).
+The views quoted here were built by release 1.2 (``runs/release.rst``), which rebuilt both layouts and their views
+from a clean checkout with ``make release`` and signed both off (s22, s23): the base's from its layout r23 into
+``build/views/base``, and the DES revision's from d32 into ``build/views/des``. Where a figure comes from the base's
+earlier layout r17 (signed off in s11 to s20), it says so.
 
 Ports
 -----
@@ -236,8 +235,8 @@ gives. The block has used the rest of each period. In ``shift`` every port has
      - clock
      - input delay max / min
      - output delay max / min
-     - setup slack at the ports, ``func`` slow (r17 views)
-     - hold slack at the ports, ``func`` fast (r17 views)
+     - setup slack at the ports, ``func`` slow (r23 views)
+     - hold slack at the ports, ``func`` fast (r23 views)
    * - ingress
      - ``ing_clk``
      - 4.4 / 0 ns
@@ -248,8 +247,8 @@ gives. The block has used the rest of each period. In ``shift`` every port has
      - ``clk``
      - 3.1 / 0 ns
      - 3.1 / 0 ns
-     - ``egr_ready`` 0.96 ns, outputs 3.01 ns (``egr_data``)
-     - ``egr_ready`` 0.12 ns, outputs 0.13 ns (``egr_data``)
+     - ``egr_ready`` 0.77 ns, outputs 2.92 ns (``egr_data``)
+     - ``egr_ready`` 0.20 ns, outputs 0.17 ns (``egr_data``)
 
 On the chip, 4.4 ns of a 9.765 ns ingress cycle and 3.1 ns of a 7.692 ns core cycle cover the wire to the neighbour
 and every repeater on it, so the demodulator interface should sit at the west edge and the MAC at the east edge, and
@@ -287,10 +286,10 @@ ports they differ only where the DES cipher appears (interface document, section
      - 6,549.1 Mbps
      - 6,549.1 Mbps on AES. DES alone gives 4,535.2 Mbps, and ``ing_ready`` is then low part of the time
    * - slack, setup at slow and hold at fast
-     - setup +0.0015 ns in ``func`` and +1.354 ns in ``shift``, hold +0.092 ns, after sign-off's extraction (s20)
+     - setup +0.054 ns in ``func`` and +1.352 ns in ``shift``, hold +0.102 ns, after sign-off's extraction (s22)
      - setup +0.022 ns in ``func`` and +0.629 ns in ``shift``, hold +0.103 ns, after sign-off's extraction (s21)
    * - clock tree
-     - 3.10 ns latency, 0.357 ns skew (s20)
+     - 3.10 ns latency, 0.357 ns skew (s22)
      - 2.93 ns latency, 1.468 ns skew with later clocks at the parser's slot write register and at over 430 registers
        whose outputs have time to spare, port skew 0.102 ns in ``func`` (s21)
 
@@ -298,8 +297,8 @@ The DES revision's layout d32 routes clean and gave SIGNOFF PASS with the releas
 (0.17% at 191.3 mW), slew and capacitance, clock slew (124 ps at typical), the reset crossings and the frozen check
 among its 31 checks.
 Its port budgets are the base's, and every port meets them in its views: ``egr_ready`` has the least setup slack,
-0.66 ns at the slow corner against 0.96 ns in the base, and ``ing_data`` the least hold slack, 0.165 ns at the fast
-corner, where the base's least is ``egr_data`` with 0.130 ns.
+0.66 ns at the slow corner against 0.77 ns in the base, and ``ing_data`` the least hold slack, 0.165 ns at the fast
+corner, where the base's least is also ``ing_data``, with 0.156 ns.
 
 Views
 -----
@@ -325,8 +324,8 @@ starts the layout again and stops when a result is missing. The files are named 
        the layout in LVS (361,472 instances, 213 ports) in s11. The written files were not checked again
    * - LEF abstract, ``lef/``
      - ``abstract.tcl``, Metal1 to Metal5 obstructed over the whole die, TopMetal1 straps at their own size
-     - ``check_lef.py`` against the final DEF, PASS on r17 (213 pins for 213 ports). The make rule also sees it fail
-       on a copy without ``clk``
+     - ``check_lef.py`` against the final DEF, PASS on r17 and r23 (213 pins for 213 ports). The make rule also sees it
+       fail on a copy without ``clk``
    * - Liberty, ``lib/``, slow, typical and fast
      - ``liberty.tcl``, a timing model in ``func`` from the constraints without driving cells
      - ``reports/liberty_vs_block_<corner>.txt`` sets every arc beside the block's own timing of the same port
@@ -339,7 +338,7 @@ starts the layout again and stops when a result is missing. The files are named 
    * - timing reports, ``reports/``
      - ``timing.tcl``, worst paths and a table of port budgets and slack, each mode at each corner
      - sign-off's slack to within 1.6 ps in every mode and corner on r17 (``func`` slow +0.0013 ns here, +0.0015 ns
-       in s11)
+       in s11); on r23 +0.0534 ns against +0.0544 ns in s22
    * - pin table, ``pins/``
      - ``pin_table.py`` from the final DEF
      - not checked on its own
@@ -355,7 +354,7 @@ should treat both as asynchronous. It also has ``scan_out`` arcs, which ``func``
 The written SDC counts every budget from a reference pin inside the block, taken at the slow corner, so it serves
 timing of the chip with the block's netlist and SPEF, and ``constraints/sailor_bpi.sdc`` stays the source. The SPEF
 of the slow and fast corners is the nominal extraction with its capacitance scaled by 1.12 and 0.88, because the kit's
-extraction rules are nominal only. ``build/views/base`` has not been built, since r17's views stand for it.
+extraction rules are nominal only.
 
 The kit gives the SRAMs' Liberty at all three corners, so no timing figure rests on a typical-only view. The fast
 corner pairs the cells at -40 C with the SRAMs' fast view, which is characterized at -55 C, and the timing reports do

@@ -47,8 +47,8 @@ the layout runs; ``signoff.csv`` holds the figures of the last whole one, as
      - s1 on r11
      - the first full sign-off run: slack and electrical fail
    * - ``eco.rst``
-     - r12, r14 to r18, s2 to s6, s8
-     - slew limit, port buffers, the ECO stage and its extraction
+     - r12, r14 to r18, r23, s2 to s6, s8
+     - slew limit, port buffers, the ECO stage and its extraction; later clocks at the job paths' ends (r23)
    * - ``outline.rst``
      - r13, r15
      - the 59% outline, 3078 x 2052 um
@@ -56,7 +56,7 @@ the layout runs; ``signoff.csv`` holds the figures of the last whole one, as
      - s7 on r17
      - the full sign-off run of the design's result: SIGNOFF PASS
    * - ``extraction.rst``
-     - r17, d32 (s21)
+     - r17, r23 (s22), d32 (s21)
      - the flow's final timing on sign-off's own extraction, equal to sign-off's on both revisions
    * - ``des.rst``
      - d1 to d32, s13, s15, s16, s19
@@ -65,18 +65,18 @@ the layout runs; ``signoff.csv`` holds the figures of the last whole one, as
        by register and a second routed repair on d29; the end-count patch, whose placement did not route (d30);
        the end count moved beside the parser on the routed layout (d31), its registers' clock leaves (d32)
    * - ``views.rst``
-     - views of r17, d19, d28, d29 and d32
+     - views of r17, r23, d19, d28, d29 and d32
      - the hand-off views, Liberty against the block's own timing
    * - ``release.rst``
-     - s12, s14, s17, s18, s20, s21
+     - s12, s14, s17, s18, s20 to s23
      - the base's release runs: SIGNOFF PASS with nothing open; release 1.0, one ``make release`` from a clean
-       checkout: the base passes, the DES revision fails on setup alone; release 1.1, the same: both revisions
-       give SIGNOFF PASS
+       checkout: the base passes, the DES revision fails on setup alone; releases 1.1 and 1.2, the same: both
+       revisions give SIGNOFF PASS, the base with 54 ps of setup margin in 1.2
 
 Pictures: ``r0_congestion.png`` (``channels.rst``) and ``r9_congestion.png``
 map the router's crowded gcell edges before and after; ``r9_placement.png``
 shows the placement of r9 by unit (``route.rst``), ``layout.png`` that
-of r17, the design's result, which the top-level README shows, and
+of r23, the base's result, which the top-level README shows, and
 ``des_layout.png`` that of d32, the DES revision's layout (``des.rst``).
 
 Figures
@@ -563,6 +563,16 @@ whose synthesis gives the same netlist.
      - 0 / \-
      - 0
      - 2.536, 58.4%
+   * - r23
+     - ``base`` with the useful skew stage after the ECO (5_5_uskew, ``eco.rst``), at ebb53a6; rebuilt by release
+       1.2 to the same final DEF
+     - final, sign-off (s22)
+     - \+0.054 (sign-off's extraction)
+     - 0.000
+     - \+0.102
+     - 0 / \-
+     - 0
+     - 2.538, 58.44% by the floorplan check
    * - d1
      - first DES RTL, lanes at 72% (``des.rst``)
      - detailed route, stopped at 0 violations
@@ -979,3 +989,18 @@ fast one for hold.
      - \+0.103
      - SIGNOFF PASS, 31 checks, no check open, frozen outline, pins and pin order against the base's final layout
        among them; figures within the record's bounds (``release.rst``); 37 minutes at ``-j 6``, alone
+   * - s22
+     - r23, the base with the useful skew stage, rebuilt from a clean checkout of ebb53a6 by ``make release``
+       (release 1.2)
+     - all, release bars
+     - \+0.054
+     - \+0.102
+     - SIGNOFF PASS, 30 checks, nothing open, figures within the record's bounds (``release.rst``); 29 minutes at
+       ``-j 6`` beside the DES layout
+   * - s23
+     - d32, rebuilt in the same run, final DEF equal to release 1.1's
+     - all, release bars
+     - \+0.022
+     - \+0.103
+     - SIGNOFF PASS, 31 checks, no check open, figures equal to s21's (``release.rst``); 32 minutes at ``-j 6``,
+       alone

@@ -1,5 +1,5 @@
-Sign-off timing and the ECO stage (r11 sign-off, r12, r14 to r17)
-================================================================
+Sign-off timing and the ECO stage (r11 sign-off, r12, r14 to r17, r23)
+======================================================================
 
 The first full sign-off run, on r11's routed layout, passed every check of
 function, logic, layout and the decks (DRC with the kit's extra rules, and LVS)
@@ -145,7 +145,7 @@ Repair on sign-off's own parasitics (e1, r21)
 
 ``extraction.rst`` found why the ECO's margins did not carry over: the layout
 tool's extractor is not sign-off's. ``openroad`` now extracts the final layout
-as sign-off does, so we tried to close on that extraction directly. The
+as sign-off does, so closure was tried on that extraction directly. The
 layout tool's ``repair_timing`` takes a SPEF read into it: on r17's routed
 database, with sign-off's slow and fast SPEF read, it reported setup +0.001 ns
 and hold +0.092 ns, sign-off's figures.
@@ -195,3 +195,57 @@ The round was taken out of the flow: the ECO stays the layout tool's own,
 which routes, extracts and keeps a round only if it gained, and the flow's
 final timing (``make timing``) now reports the slack as sign-off will find
 it.
+
+Later clocks at the ends of the job paths (r23)
+-----------------------------------------------
+
+A fourth way to margin takes the cause from the other side. The base's
+worst paths after the ECO end at registers of lane 4's key and state and
+at the parser's slot write register in the south-east, and the paths that
+start at those registers stay inside the lane or the parser with time to
+spare. The DES revision's stage for such registers (``flow/useful_skew.tcl``,
+d29 in ``des.rst``) gives each a delay cell between its clock leaf and its
+clock pin, on sign-off's parasitics, with the smallest cell that gives the
+path 50 ps, or none where its outputs leave no room, and then repairs hold
+on the changed nets and routes only those again. On r17's ECO database it
+took two passes and put 7 ``sg13g2_buf_1`` (about 0.14 ns each) on 9 clock
+pins: ``round_key[69]``, ``round_key[70]`` and ``state[22]`` of lane 4 and
+six bits of the parser's ``q_write``. The hold repair added 183 buffers,
+most of them where the layout tool pads hold that is met too narrowly
+(RSZ-9495), and 403 nets were routed again; the stage takes about 3 minutes
+at 8 threads. As 5_5_uskew it is now the base's last routed stage (r23,
+commit ``ebb53a6``).
+
+.. list-table:: r17 and r23, final timing on sign-off's extraction
+   :header-rows: 1
+
+   * - figure
+     - r17 (release 1.1, s20)
+     - r23
+   * - setup, ``func``, slow (ns)
+     - \+0.0015
+     - \+0.0544 (sign-off, partial run: +0.05439)
+   * - worst path
+     - the replay's job kind to lane 4
+     - the parser's fill count to its slot write register (+0.054), then
+       the parser's job valid (+0.060)
+   * - hold, fast (ns)
+     - \+0.092
+     - \+0.102
+   * - setup, ``shift``, slow (ns)
+     - \+1.354
+     - \+1.352
+   * - standard cells, utilization by the floorplan check
+     - 189,643, 58.41%
+     - 189,833, 58.44%
+
+Release 1.2 rebuilt r23 from a clean checkout to the same final DEF, byte
+for byte, and signed it off with the release bars (s22, SIGNOFF PASS in 30
+checks, ``release.rst``): setup +0.05439 ns, hold +0.10225 ns, 175.02 mW.
+Before it, a partial sign-off run (``--only slack,electrical,clocks,routing,antenna``
+on r23) passed all five: clock latency 3.10 ns, skew 0.357 ns and 75 ps of
+clock slew at typical as before, port skew 0.128 ns for ``clk`` in
+``func``. The stage changes no port register, outline, pin or SRAM, and the
+DES revision's layout does not read the base's route, so its own layout
+stays d32; its floorplan check and frozen check read the base's final DEF.
+

@@ -1,5 +1,5 @@
-Extraction against sign-off (r17, d32)
-======================================
+Extraction against sign-off (r17, r23, d32)
+===========================================
 
 The setup slack of r17 at sign-off was +1.5 ps, and the ECO stage had read
 its worst paths between 80 ps worse and 85 ps better than sign-off did
@@ -133,3 +133,7 @@ against its sign-off run s21, at the two corners that the flow times:
 
 The repair rounds before it read their own extraction and differ: the last
 one read +0.105 ns on d32's worst path (``des.rst``).
+
+On the base's r23 (``eco.rst``), the final timing read +0.0544 ns of setup
+in ``func`` at the slow corner and +0.1023 ns of hold at the fast one, and
+sign-off (s22) +0.05439 and +0.10225 ns.

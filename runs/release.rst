@@ -1,5 +1,5 @@
-Release runs (s12, s14, s17, s18, s20, s21)
-===========================================
+Release runs (s12, s14, s17, s18, s20 to s23)
+=============================================
 
 The release bars of the sign-off command (``signoff run ... --release``) fail
 any item that is open, so a release run passes only with nothing on
@@ -372,3 +372,136 @@ DES revision's (8, 24, 29, 95 and 96, ``des.rst``). Not run in the release,
 as in release 1.0: the kit's extra DRC rules and its density rules, which
 the sign-off command leaves out at this size, and the Murphi models (``make
 model``), which stand outside make signoff.
+
+Release 1.2 (s22, s23)
+----------------------
+
+Release 1.2 is commit ``ebb53a6``. It differs from release 1.1 in the base's
+layout alone: the useful skew stage after the ECO (5_5_uskew, r23,
+``eco.rst``), which gives the base 54 ps of setup margin at sign-off where
+r17 had 1.5 ps. One ``make release`` in a clean clone of it, with an empty
+build folder and an empty HOME, ran the same steps as release 1.1, the base's
+sign-off as s22 and the DES revision's as s23, in 107 minutes (6,443 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - base layout, synthesis to GDS and final timing
+     - 12 minutes
+   * - base checks and views
+     - 3 minutes
+   * - base sign-off (s22, ``-j 6``, beside the DES layout)
+     - 29 minutes
+   * - DES layout, synthesis to GDS and final timing
+     - 71 minutes from the start: 27 in detailed routing, 39 in the stages
+       from the first ECO to 5_14_electrical
+   * - DES checks and views
+     - 4 minutes
+   * - DES sign-off (s23, ``-j 6``, alone)
+     - 32 minutes
+
+The base's final DEF equals r23's, made before the release in the working
+build, byte for byte, and the DES revision's final DEF equals release 1.1's
+(d32), byte for byte: the DES layout does not read the base's route. The
+base's final timing read +0.0544 ns of setup in ``func`` at the slow corner,
+and the DES revision's +0.0223 ns, as before. The base's synthesized and
+routed netlists were proved equal to the RTL, the scan shift passed through
+all 14,420 flops and the floorplan check met every target (58.44%); the
+DES revision's proofs, scan shift (14,721 flops), floorplan check (62.84%,
+listed) and frozen check passed as in release 1.1.
+
+.. code-block:: text
+
+   signoff run signoff/sailor_bpi.toml -j 6 --release
+   PASS  crossings    7 of 7 items passed, 174 s
+   PASS  equiv        6 of 6 items passed, 228 s
+   PASS  electrical   19 of 19 items passed, 341 s
+   PASS  slack        42 of 42 items passed, 344 s
+         setup/func/slow_1p08V_125C | 0.05439 ns (at least 0),
+         u_parser.fill[0]$_DFFE_PP0P_/Q to u_parser.q_write[38]$_DFFE_PP_/D
+   PASS  ir           2 of 2 items passed, 1083 s
+   PASS  rtl          7 of 7 items passed, 1108 s
+   PASS  drc          3 of 3 items passed, 1235 s
+   PASS  routing      6 of 6 items passed, 1471 s
+   PASS  lvs          11 of 11 items passed, 1526 s
+   PASS  mutants      2 of 2 items passed, 1737 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sailor_bpi: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   signoff run signoff/sailor_bpi_des.toml -j 6 --release
+   PASS  crossings    7 of 7 items passed, 216 s
+   PASS  equiv        6 of 6 items passed, 246 s
+   PASS  electrical   19 of 19 items passed, 434 s
+   PASS  slack        42 of 42 items passed, 437 s
+   PASS  frozen       3 of 3 items passed, 612 s
+   PASS  clocks       16 of 16 items passed, 690 s
+   PASS  drc          3 of 3 items passed, 1411 s
+   PASS  lvs          11 of 11 items passed, 1411 s
+   PASS  ir           2 of 2 items passed, 1555 s
+   PASS  rtl          7 of 7 items passed, 1613 s
+   PASS  routing      6 of 6 items passed, 1786 s
+   PASS  mutants      2 of 2 items passed, 1926 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS sailor_bpi-des: 31 passed; not applicable: rebuilt, levels, faults
+
+As in release 1.1, the line under slack is the item's text from the run's
+``report.json``, and the other checks, all PASS, are left out. The record
+check compared the base with s14's figures in ``runs/signoff.csv``: setup
++0.05439 ns against +0.001535 ns and hold +0.10225 ns against +0.092153 ns,
+each within the check's 0.154 ns, cell area and power within 2%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base, s22
+     - DES, s23
+     - change
+   * - setup slack, ``func`` slow
+     - +0.05439 ns
+     - +0.022269 ns
+     - -0.032121 ns
+   * - hold slack, ``func`` fast
+     - +0.10225 ns
+     - +0.102771 ns
+     - +0.000521 ns
+   * - setup slack, ``shift`` slow
+     - +1.351597 ns
+     - +0.628702 ns
+     - -0.722895 ns
+   * - throughput, latency
+     - 6,549.1 Mbps, 16 cycles
+     - 6,549.1 Mbps, 16 cycles; DES 4,535.2 Mbps, two thirds DES 5,062.5 Mbps
+     - none on AES
+   * - synthesized cells, placed cells
+     - 147,125, 189,833
+     - 161,495, 207,884
+     - +14,370 (+9.8%), +18,051 (+9.5%)
+   * - cell area (sign-off), utilization by the floorplan check
+     - 2.538 mm2, 58.44%
+     - 2.728 mm2, 62.84%
+     - +7.5%, +4.4 points
+   * - power, IR drop
+     - 175.02 mW, 0.17% (2.06 mV)
+     - 191.30 mW, 0.17% (2.10 mV)
+     - +16.3 mW
+   * - clock latency, skew, slew at typical
+     - 3.10 ns, 0.357 ns, 75 ps
+     - 2.93 ns, 1.468 ns, 124 ps
+     - -0.17 ns, +1.111 ns, +49 ps
+   * - port skew
+     - 0.199 ns
+     - 0.102 ns in ``func``, 0.739 ns in ``shift``
+     -
+   * - lines, branches, mutants
+     - 98.4%, 96.0%, 26 of 30 and 18 of 20
+     - 98.6%, 96.5%, 27 of 30 and 18 of 20
+     -
+
+The DES revision's figures equal s21's to the last digit shown. Not run in
+the release, as before: the kit's extra DRC rules and its density rules, and
+the Murphi models.
+

@@ -1,5 +1,5 @@
-Hand-off views (r17, d19, d28, d29 and d32)
-===========================================
+Hand-off views (r17, r23, d19, d28, d29 and d32)
+================================================
 
 ``make views FLOW_VARIANT=r17`` built every hand-off view from r17's final
 database and DEF in about a minute: GDS, the netlist with and without supply
@@ -136,3 +136,16 @@ of hold at the fast one. The LEF check passed (213 pins for 213 ports) and
 failed on the copy without ``clk``. Each revision's GDS view equals its
 layout's GDS byte for byte. The base's timing reports read +0.0013 ns of
 setup in ``func`` at the slow corner, as r17's did.
+
+Release 1.2 built them again, the base's from r23 (``eco.rst``) and the DES
+revision's from d32 once more. The base's Liberty differs from the block's
+own timing by the uncertainty and the derate as r17's did (setup +0.230 to
++0.290 ns, hold +0.050 ns, clock to output early -0.204 to -0.087 ns and
+late +0.108 to +0.205 ns at the slow corner). Its timing reports read
++0.0534 ns of setup in ``func`` at the slow corner, against +0.05439 ns in
+s22. The useful skew stage's hold repair changed the ports' slack on the
+egress side: ``egr_ready`` has 0.77 ns of setup at the slow corner (0.96 on
+r17) and 0.20 ns of hold at the fast one (0.12), the outputs 2.92 ns and
+0.17 ns (3.01 and 0.13, ``egr_data``); the ingress side is as on r17. The
+LEF check passed, and the GDS view equals the layout's GDS byte for byte.
+
