@@ -53,8 +53,9 @@ First review of the plan
      - A full quarantine stalled ingress with the releasing ACTKEY behind the stalled PDU; a timeout dropped valid
        PDUs queued behind one bad PDU.
      - serious
-     - The quarantine never stalls ingress: an arriving PDU that does not fit is dropped with ``OVERFLOW``. A timeout
-       drops only PDUs whose key is still invalid.
+     - A full quarantine never stalls ingress: an arriving PDU that does not fit is dropped with ``OVERFLOW``. A
+       timeout drops only PDUs whose key is still invalid. While a replay runs, the next segment of its flow waits at
+       the parser with every flow behind it, and ``ing_ready`` is held low once the FIFO is full.
      - messages model; quarantine run: overflow with an ACTKEY behind, timeout with valid PDUs behind. Result: both
        pass
    * - R6

@@ -111,7 +111,8 @@ Ports
    * - ``egr_flow[8:0]``
      - out
      - ``clk``
-     - flow index of the frame or the command
+     - flow index of the frame, or the ``ing_flow`` of the configuration packet for a reply (for BIND too, not the
+       flow that it binds)
    * - ``scan_en``
      - in
      - static
@@ -319,11 +320,13 @@ Status word (kind 1):
 
 A status word that closes no frame carries only its code, plus the flow's SAID for ``HCS_ERROR``,
 ``HEADER_ERROR``, ``LENGTH_ERROR`` and a ``SEQUENCE_GAP`` or ``TRUNCATED`` with no frame in progress; its other fields
-are 0. Every other status word carries all fields of its PDU, the SID being the extended header's, except that a
-frame whose MAC header ended in an earlier segment carries only the parity of its key sequence (bit 56, with bits 59
-to 57 at 0) and a PDU length of 0, in its status word and in a ``SEQUENCE_GAP`` or ``TRUNCATED`` that closes it. The
-context word has no room for them between segments (the specification's context word); a held frame keeps them in its
-descriptor and always carries them. Segments are counted at the pins: a ``TRUNCATED`` that an ingress reset causes
+are 0. Every other status word carries all fields of its PDU, the SID being the extended header's.
+``VERSION_ERROR``, ``SID_ERROR``, ``NOT_ENCRYPTED`` and ``OVERFLOW`` are of this kind, with bit 48 at 0. The exception
+is a frame whose MAC header ended in an earlier segment: it carries only the parity of its key sequence (bit 56, with
+bits 59 to 57 at 0), a PDU length of 0 and the SID of the segment header of the burst in which it is closed, in its
+status word and in a ``SEQUENCE_GAP`` or ``TRUNCATED`` that closes it. The context word has no room for these fields
+between segments (the specification's context word). A held frame keeps all three in its descriptor and always
+carries them. Segments are counted at the pins: a ``TRUNCATED`` that an ingress reset causes
 belongs to the burst that the reset cut at ``ing_valid`` and ``ing_ready``, so a frame whose MAC header came in a burst
 that had ended at the pins before the reset carries the parity alone, whatever the core had parsed of it. The base
 revision may carry the full fields in that close when the core was still parsing the earlier burst (a listed fault of
@@ -415,7 +418,7 @@ A burst with ``ing_cfg`` set is a configuration packet in the format of the Hard
 Every configuration packet gets one reply beat (kind 2) in egress order behind everything that arrived before it:
 ``[63:60]`` 1110 (Success) or 1111 (Failure), ``[59:56]`` the opcode, ``[55:28]`` bits ``[59:32]`` of the instruction,
 ``[27:0]`` 0. Failure is returned for an unknown opcode, an LDKEY with a cipher that the revision does not have (below),
-a wrong key segment header, fewer than 5 beats, or a beat that it needs holding fewer than 8 bytes. Beats beyond those
+a wrong key segment header, an LDKEY of fewer than 5 beats, or a beat that it needs holding fewer than 8 bytes. Beats beyond those
 that a command needs are ignored. A failed command changes nothing. A configuration packet acts at its last beat; one
 cut by a reset does nothing and gets no reply. A burst that is being discarded (``SEGMENT_ERROR``, ``UNBOUND``) and is
 cut by a reset gets no further status word. A command takes effect for every segment that starts after it on the ingress
@@ -474,16 +477,18 @@ the rest (a 1518-byte frame takes 96 slots). The count does not depend on the ci
 key is not valid. The slots form a ring: a PDU's slots follow those of the PDU held before it, wrapping at 512,
 and are freed once it and every PDU held before it have left. A descriptor is free as soon as its PDU has left.
 Unbinding a flow leaves its held PDUs to leave as usual. When a PDU arrives and its slots or a descriptor are not free, it is dropped at once with
-status ``OVERFLOW``; ingress is never stalled by the quarantine.
+status ``OVERFLOW``, so a full quarantine never stalls ingress.
 
 A held PDU is replayed when its key sequence becomes valid (by ACTKEY) and every earlier held PDU of its flow has left.
 It is then decrypted under the key that made it valid, in that key's cipher, with chaining from the IV, and leaves
 egress as a live frame of that cipher would, with bit 48 of the status word set. A held PDU whose key sequence is still
-not valid when it has waited for the timeout is dropped with status ``TIMEOUT``; a PDU of the same flow behind it is
+not valid is dropped with status ``TIMEOUT`` between T and T + 1 units of 256 core cycles after its MAC header was
+parsed, T being the timeout; a PDU of the same flow behind it is
 replayed once its own key is valid. A PDU still arriving when it times out is dropped once its last byte has arrived.
 
 While a flow has a held PDU that can be replayed, its next segment waits at the parser until all such PDUs of the flow
-have been replayed. Every other flow waits behind it too, so a replay can't starve.
+have been replayed. Every other flow waits behind it too, so a replay can't starve, and ``ing_ready`` is held low once
+the FIFO is full, for as long as the replays take (about 900 ``ing_clk`` cycles for five 1518-byte AES PDUs).
 
 Ordering where requests meet
 ----------------------------
@@ -521,6 +526,8 @@ DES key exists there.
    * - ACTKEY while PDUs of that SAID are held
      - every held PDU that now has a valid key is replayed, in order within its flow, ahead of the next segment of
        its flow
+   * - ACTKEY that makes a held PDU's key sequence valid while that PDU's timeout runs out
+     - either: the PDU is replayed, or it is dropped with ``TIMEOUT``, each whole
    * - LDKEY with the other cipher to the parity of held PDUs
      - the PDUs stay held until an ACTKEY makes their key sequence valid and are then decrypted in that key's cipher,
        whatever cipher the SAID used when they arrived
@@ -539,7 +546,8 @@ DES key exists there.
      - every beat is held; nothing is lost or reordered
    * - a reset while a burst is in the ingress FIFO
      - the FIFO empties; a segment in progress gets exactly one status word ``TRUNCATED``, which closes its frame in
-       progress if there is one, and the flow resynchronizes
+       progress if there is one, and the flow resynchronizes; a burst that had ended at the pins and that the parser had
+       not started is dropped without a status word
    * - a reset while DES blocks are in the lanes or a DES block is being assembled
      - as for AES blocks, by the table in Resets
    * - ``ing_first`` while a burst is open
@@ -562,8 +570,11 @@ exchange finishes inside it.
    * - ``ing_rst_n`` alone
      - ``ing_ready`` falls at once. The FIFO is emptied. A segment in progress gets exactly one status word
        ``TRUNCATED``, which closes its frame in progress if there is one, and its flow resynchronizes at its next
-       pointer. The core's other state
-       (contexts, keys, quarantine, lanes, egress) is kept, and frames already taken from the FIFO are finished.
+       pointer. A burst that had ended at the pins but was still in the FIFO, and that the parser had not started, is
+       dropped without a status word, and a configuration packet among such bursts does nothing and gets no reply. A
+       frame that the parser was still reading from such a burst is closed by ``TRUNCATED`` with the key parity alone,
+       since its MAC header came in a burst that had ended at the pins. The core's other state (contexts, keys,
+       quarantine, lanes, egress) is kept, and frames already taken from the FIFO are finished.
    * - ``rst_n`` alone
      - ``egr_valid`` falls at once. ``ing_ready`` falls within three ``ing_clk`` edges, once the reset has passed the
        synchronizer into the ingress domain; beats taken in those edges are discarded with the FIFO. The core clears its lanes, queues, quarantine, key validity and
