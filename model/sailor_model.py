@@ -435,9 +435,9 @@ DRAIN_IDLE = 2000
 NEEDED_BEATS = {OP_LDKEY: 5, OP_ACTKEY: 1, OP_BIND: 1, OP_TIMEOUT: 1}
 
 # Time bounds for the quarantine timeout, in core cycles. A beat takes at least one cycle and,
-# outside the paced latency runs, at most BEAT_CYCLES_MAX. The timer counts in units of 256
-# cycles from an arrival that may be the MAC header or the last byte, so the model calls a
-# drop only outside a window of TIMER_MARGIN on either side of the timeout.
+# outside the paced latency runs, at most BEAT_CYCLES_MAX. The timer drops a PDU between T and
+# T + 1 units of 256 cycles after its MAC header, so the model calls a drop only outside a
+# window of TIMER_MARGIN on either side of the timeout.
 BEAT_CYCLES_MAX = 16
 TIMER_MARGIN = 512
 
@@ -486,7 +486,6 @@ class Descriptor:
     left: bool = False
     position: int = 0
     since_header: list = field(default_factory=lambda: [0, 0])
-    since_complete: list = None
 
     @property
     def parity(self):
@@ -767,9 +766,9 @@ class Block:
             self._emit(KIND_STATUS, burst.flow, burst.channel, 1, 1, word.to_bytes(8, "big"))
             return
         if frame.held is not None:
+            # a PDU that timed out while it arrived has left, so this gives no status word
             frame.held.aborted = code
             frame.held.complete = True
-            frame.held.since_complete = [0, 0]
             return
         self._emit_status(burst.flow, burst.channel, code, frame, False)
 
@@ -878,7 +877,6 @@ class Block:
             frame.held.data += chunk
             if frame.received == frame.length:
                 frame.held.complete = True
-                frame.held.since_complete = [0, 0]
             return
 
         if len(frame.clear) < CLEAR_BYTES:
@@ -941,19 +939,17 @@ class Block:
         for descriptor in self.quarantine.live():
             descriptor.since_header[0] += low
             descriptor.since_header[1] += high
-            if descriptor.since_complete is not None:
-                descriptor.since_complete[0] += low
-                descriptor.since_complete[1] += high
         self._check_timeouts()
 
     def _check_timeouts(self):
+        # A PDU times out when it cannot leave: its key is not valid or it is still arriving
         limit = self.timeout * TIMEOUT_UNIT
         for descriptor in self.quarantine.live():
-            if (limit == 0 or descriptor.expired or descriptor.aborted is not None
-                    or self._key_valid(descriptor.said, descriptor.key_sequence)):
+            if limit == 0 or descriptor.expired or descriptor.aborted is not None:
                 continue
-            if (descriptor.since_complete is not None
-                    and descriptor.since_complete[0] >= limit + TIMER_MARGIN):
+            if descriptor.complete and self._key_valid(descriptor.said, descriptor.key_sequence):
+                continue
+            if descriptor.since_header[0] >= limit + TIMER_MARGIN:
                 descriptor.expired = True
             elif descriptor.since_header[1] >= limit - TIMER_MARGIN:
                 raise Ambiguous(f"held PDU of flow {descriptor.flow:#x} near its timeout")
@@ -965,11 +961,9 @@ class Block:
             for descriptor in list(self.quarantine.live()):
                 if descriptor.left or self.quarantine.held(descriptor.flow)[0] is not descriptor:
                     continue
-                if not descriptor.complete:
-                    continue
                 if descriptor.aborted is not None:
                     self._emit_status(descriptor.flow, descriptor.channel, descriptor.aborted, descriptor, True)
-                elif self._key_valid(descriptor.said, descriptor.key_sequence):
+                elif descriptor.complete and self._key_valid(descriptor.said, descriptor.key_sequence):
                     self._replay(descriptor)
                     self.in_flight.setdefault((descriptor.said, descriptor.parity),
                                               set()).add(descriptor.flow)
@@ -1047,12 +1041,13 @@ class Block:
             flow = instruction >> 19 & 0x1FF
             said = instruction >> 12 & 0x7F
             bind = instruction >> 11 & 1
+            # A frame in progress is abandoned without a status word, held or not, and a held one
+            # frees its descriptor. Complete held PDUs leave as usual.
             frame = self.contexts[flow].frame
             if frame is not None and frame.held is not None:
-                raise OpenPoint("BIND of a flow whose held PDU is still arriving")
+                self.quarantine.release(frame.held)
             if bind and self.quarantine.held(flow):
                 raise OpenPoint("BIND of a flow with held PDUs")
-            # a frame in progress is abandoned without a status word, held PDUs leave as usual
             if bind:
                 self.contexts[flow] = FlowContext(bound=True, said=said)
             else:

@@ -382,6 +382,78 @@ check("a gap or a reset inside a PDU dropped by OVERFLOW carries the code and th
                  model.status_word(model.OVERFLOW, 2, SAID, False, SID, 1518),
                  model.status_word(model.TRUNCATED, said=SAID)])
 
+# Held PDUs still arriving: the timeout, and BIND or unbind of their flow
+held_stream = pdu_bytes(big, 0)
+rest = len(held_stream) - 300
+timeout_word = model.status_word(model.TIMEOUT, 0, SAID, True, SID, 1518)
+
+
+def timed_block():
+    block = configured_block()
+    send(block, model.command_packet(model.timeout_instruction(8)), CFG_FLOW, cfg=1)
+    block.egress.clear()
+    return block
+
+
+block = timed_block()
+send(block, model.segment_header(1, SID, pointer=0) + held_stream[:300])
+block.wait(0x1000)
+dropped = words(block) == [timeout_word] and not block.quarantine.ring
+send(block, model.segment_header(2, SID, pointer=rest) + held_stream[300:] + pdu_bytes(frame))
+check("a held PDU still arriving at the timeout leaves with TIMEOUT, its later bytes are discarded",
+      dropped and words(block)[1:] == [model.status_word(model.OK, 2, SAID, False, SID, 64)]
+      and data_of(block.egress) == frame)
+
+closes = []
+for cut_by_reset in (False, True):
+    block = timed_block()
+    send(block, model.segment_header(1, SID, pointer=0) + held_stream[:296], last=not cut_by_reset)
+    block.wait(0x1000)
+    if cut_by_reset:
+        block.drain()
+        block.reset_ingress()
+    else:
+        send(block, model.segment_header(3, SID) + bytes(8))
+    closes.append(words(block))
+check("a gap or a reset after that TIMEOUT gives no status word", closes == [[timeout_word]] * 2)
+
+block = timed_block()
+send(block, model.segment_header(1, SID, pointer=0) + pdu_bytes(frame, 0) + pdu_bytes(big)[:300])
+block.wait(0x1000)
+check("a PDU still arriving at the timeout is dropped whatever its key",
+      words(block) == [model.status_word(model.TIMEOUT, 0, SAID, True, SID, 64),
+                       model.status_word(model.TIMEOUT, 2, SAID, True, SID, 1518)]
+      and not block.quarantine.ring)
+
+block = configured_block()
+send(block, model.segment_header(1, SID, pointer=0) + held_stream[:300])
+send(block, model.command_packet(model.bind_instruction(FLOW, SAID)), CFG_FLOW, cfg=1)
+abandoned = not words(block) and not block.quarantine.ring
+send(block, model.segment_header(2, SID, pointer=rest) + held_stream[300:] + pdu_bytes(frame))
+check("BIND of a flow whose held PDU is still arriving frees it silently, the PDU at the pointer is live",
+      abandoned and words(block) == [model.status_word(model.OK, 2, SAID, False, SID, 64)]
+      and data_of(block.egress) == frame)
+
+block = configured_block()
+send(block, model.segment_header(1, SID, pointer=0) + pdu_bytes(frame, 0) + held_stream[:300])
+send(block, model.command_packet(model.bind_instruction(FLOW, SAID, bind=False)), CFG_FLOW, cfg=1)
+kept = len(block.quarantine.live()) == 1
+send(block, model.command_packet(model.actkey_instruction(SAID, 0)), CFG_FLOW, cfg=1)
+check("unbinding it frees the PDU still arriving and replays the complete one as usual",
+      kept and words(block) == [model.status_word(model.OK, 0, SAID, True, SID, 64)]
+      and data_of(block.egress) == frame and not block.quarantine.ring)
+
+orders = []
+for broken in ({"enable": 0}, {"good_hcs": False}):
+    block = configured_block(activate=False)
+    send(block, model.segment_header(1, SID, pointer=0) + pdu_bytes(frame)[:11 + 40])
+    send(block, model.command_packet(model.actkey_instruction(SAID, 2)), CFG_FLOW, cfg=1)
+    send(block, model.segment_header(2, SID) + pdu_bytes(frame)[11 + 40:])
+    send(block, model.segment_header(3, SID, pointer=0) + model.mac_header(64, 2, SID, **broken) + bytes(64))
+    orders.append([word >> 60 for word in words(block)])
+check("the segment right behind the one that completes a replayable held PDU leaves after the replay",
+      orders == [[model.OK, model.NOT_ENCRYPTED], [model.OK, model.HCS_ERROR]])
+
 # Status words of live frames that go on past the segment of their MAC header
 other = 0x0A4
 

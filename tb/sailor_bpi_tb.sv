@@ -93,6 +93,10 @@ module sailor_bpi_tb;
   localparam int KindStatus = 1;
   localparam int KindReply = 2;
 
+  localparam int FateNone = 0;
+  localparam int FateLost = 1;
+  localparam int FateStarted = 2;
+
   localparam int CodeOk = 0;
   localparam int CodeCrcError = 1;
   localparam int CodeSequenceGap = 9;
@@ -154,6 +158,10 @@ module sailor_bpi_tb;
   bit        frame_zone[Flows][$];
   bit        frame_zone_core[Flows][$];
   int        frame_burst[Flows][$];
+  int        frame_zone_number[Flows][$];
+  int        frame_cut_burst[Flows][$];
+  int        frame_cut_beat[Flows][$];
+  int        frame_fate[Flows][$];
   int        extra_close[Flows];
   int        current_frame[Flows];
   int        current_beat[Flows];
@@ -225,6 +233,13 @@ module sailor_bpi_tb;
   bit      reset_active = 1'b0;
   int      last_begun_burst = -1;
   int      last_accepted_beat = -1;
+  int      reset_beat = -1;
+  int      zone_number = 0;
+  int      zones_checked = 0;
+  bit      cut_flow[Flows];
+  int      cut_truncated[Flows];
+  int      cut_allowed[Flows];
+  int      cut_line[Flows];
   int      sweep_target = -1;
   int      sweep_number = 0;
   realtime target_present_time = -1.0;
@@ -541,6 +556,10 @@ module sailor_bpi_tb;
         frame_zone[f].push_back(1'b0);
         frame_zone_core[f].push_back(1'b0);
         frame_burst[f].push_back(-1);
+        frame_zone_number[f].push_back(0);
+        frame_cut_burst[f].push_back(-1);
+        frame_cut_beat[f].push_back(-1);
+        frame_fate[f].push_back(FateNone);
       end
       current_frame[f] = 0;
       current_beat[f] = 0;
@@ -891,14 +910,15 @@ module sailor_bpi_tb;
     return seen === wanted;
   endfunction
 
-  // A status field is either the expected frame's or 0 when it was not known.
+  // A SEQUENCE_GAP or TRUNCATED in the place of the expected frame's status word
+  function automatic bit close_status_shape(egr_beat_t seen, egr_beat_t wanted);
+    return seen.kind == KindStatus && seen.flow == wanted.flow && seen.channel == wanted.channel && seen.first
+           && seen.last && seen.bytes == 8 && seen.data[63:60] inside {CodeTruncated, CodeSequenceGap};
+  endfunction
+
+  // After a core reset a status field is either the expected frame's or 0
   function automatic bit close_status_fits(egr_beat_t seen, egr_beat_t wanted);
-    int code;
-    code = seen.data[63:60];
-    if (seen.kind != KindStatus || seen.flow != wanted.flow || seen.channel != wanted.channel
-        || !seen.first || !seen.last || seen.bytes != 8)
-      return 1'b0;
-    if (code != CodeTruncated && code != CodeSequenceGap)
+    if (!close_status_shape(seen, wanted))
       return 1'b0;
     if (seen.data[33:32] != 0 || seen.data[20:0] != 0)
       return 1'b0;
@@ -976,12 +996,22 @@ module sailor_bpi_tb;
     int        data_beats;
     egr_beat_t wanted;
     egr_beat_t status;
+    int        source;
+    int        missing;
     flow = seen.flow;
+
+    // The burst that an ingress reset cut at the pins gets one TRUNCATED
+    if (seen.kind == KindStatus && seen.data[63:60] == CodeTruncated && cut_flow[flow]) begin
+      cut_truncated[flow]++;
+      if (cut_truncated[flow] > cut_allowed[flow])
+        fail($sformatf("flow %03h: second TRUNCATED for the burst of stimulus line %0d, cut at the pins: %s", flow,
+                       cut_line[flow], beat_text(seen)));
+    end
+
     forever begin
       frame = current_frame[flow];
       if (frame >= frame_start[flow].size()) begin
-        if (extra_close[flow] > 0 && seen.kind == KindStatus && seen.data[63:60] inside {4'd9, 4'd10}
-            && seen.data[59:56] == 0 && seen.data[48:0] == 0) begin
+        if (extra_close_fits(flow, seen)) begin
           $display("[%0t] flow %03h: segment closed by %016h", $time, flow, seen.data);
           extra_close[flow]--;
           frames_truncated++;
@@ -996,6 +1026,13 @@ module sailor_bpi_tb;
       data_beats = frame_length[flow][frame] - (frame_has_status[flow][frame] ? 1 : 0);
 
       if (beats_equal(seen, wanted)) begin
+        // No block may come from a beat of the cut burst that the pins took after the reset
+        source = exp_latency_beat[index];
+        if (frame_zone[flow][frame] && !frame_zone_core[flow][frame] && source > frame_cut_beat[flow][frame]
+            && frame_cut_burst[flow][frame] >= 0 && beat_burst[source] == frame_cut_burst[flow][frame])
+          fail($sformatf("flow %03h: expected line %0d handed over, but stimulus line %0d was cut off by the reset",
+                         flow, exp_line[index], item_line[beat_item[source]]));
+        frame_fate[flow][frame] = FateStarted;
         beat_matched(index);
         current_beat[flow]++;
         if (current_beat[flow] == frame_length[flow][frame]) begin
@@ -1006,8 +1043,7 @@ module sailor_bpi_tb;
       end
 
       // A segment cut by a reset with no frame in progress gets a close of its own
-      if (extra_close[flow] > 0 && seen.kind == KindStatus && seen.data[63:60] inside {4'd9, 4'd10}
-          && seen.data[59:56] == 0 && seen.data[48:0] == 0) begin
+      if (extra_close_fits(flow, seen)) begin
         $display("[%0t] flow %03h: segment closed by %016h", $time, flow, seen.data);
         extra_close[flow]--;
         frames_truncated++;
@@ -1031,9 +1067,18 @@ module sailor_bpi_tb;
       status = exp_beats[flow_beats[flow][frame_start[flow][frame] + frame_length[flow][frame] - 1]];
       if (frame_has_status[flow][frame] && (position < data_beats
           || (position == data_beats && status.data[63:60] inside {CodeSequenceGap, CodeTruncated}))) begin
-        if (close_status_fits(seen, status)) begin
+        if (frame_zone_core[flow][frame] ? close_status_fits(seen, status) : close_status_shape(seen, status)) begin
           $display("[%0t] flow %03h: frame of expected line %0d closed after %0d beats by %016h", $time, flow,
                    exp_line[flow_beats[flow][frame_start[flow][frame]]], position, seen.data);
+          if (!frame_zone_core[flow][frame] && seen.data != close_fields(flow, frame, seen, status))
+            fail($sformatf("flow %03h: close of the frame of expected line %0d is %016h, expected %016h", flow,
+                           exp_line[flow_beats[flow][frame_start[flow][frame]]], seen.data,
+                           close_fields(flow, frame, seen, status)));
+          missing = begun_block_missing(flow, frame, position, data_beats);
+          if (!frame_zone_core[flow][frame] && missing >= 0)
+            fail($sformatf("flow %03h: frame closed before expected line %0d, whose last byte came in stimulus line %0d with a block already handed over",
+                           flow, exp_line[missing], item_line[beat_item[exp_latency_beat[missing]]]));
+          frame_fate[flow][frame] = FateStarted;
           frames_truncated++;
           current_frame[flow]++;
           current_beat[flow] = 0;
@@ -1043,6 +1088,7 @@ module sailor_bpi_tb;
       if (position == 0 || frame_zone_core[flow][frame]) begin
         $display("[%0t] flow %03h: frame of expected line %0d lost after %0d beats", $time, flow,
                  exp_line[flow_beats[flow][frame_start[flow][frame]]], position);
+        frame_fate[flow][frame] = FateLost;
         frames_dropped++;
         current_frame[flow]++;
         current_beat[flow] = 0;
@@ -1109,6 +1155,8 @@ module sailor_bpi_tb;
   // a burst that had begun when the reset ended.
   function automatic void mark_zone(int kind, int last_burst);
     int last_beat;
+    int cut;
+    int flow;
 
     // Segments that may have been in progress: those among the last 32 beats taken
     last_beat = last_accepted_beat;
@@ -1118,11 +1166,38 @@ module sailor_bpi_tb;
       last_beat = burst_first_beat[b] - 1;
     end
 
+    // A data burst cut at the pins owes one TRUNCATED, unless its segment header
+    // discards it. Its flow may also see a SEQUENCE_GAP from that header.
+    cut = -1;
+    if (kind == ResetIng && last_accepted_beat > reset_beat && !beats[last_accepted_beat].last
+        && beat_burst[last_accepted_beat] >= 0
+        && burst_first_beat[beat_burst[last_accepted_beat]] > reset_beat)
+      cut = beat_burst[last_accepted_beat];
+    if (cut >= 0 && !burst_cfg[cut] && !burst_discarded[cut]) begin
+      flow = beats[burst_first_beat[cut]].flow;
+      cut_flow[flow] = 1'b1;
+      cut_truncated[flow] = 0;
+      cut_line[flow] = item_line[beat_item[burst_first_beat[cut]]];
+      extra_close[flow] = 2;
+
+      // An earlier burst of the same flow that had ended at the pins may still
+      // have been parsed, and its frame is then closed by a TRUNCATED of its own
+      cut_allowed[flow] = 1;
+      for (int b = cut - 1; b >= 0 && burst_first_beat[b + 1] + 32 > last_accepted_beat; b--)
+        if (!burst_cfg[b] && beats[burst_first_beat[b]].flow == flow)
+          cut_allowed[flow] = 2;
+      extra_close[flow] += cut_allowed[flow] - 1;
+    end
+    zone_number++;
+
     for (int f = 0; f < Flows; f++)
       for (int k = current_frame[f]; k < frame_start[f].size(); k++) begin
         if (frame_burst[f][k] > last_burst)
           break;
         frame_zone[f][k] = 1'b1;
+        frame_zone_number[f][k] = zone_number;
+        frame_cut_burst[f][k] = cut;
+        frame_cut_beat[f][k] = last_accepted_beat;
         if (kind & ResetCore)
           frame_zone_core[f][k] = 1'b1;
       end
@@ -1131,6 +1206,122 @@ module sailor_bpi_tb;
         break;
       reply_zone[r] = 1'b1;
     end
+  endfunction
+
+  // Every burst cut at the pins by the last ingress reset got its TRUNCATED
+  function automatic void check_cut_closes();
+    for (int f = 0; f < Flows; f++) begin
+      if (cut_flow[f] && cut_truncated[f] == 0)
+        fail($sformatf("flow %03h: the burst of stimulus line %0d was cut at the pins by ing_rst_n and got no TRUNCATED",
+                       f, cut_line[f]));
+      cut_flow[f] = 1'b0;
+    end
+  endfunction
+
+  // A status word alone that closes nothing and carries no PDU fields
+  function automatic bit close_alone(int flow, int frame);
+    logic [63:0] status;
+    if (!frame_has_status[flow][frame] || frame_length[flow][frame] != 1)
+      return 1'b0;
+    status = exp_beats[flow_beats[flow][frame_start[flow][frame]]].data;
+    return status[63:60] inside {CodeSequenceGap, CodeTruncated} && status[59:56] == 0 && status[48:0] == 0;
+  endfunction
+
+  // The parser takes bursts in order, so a frame of an ingress reset's zone may
+  // be lost without trace only if no frame behind it in the stream was started.
+  // The cut burst's own header is checked whether or not the parser had reached
+  // it, so its frames do not count as started.
+  function automatic void check_zone_order();
+    int latest[int];
+    int zone;
+    bit passed;
+    for (int f = 0; f < Flows; f++)
+      for (int k = 0; k < frame_start[f].size(); k++) begin
+        zone = frame_zone_number[f][k];
+        if (zone <= zones_checked || !frame_zone[f][k] || frame_zone_core[f][k] || frame_burst[f][k] < 0)
+          continue;
+        if (frame_fate[f][k] != FateStarted || frame_burst[f][k] == frame_cut_burst[f][k] || close_alone(f, k))
+          continue;
+        if (!latest.exists(zone) || frame_burst[f][k] > latest[zone])
+          latest[zone] = frame_burst[f][k];
+      end
+
+    for (int f = 0; f < Flows; f++)
+      for (int k = 0; k < frame_start[f].size(); k++) begin
+        zone = frame_zone_number[f][k];
+        if (zone <= zones_checked || !frame_zone[f][k] || frame_zone_core[f][k] || frame_burst[f][k] < 0
+            || frame_fate[f][k] == FateStarted)
+          continue;
+        passed = latest.exists(zone) && latest[zone] > frame_burst[f][k];
+        for (int j = k + 1; j < frame_start[f].size() && frame_burst[f][j] == frame_burst[f][k]; j++)
+          if (frame_fate[f][j] == FateStarted && !close_alone(f, j))
+            passed = 1'b1;
+        if (passed)
+          fail($sformatf("flow %03h: frame of expected line %0d lost without a status word, though the parser had started a frame behind it",
+                         f, exp_line[flow_beats[f][frame_start[f][k]]]));
+      end
+    zones_checked = zone_number;
+  endfunction
+
+  // The SAID of the flow's expected status words, nearest its current frame
+  function automatic int flow_said(int flow);
+    int from;
+    from = (current_frame[flow] < frame_start[flow].size()) ? frame_start[flow][current_frame[flow]]
+                                                             : flow_beats[flow].size();
+    for (int i = from; i < flow_beats[flow].size(); i++)
+      if (exp_beats[flow_beats[flow][i]].kind == KindStatus && exp_beats[flow_beats[flow][i]].data[55:49] != 0)
+        return exp_beats[flow_beats[flow][i]].data[55:49];
+    for (int i = from - 1; i >= 0; i--)
+      if (exp_beats[flow_beats[flow][i]].kind == KindStatus && exp_beats[flow_beats[flow][i]].data[55:49] != 0)
+        return exp_beats[flow_beats[flow][i]].data[55:49];
+    return -1;
+  endfunction
+
+  // A SEQUENCE_GAP or TRUNCATED that closes no frame, where a reset allows one
+  function automatic bit extra_close_fits(int flow, egr_beat_t seen);
+    int said;
+    if (extra_close[flow] == 0 || seen.kind != KindStatus || !(seen.data[63:60] inside {4'd9, 4'd10})
+        || seen.data[59:56] != 0 || seen.data[48:0] != 0)
+      return 1'b0;
+    said = flow_said(flow);
+    return said < 0 || seen.data[55:49] == said;
+  endfunction
+
+  // The fields of an ingress reset's close. Only a held frame and one whose
+  // MAC header ended in the burst that the reset cut at the pins carry the key
+  // sequence and length of their PDU. Every other close carries the key parity alone.
+  function automatic logic [63:0] close_fields(int flow, int frame, egr_beat_t seen, egr_beat_t wanted);
+    logic [63:0] fields;
+    fields = wanted.data;
+    fields[63:60] = seen.data[63:60];
+    if (!wanted.data[48] && !(seen.data[63:60] == CodeTruncated && frame_burst[flow][frame] >= 0
+                              && frame_burst[flow][frame] == frame_cut_burst[flow][frame])) begin
+      fields[59:57] = 3'd0;
+      fields[31:21] = 11'd0;
+    end
+    return fields;
+  endfunction
+
+  // A beat that the parser has begun is finished before a reset closes the
+  // frame, so no block may be missing that ends in the same ingress beat as a
+  // block already handed over. Gives the expected index of such a block, or -1.
+  function automatic int begun_block_missing(int flow, int frame, int position, int data_beats);
+    int source;
+    int index;
+    source = -1;
+    for (int i = 0; i < position; i++) begin
+      index = flow_beats[flow][frame_start[flow][frame] + i];
+      if (exp_latency_beat[index] > source)
+        source = exp_latency_beat[index];
+    end
+    if (source < 0)
+      return -1;
+    for (int i = position; i < data_beats; i++) begin
+      index = flow_beats[flow][frame_start[flow][frame] + i];
+      if (exp_latency_beat[index] == source)
+        return index;
+    end
+    return -1;
   endfunction
 
   //--------------------------------------------------------------------------
@@ -1406,6 +1597,8 @@ module sailor_bpi_tb;
 
   task automatic pulse_reset(int kind, longint length_ps, int zone_kind);
     reset_active = 1'b1;
+    check_cut_closes();
+    check_zone_order();
     step_off_edges();
     if (kind & ResetIng)
       ing_rst_n = 1'b0;
@@ -1419,6 +1612,7 @@ module sailor_bpi_tb;
     // three ingress edges after rst_n falls are lost with the FIFO.
     if (zone_kind != 0)
       mark_zone(zone_kind, last_begun_burst);
+    reset_beat = last_accepted_beat;
     #(length_ps / 1000.0);
     step_off_edges();
     ing_rst_n = 1'b1;
@@ -1426,6 +1620,7 @@ module sailor_bpi_tb;
     release_edge = ing_edge_count;
     if (zone_kind & ResetCore)
       mark_zone(zone_kind, last_begun_burst);
+    reset_beat = last_accepted_beat;
     reset_active = 1'b0;
   endtask
 
@@ -1448,6 +1643,7 @@ module sailor_bpi_tb;
     ing_rst_n = 1'b1;
     rst_n = 1'b1;
     release_edge = ing_edge_count;
+    reset_beat = last_accepted_beat;
     output_checks = 1'b1;
     wait_clk(4);
   endtask
@@ -1521,6 +1717,8 @@ module sailor_bpi_tb;
     finishing = 1'b0;
     while (idle_cycles < DrainIdleCycles)
       @(posedge clk);
+    check_cut_closes();
+    check_zone_order();
   endtask
 
   // The throughput window lies between the markers "window start" and "window end"
@@ -1565,6 +1763,10 @@ module sailor_bpi_tb;
       frame_zone[f].delete();
       frame_zone_core[f].delete();
       frame_burst[f].delete();
+      frame_zone_number[f].delete();
+      frame_cut_burst[f].delete();
+      frame_cut_beat[f].delete();
+      frame_fate[f].delete();
       track_events[f].delete();
     end
     reply_beats.delete();
@@ -1582,6 +1784,7 @@ module sailor_bpi_tb;
     track_event_fields.delete();
     last_begun_burst = -1;
     last_accepted_beat = -1;
+    reset_beat = -1;
     hold_egress_until = -1;
     for (int f = 0; f < Flows; f++)
       extra_close[f] = 0;
@@ -1628,6 +1831,10 @@ module sailor_bpi_tb;
         void'(frame_zone[f].pop_back());
         void'(frame_zone_core[f].pop_back());
         void'(frame_burst[f].pop_back());
+        void'(frame_zone_number[f].pop_back());
+        void'(frame_cut_burst[f].pop_back());
+        void'(frame_cut_beat[f].pop_back());
+        void'(frame_fate[f].pop_back());
       end
     end
     while (reply_burst.size() > 0 && reply_burst[reply_burst.size() - 1] >= bursts) begin
@@ -1782,6 +1989,8 @@ module sailor_bpi_tb;
     if (reported)
       return;
     reported = 1'b1;
+    check_cut_closes();
+    check_zone_order();
     void'(outstanding(1'b1));
     names = "";
     foreach (case_names[c])

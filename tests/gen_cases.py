@@ -147,9 +147,11 @@ class Case:
     def actkey(self, said, key_sequence):
         self.command(model.command_packet(model.actkey_instruction(said, key_sequence)))
 
-    def bind(self, flow, said, bind=True):
+    def bind(self, flow, said, bind=True, abandon_held=False):
+        # only a held PDU still arriving may be abandoned on purpose
         context = self.block.contexts[flow]
-        if context.frame is not None or context.header:
+        held = context.frame is not None and context.frame.held is not None
+        if context.header or (context.frame is not None and not (abandon_held and held)):
             raise ValueError(f"BIND of flow {flow:#x} in the middle of a frame")
         self.command(model.command_packet(model.bind_instruction(flow, said, bind)))
 
@@ -315,6 +317,16 @@ def latency():
     odd.segment(payload_cut(0, 12 + 16 + 9))
     odd.segment()
     case.drain()
+
+    case.marker("PDUs of 18 to 22 bytes with no full block, each behind an LDKEY that clears the round key 0 cache")
+    short_said = 0x1C
+    short = case.flow(0x0A5, short_said)
+    for length in list(range(18, 23)) * 3:
+        case.load_key(short_said, 1)
+        case.actkey(short_said, 1)
+        case.add(short, length, 1)
+        short.segment()
+        case.drain()
     return case
 
 
@@ -836,6 +848,83 @@ def quarantine():
     case.wait(0x200)
     case.actkey(filler_said, 1)
     case.drain()
+
+    case.marker("the segment right behind the one that completes a replayable held PDU waits for the replay")
+    order_said = 0x6B
+    case.load_key(order_said, 0)
+    case.load_key(order_said, 1)
+    case.actkey(order_said, 2)
+    follower = case.flow(0x180, order_said)
+    case.drain()
+    require_empty(case)
+    for key_sequence, broken in ((3, {"enable": 0, "encrypt": False}), (5, {"good_hcs": False})):
+        case.add(follower, 200, key_sequence)
+        follower.segment(payload_cut(0, 100))
+        case.actkey(order_said, key_sequence)
+        follower.segment(follower.pending)
+        case.add(follower, 64, 2, **broken)
+        case.add(follower, 64, 2)
+        follower.segment()
+        case.add(follower, 64, 2)
+        follower.segment()
+        case.drain()
+
+    case.marker("a held PDU whose flow goes silent in its middle times out and frees its slots")
+    silent_said, steady_said = 0x6C, 0x6D
+    for said in (silent_said, steady_said):
+        case.load_key(said, 0)
+        case.load_key(said, 1)
+        case.actkey(said, 2)
+    case.set_timeout(0x10)
+    silent = case.flow(0x181, silent_said)
+    steady = case.flow(0x182, steady_said)
+    case.drain()
+    require_empty(case)
+    case.add(silent, 1518, 3)
+    case.add(silent, 64, 2)
+    silent.segment(payload_cut(0, 300))
+    case.wait(0x1200)
+    case.comment("with the silent PDU gone, all five PDUs fit in the ring and are replayed")
+    for key_sequence in (3, 5, 7, 9, 0xB):
+        case.add(steady, 1518, key_sequence)
+        steady.segment()
+        case.actkey(steady_said, key_sequence)
+        case.drain()
+    case.comment("the rest of the dropped PDU is discarded and the PDU behind it is decrypted live")
+    silent.segment()
+    case.wait(0x1200)
+    case.set_timeout(0x400)
+    case.drain()
+
+    case.marker("BIND or unbind of a flow whose held PDU is still arriving frees that PDU's slots")
+    rebound_said, refill_said = 0x6E, 0x6F
+    for said in (rebound_said, refill_said):
+        case.load_key(said, 0)
+        case.load_key(said, 1)
+        case.actkey(said, 2)
+    case.set_timeout(0)
+    rebound = case.flow(0x183, rebound_said)
+    refill = case.flow(0x184, refill_said)
+    case.drain()
+    require_empty(case)
+    for unbind_first in (False, True):
+        case.add(rebound, 1518, 3)
+        case.add(rebound, 64, 2)
+        rebound.segment(payload_cut(0, 300))
+        if unbind_first:
+            case.bind(rebound.index, rebound_said, bind=False, abandon_held=True)
+        case.bind(rebound.index, rebound_said, abandon_held=True)
+        case.comment("the rest of the abandoned PDU is skipped and the PDU at the pointer is decrypted live")
+        rebound.segment()
+        case.drain()
+    for key_sequence in (3, 5, 7, 9, 0xB):
+        case.add(refill, 1518, key_sequence)
+        refill.segment()
+        case.actkey(refill_said, key_sequence)
+        case.drain()
+    case.set_timeout(0x400)
+    case.drain()
+    require_empty(case)
     return case
 
 
@@ -1318,6 +1407,81 @@ def resets_ingress():
         case.reset_at("ing_rst_n", 100.0 + 2.0 * step)
         case.add(first, 64, 2)
         first.segment()
+        case.drain()
+
+    # The key of the frame is ready, so the parser pops the header about 1.8 core cycles
+    # after its write
+    case.marker("segment headers cut by the reset before the parser pops them")
+    for step in range(5):
+        case.add(first, 300, 2)
+        first.segment(payload_cut(0, 40))
+        case.drain()
+        first.segment(0, cut=True)
+        case.reset_at("ing_rst_n", 0.5 + 3.0 * step)
+        case.add(first, 60, 2)
+        first.segment()
+        case.drain()
+
+    # With egress held the parser stops inside the first burst, which has ended at the
+    # pins, while the cut burst waits behind it in the FIFO
+    hold_cycles = 0x400
+    held_bytes = 250
+    held = case.flow(0x023, said)
+    behind = case.flow(0x024, said)
+    case.drain()
+    case.marker("burst cut behind another burst that egress holds in the FIFO")
+    for step in range(3):
+        case.hold_egress(hold_cycles)
+        case.add(held, 2000, 2)
+        held.segment(payload_cut(0, held_bytes))
+        case.add(behind, 2000, 2)
+        behind.segment(8 * 3, cut=True)
+        case.reset_at("ing_rst_n", 5.0 + 20.0 * step)
+        held.lose(held.pending)
+        behind.lose(behind.pending)
+        case.add(held, 64, 2)
+        case.add(behind, 64, 2)
+        held.segment()
+        behind.segment()
+        case.drain()
+
+    # Key sequence 5 tells the full fields from the parity alone
+    case.actkey(said, 5)
+    case.drain()
+    case.marker("segment cut while egress holds the parser in the segment before it")
+    for step in range(3):
+        case.hold_egress(hold_cycles)
+        case.add(held, 2000, 5)
+        held.segment(payload_cut(0, held_bytes))
+        held.segment(8 * 4, cut=True)
+        case.reset_at("ing_rst_n", 5.0 + 20.0 * step)
+        held.lose(held.pending)
+        case.add(held, 64, 5)
+        held.segment()
+        case.drain()
+
+    # The other SAID's residual takes the round key 0 cache. One beat of the last segment
+    # holds the end of block 10 and the 5-byte residual, and up to three beats follow it.
+    # Each point is given as its time after the edge that takes that beat.
+    other_said = 0x49
+    case.load_key(other_said, 0)
+    case.actkey(other_said, 0)
+    residual = case.flow(0x025, said)
+    other = case.flow(0x026, other_said)
+    case.drain()
+    case.marker("AES residual waiting for round key 0 when the reset comes")
+    for after_ns in (5.0, 30.0, 60.0, 70.0, 80.0, 90.0, 100.0, 110.0, 120.0, 135.0):
+        follow = min(3, int(after_ns // 9.765))
+        case.add(residual, 177, 2)
+        case.add(residual, 64, 2)
+        residual.segment(payload_cut(0, 130))
+        case.add(other, 100, 0)
+        other.segment()
+        case.wait(60)
+        residual.segment(8 * (6 + follow), cut=True)
+        case.reset_at("ing_rst_n", round(after_ns - follow * 9.765, 1))
+        case.add(residual, 64, 2)
+        residual.segment()
         case.drain()
     return case
 

@@ -1,5 +1,17 @@
 `timescale 1ns / 1ps
 // Unit testbench of the ingress FIFO: traffic across clock ratios, and both resets
+
+// Write pointer flops without a reset, which the pointer split test forces.
+// The FIFO with one Gray register for its write pointer, and the binary index
+// decoded from it, needs +define+FIFO_GRAY_POINTER.
+`ifdef FIFO_GRAY_POINTER
+`define WRITE_POINTER_FLOPS u_dut.write_gray
+`define WRITE_POINTER_WIDTH 5
+`else
+`define WRITE_POINTER_FLOPS {u_dut.write_binary, u_dut.write_gray_low}
+`define WRITE_POINTER_WIDTH 9
+`endif
+
 module ing_fifo_tb;
   import sailor_pkg::*;
 
@@ -457,6 +469,219 @@ module ing_fifo_tb;
     $display("%s: %0d resets", label, sweeps);
   endtask
 
+  // Pointer split at an ingress reset. The reset pin falls 1 ps after an edge
+  // that pushes a beat, inside the hold window of that edge. The simulated
+  // flops take their new values there, so a force right after the edge gives
+  // each pointer bit that moved its old or its new value instead. Up to the cut,
+  // every beat that the core pops must be the oldest one taken at the pins.
+  logic [`WRITE_POINTER_WIDTH-1:0] pointer_old;
+  logic [`WRITE_POINTER_WIDTH-1:0] pointer_new;
+  logic [`WRITE_POINTER_WIDTH-1:0] pointer_split;
+  bit     split_checking = 1'b0;
+  beat_t  split_taken [$];
+  int     split_strays = 0;
+  int     split_cuts = 0;
+  int     split_phases = 0;
+  int     split_phases_with_strays = 0;
+  longint last_clk_rise = 0;
+
+  function automatic beat_t pin_beat();
+    beat_t pins;
+    pins.data = ing_data;
+    pins.first = ing_first;
+    pins.last = ing_last;
+    pins.bytes = ing_bytes;
+    pins.channel = ing_channel;
+    pins.flow = ing_flow;
+    pins.cfg = ing_cfg;
+    return pins;
+  endfunction
+
+  always @(posedge clk) begin
+    last_clk_rise = longint'($realtime / 1ps);
+  end
+
+  always @(posedge ing_clk) begin
+    if (split_checking && ing_valid && ing_ready) begin
+      split_taken.push_back(pin_beat());
+    end
+  end
+
+  always @(posedge clk) begin
+    int position;
+    if (split_checking && head_valid && pop) begin
+      position = -1;
+      foreach (split_taken[index]) begin
+        if (position < 0 && head === split_taken[index]) begin
+          position = index;
+        end
+      end
+      if (position < 0) begin
+        split_strays++;
+        fail($sformatf("stray beat %h popped, never taken at the pins", head));
+      end else begin
+        if (position > 0) begin
+          fail($sformatf("popped beat skips %0d older beats taken at the pins", position));
+        end
+        repeat (position + 1) begin
+          void'(split_taken.pop_front());
+        end
+      end
+    end
+    if (split_checking && cut) begin
+      split_cuts++;
+      split_taken.delete();
+    end
+  end
+
+  // One split in the given phase bin. Of the pointer bits that the push moved,
+  // those whose bit in choice is one keep the new value.
+  task automatic split_run(input int bin, input int bin_count, input int choice, output int moved, output int strays);
+    string   label;
+    longint  push_time;
+    longint  rise;
+    int      delay;
+    int      strays_before;
+    int      cuts_before;
+    bit      found;
+
+    label = $sformatf("pointer split at %0d/%0d ps", 2 * write_half, 2 * read_half);
+    phase = label;
+    strays_before = split_strays;
+    cuts_before = split_cuts;
+    moved = 0;
+
+    // Seven beats queued, the core stopped
+    reading = 1'b0;
+    split_taken.delete();
+    split_checking = 1'b1;
+    @(posedge ing_clk);
+    step_off_edges();
+    writing = 1'b1;
+    repeat (7) @(posedge ing_clk);
+    step_off_edges();
+    writing = 1'b0;
+    repeat (3) @(posedge ing_clk);
+    repeat (3) @(posedge clk);
+    if (u_dut.write_gray !== 5'b00100 || split_taken.size() != 7 || !head_valid) begin
+      fail($sformatf("seven beats not queued (write pointer %b, %0d taken)", u_dut.write_gray, split_taken.size()));
+    end
+
+    // Push edge whose next clk edge falls in the bin
+    found = 1'b0;
+    for (int edges = 0; edges < 500 && !found; edges++) begin
+      @(posedge ing_clk);
+      push_time = longint'($realtime / 1ps) + 4 * write_half;
+      rise = last_clk_rise + 2 * read_half * ((push_time - last_clk_rise) / (2 * read_half) + 1);
+      delay = int'(rise - push_time);
+      found = delay > 10 && delay < 2 * read_half - 10 && delay * bin_count / (2 * read_half) == bin;
+    end
+    if (!found) begin
+      fail($sformatf("no push edge in phase bin %0d of %0d", bin, bin_count));
+    end
+
+    // Offer the eighth beat and start the core
+    step_off_edges();
+    writing = 1'b1;
+    reading = 1'b1;
+    pop_percent = 100;
+    @(posedge ing_clk);
+    step_off_edges();
+    writing = 1'b0;
+    pointer_old = `WRITE_POINTER_FLOPS;
+    @(posedge ing_clk);
+    #1ps;
+    pointer_new = `WRITE_POINTER_FLOPS;
+    if (pointer_new === pointer_old) begin
+      fail("no push at the split edge");
+    end
+
+    // Reset in the hold window
+    ing_rst_pin_n = 1'b0;
+    ingress_in_reset = 1'b1;
+    write_own_cleared = 1'b0;
+    read_answered = 1'b0;
+    reset_since_epoch = 1'b1;
+    write_edges_since_reset = 0;
+    resets++;
+    pointer_split = pointer_old;
+    for (int index = 0; index < `WRITE_POINTER_WIDTH; index++) begin
+      if (pointer_old[index] !== pointer_new[index]) begin
+        if (choice[moved]) begin
+          pointer_split[index] = pointer_new[index];
+        end
+        moved++;
+      end
+    end
+    force `WRITE_POINTER_FLOPS = pointer_split;
+    phase = $sformatf("%s, clk %0d ps after the push, write pointer %b to %b as %b", label, delay, pointer_old,
+                      pointer_new, pointer_split);
+
+    // Fresh data on the pins, never taken
+    serial++;
+    ing_data = {32'(serial), $urandom()};
+    ing_first = 1'($urandom_range(1, 0));
+    ing_last = 1'($urandom_range(1, 0));
+    ing_bytes = 4'($urandom_range(15, 0));
+    ing_channel = 4'($urandom_range(15, 0));
+    ing_flow = 9'($urandom_range(511, 0));
+    ing_cfg = 1'($urandom_range(1, 0));
+    #2ps;
+    release `WRITE_POINTER_FLOPS;
+
+    // Minimum reset, then back to idle
+    wait_ps(8 * slow_period());
+    check_cleared(1'b1, 1'b0, phase);
+    release_resets(1'b1, 1'b0);
+    wait_ps(12 * slow_period());
+    reading = 1'b0;
+    if (!ing_ready || head_valid) begin
+      fail($sformatf("FIFO not idle after the reset (ing_ready %b, head_valid %b)", ing_ready, head_valid));
+    end
+    if (split_cuts != cuts_before + 1) begin
+      fail($sformatf("%0d cut pulses, expected 1", split_cuts - cuts_before));
+    end
+    split_checking = 1'b0;
+    strays = split_strays - strays_before;
+  endtask
+
+  // Every split of the moved pointer bits, in each phase bin of clk
+  task automatic pointer_split_sweep(input int write_period_ps, input int read_period_ps, input int bin_count);
+    int moved;
+    int strays;
+    int choices;
+    int bin_strays;
+    int total_strays;
+    int bins_with_strays;
+    set_clocks(write_period_ps, read_period_ps);
+    writing = 1'b0;
+    reading = 1'b1;
+    offer_percent = 100;
+    reset_pulse(1'b1, 1'b0, 1'b0, "pointer split set-up");
+    total_strays = 0;
+    bins_with_strays = 0;
+    for (int bin = 0; bin < bin_count; bin++) begin
+      bin_strays = 0;
+      choices = 1;
+      for (int choice = 0; choice < choices; choice++) begin
+        split_run(bin, bin_count, choice, moved, strays);
+        choices = 1 << moved;
+        bin_strays += strays;
+      end
+      $display("pointer split at %0d/%0d ps, clk %0d to %0d ps after the push: %0d stray beats in %0d splits",
+               2 * write_half, 2 * read_half, bin * 2 * read_half / bin_count, (bin + 1) * 2 * read_half / bin_count,
+               bin_strays, choices);
+      total_strays += bin_strays;
+      if (bin_strays > 0) begin
+        bins_with_strays++;
+      end
+    end
+    split_phases += bin_count;
+    split_phases_with_strays += bins_with_strays;
+    $display("pointer split at %0d/%0d ps: %0d stray beats in %0d of %0d phases", 2 * write_half, 2 * read_half,
+             total_strays, bins_with_strays, bin_count);
+  endtask
+
   // Random traffic with back-pressure on both sides
   task automatic traffic(input int beats, input string label);
     int target;
@@ -640,7 +865,14 @@ module ing_fifo_tb;
     end
     wait_drained("random resets");
 
+    // Ingress reset in the hold window of a pushing edge
     checking = 1'b0;
+    pointer_split_sweep(9765, 7692, 12);
+    pointer_split_sweep(4002, 12998, 12);
+    pointer_split_sweep(13004, 3996, 12);
+    $display("pointer split: %0d stray beats in %0d of %0d phases", split_strays, split_phases_with_strays,
+             split_phases);
+
     $display("resets: %0d, longest release to ing_ready %0.1f ns, first beat taken at the first ready edge %0d times",
              resets, longest_recovery, first_edge_accepts);
     $display("pointer jumps: %0d write, %0d read, each with the far side stopped", write_jumps, read_jumps);
