@@ -126,9 +126,11 @@ inside it (interface document, section Resets).
      - a reset of this domain alone
    * - ingress
      - ``ing_rst_n``, west
-     - ``ing_ready`` falls at once and the FIFO is emptied. A segment in progress gets exactly one ``TRUNCATED``
-       status word and its flow resynchronizes at its next pointer. Contexts, keys, quarantine, lanes and egress keep
-       their state, and frames already taken from the FIFO are finished.
+     - ``ing_ready`` falls at once and the FIFO is emptied. The burst that the reset cut at the pins gets exactly one
+       ``TRUNCATED`` status word and its flow resynchronizes at its next pointer, whether or not the core had reached
+       it. Contexts, keys, quarantine, lanes and egress keep their state, and frames already taken from the FIFO are
+       finished. The FIFO's clear, and with it ``ing_ready``, may wait past the reset while egress holds the beat that
+       the parser is finishing.
    * - core
      - ``rst_n``, south
      - ``egr_valid`` falls at once, and ``ing_ready`` within three ``ing_clk`` edges. Lanes, queues, quarantine, key
@@ -279,9 +281,6 @@ ports they differ only where the DES cipher appears (interface document, section
    * - egress beats of a decrypted block
      - two beats of 8 bytes (AES)
      - two beats of 8 (AES), one beat of 8 (DES)
-   * - ``TRUNCATED`` from an ingress reset, header burst already ended at the pins
-     - may carry the frame's full fields (a listed fault of the base)
-     - key parity alone, as the interface asks
    * - sustained throughput
      - 6,549.1 Mbps
      - 6,549.1 Mbps on AES. DES alone gives 4,535.2 Mbps, and ``ing_ready`` is then low part of the time

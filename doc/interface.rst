@@ -328,9 +328,7 @@ status word and in a ``SEQUENCE_GAP`` or ``TRUNCATED`` that closes it. The conte
 between segments (the specification's context word). A held frame keeps all three in its descriptor and always
 carries them. Segments are counted at the pins: a ``TRUNCATED`` that an ingress reset causes
 belongs to the burst that the reset cut at ``ing_valid`` and ``ing_ready``, so a frame whose MAC header came in a burst
-that had ended at the pins before the reset carries the parity alone, whatever the core had parsed of it. The base
-revision may carry the full fields in that close when the core was still parsing the earlier burst (a listed fault of
-the base; the DES revision follows this rule). A frame is in progress from the end of its MAC header, once it has
+that had ended at the pins before the reset carries the parity alone, whatever the core had parsed of it. A frame is in progress from the end of its MAC header, once it has
 passed every check (decrypted or held), until its last byte has arrived; a PDU that is skipped or dropped at its header
 is never in progress.
 
@@ -422,8 +420,8 @@ a wrong key segment header, an LDKEY of fewer than 5 beats, or a beat that it ne
 that a command needs are ignored. A failed command changes nothing. A configuration packet acts at its last beat; one
 cut by a reset does nothing and gets no reply. A burst that is being discarded (``SEGMENT_ERROR``, ``UNBOUND``) and is
 cut by a reset gets no further status word. A command takes effect for every segment that starts after it on the ingress
-stream and for no segment before it. BIND of a flow with a frame in progress abandons that frame without a status word,
-so flows are bound and unbound while idle. A new TIMEOUT applies to every held PDU from then on, its wait still counted
+stream and for no segment before it. BIND of a flow with a frame in progress, live or held, abandons that frame without
+a status word, so flows are bound and unbound while idle. A new TIMEOUT applies to every held PDU from then on, its wait still counted
 from its arrival.
 
 The cipher field of LDKEY selects the cipher of the key, and with it the reply:
@@ -476,15 +474,19 @@ and 16 PDUs. A PDU takes one slot for its clear bytes, one for each full 16 byte
 the rest (a 1518-byte frame takes 96 slots). The count does not depend on the cipher, which is not known while a PDU's
 key is not valid. The slots form a ring: a PDU's slots follow those of the PDU held before it, wrapping at 512,
 and are freed once it and every PDU held before it have left. A descriptor is free as soon as its PDU has left.
-Unbinding a flow leaves its held PDUs to leave as usual. When a PDU arrives and its slots or a descriptor are not free, it is dropped at once with
+Unbinding a flow leaves its complete held PDUs to leave as usual. A held PDU of the flow that is still arriving is
+abandoned by BIND or unbind without a status word, as a live frame in progress is, and its descriptor and slots are
+freed. When a PDU arrives and its slots or a descriptor are not free, it is dropped at once with
 status ``OVERFLOW``, so a full quarantine never stalls ingress.
 
 A held PDU is replayed when its key sequence becomes valid (by ACTKEY) and every earlier held PDU of its flow has left.
 It is then decrypted under the key that made it valid, in that key's cipher, with chaining from the IV, and leaves
-egress as a live frame of that cipher would, with bit 48 of the status word set. A held PDU whose key sequence is still
-not valid is dropped with status ``TIMEOUT`` between T and T + 1 units of 256 core cycles after its MAC header was
-parsed, T being the timeout; a PDU of the same flow behind it is
-replayed once its own key is valid. A PDU still arriving when it times out is dropped once its last byte has arrived.
+egress as a live frame of that cipher would, with bit 48 of the status word set. A held PDU that cannot leave by the
+timeout is dropped with status ``TIMEOUT`` between T and T + 1 units of 256 core cycles after its MAC header was
+parsed, T being the timeout: one whose key sequence is still not valid, and one still arriving, whatever its key,
+because its flow may never send the rest. A PDU of the same flow behind it is replayed once its own key is valid. The
+rest of a PDU dropped while it arrived is discarded as it comes, and the ``SEQUENCE_GAP`` or ``TRUNCATED`` that would
+have closed it gives no status word, since its ``TIMEOUT`` closed it.
 
 While a flow has a held PDU that can be replayed, its next segment waits at the parser until all such PDUs of the flow
 have been replayed. Every other flow waits behind it too, so a replay can't starve, and ``ing_ready`` is held low once
@@ -560,7 +562,9 @@ Both resets are asserted asynchronously and released synchronously in their own 
 one unit by either reset: the resetting side stops its transfers, the other side is told through a synchronizer, stops
 its own transfers and clears its pointers, and only then does the resetting side clear its pointers. Each reset must be
 held low for at least 8 cycles of ``ing_clk`` and 8 cycles of ``clk`` (78.2 ns in functional mode), so that this
-exchange finishes inside it.
+exchange finishes inside it. An ingress reset's exchange waits while the parser finishes a beat of which it has used
+some bytes, which can take as long as egress holds the parser, and while the parser takes the cut burst of the reset
+before it. ``ing_ready`` stays low until the exchange is done.
 
 .. list-table::
    :header-rows: 1
@@ -570,7 +574,11 @@ exchange finishes inside it.
    * - ``ing_rst_n`` alone
      - ``ing_ready`` falls at once. The FIFO is emptied. A segment in progress gets exactly one status word
        ``TRUNCATED``, which closes its frame in progress if there is one, and its flow resynchronizes at its next
-       pointer. A burst that had ended at the pins but was still in the FIFO, and that the parser had not started, is
+       pointer. The segment in progress is the burst that the reset cut at the pins, also when the parser had not yet
+       reached it. The parser then checks its segment header first, so a wrong segment HCS gives ``SEGMENT_ERROR``
+       instead, an unbound flow ``UNBOUND`` instead, and a sequence gap gives ``SEQUENCE_GAP`` before the
+       ``TRUNCATED``, which then closes nothing. A beat of which the parser had used some bytes is finished first (a
+       residual in it still leaves with its frame's status word). A burst that had ended at the pins but was still in the FIFO, and that the parser had not started, is
        dropped without a status word, and a configuration packet among such bursts does nothing and gets no reply. A
        frame that the parser was still reading from such a burst is closed by ``TRUNCATED`` with the key parity alone,
        since its MAC header came in a burst that had ended at the pins. The core's other state (contexts, keys,

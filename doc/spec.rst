@@ -369,17 +369,24 @@ The quarantine keeps a ring of 512 slots and 16 descriptors in allocation order.
 whether the flow has held PDUs, and asks for a descriptor with the PDU's slot count (the interface document, section
 Quarantine). The request either gets a descriptor and its slots, contiguous in the ring, or fails, and the PDU is then
 dropped with status ``OVERFLOW``. The parser writes the PDU's slots as they fill; the context keeps the descriptor and
-its generation, so that a PDU that spans segments continues into its own slots. A write with a stale generation is
-discarded. A PDU cut by a gap or a reset is closed by an abort write and later leaves as its status word alone.
+its generation, so that a PDU that spans segments continues into its own slots. Each write carries the flow as well,
+and a write whose generation or flow differs from the descriptor's is discarded. The flow matters because a
+descriptor can leave while its PDU still arrives (below) and be allocated 16 times more before that flow writes again,
+which brings its generation round. A PDU cut by a gap or a reset is closed by an abort write and later leaves as its
+status word alone. BIND of a flow closes the flow's descriptor that is still arriving, if there is one, with the code
+``OK``, and the replay engine lets such a descriptor leave without a status word. The parser sends that close, and
+starts a segment, only once its slot writes have landed in the descriptors, because a write that completes a
+replayable PDU must hold the flow's next segment (the interface document, section Quarantine).
 
 A descriptor is replayable when its PDU is complete, its key is valid (or it was aborted) and no older descriptor of
 its flow remains. A descriptor counts as held, for its flow, until the last job of its replay or drop has been taken. ACTKEY and LDKEY events from the key table set and clear the key-valid bit of the descriptors of
 their SAID. The replay engine takes the oldest replayable descriptor, looks up its key through the key table's second
 port, reads its slots (two cycles a slot) and sends clear, block and residual jobs with ``replay`` set. The key is checked again when the replay's lookup answers: if an LDKEY made it invalid meanwhile, the
-descriptor waits again. A complete descriptor whose key is still not valid after the timeout, and which has no older
-descriptor of its flow, is dropped with status ``TIMEOUT``; without that last condition a newer PDU of a flow could
-time out ahead of an older one that is still arriving. Slots are freed when
-the oldest descriptor has left.
+descriptor waits again. A descriptor whose timeout has passed, and which has no older descriptor of its flow, is
+dropped with status ``TIMEOUT`` when its key is still not valid or its PDU is still arriving. Without the second case
+a flow that stops in the middle of a PDU would keep its slots, and every slot after them, for ever. Without the
+condition on older descriptors a newer PDU of a flow could time out ahead of an older one. Slots are freed when the
+oldest descriptor has left.
 
 Slots are written in the same way whatever the cipher, because the cipher of a key is not known while the key is not
 valid. The first slot holds the 12 clear bytes, each further slot 16 encrypted bytes, and the last slot the remaining
@@ -433,8 +440,10 @@ visible at the FIFO's read side (the exact measure is in the interface document)
 segment only when the segment's context and key are ready, and also round key 0 when the frame is an AES frame whose
 residual can arrive within the segment's first two payload beats; otherwise round key 0 is fetched by a second lookup
 while the segment runs, and the parser waits for it only if the residual arrives first. With a full FIFO that pause is
-absorbed by the FIFO. Within a segment the key of a new PDU is read as soon as its extended header is parsed, 12 clear
-bytes and one block before its first block is complete.
+absorbed by the FIFO. Within a segment the key of a new PDU is asked for in the cycle after its MAC header is complete,
+before the header checks decide, with the parity of the header's key sequence, 12 clear bytes and one block before
+its first block is complete. The answer is dropped unless the frame turns out live. For a PDU of 18 to 22 bytes, whose
+residual comes in the second payload beat after the header, that early request is what brings round key 0 in time.
 
 A block passes these stages, residuals included:
 
@@ -489,7 +498,19 @@ Both resets are asserted asynchronously and released through a reset synchronize
 FIFO is cleared by a handshake: each reset is synchronized into the other domain, which stops its transfers, clears its
 own pointers and synchronizers and answers through a synchronizer; the resetting side clears its pointers only on that
 answer. No pointer flop is cleared asynchronously by the other domain's reset, so no flop of a running domain changes
-inside its setup window. The minimum reset length (8 cycles of each clock) covers the exchange.
+inside its setup window. The write pointer is held only as a Gray count, from which the slot index is decoded, because
+``ing_ready`` and the push fall with ``ing_rst_n`` between clock edges: an ingress reset inside the setup window of a
+pushing edge then leaves the one changing bit at its old or its new value, never a mix of old and new index bits. The
+minimum reset length (8 cycles of each clock) covers the exchange, except that the core's answer to an ingress clear
+waits while the parser finishes a beat of which it has used some bytes, and while it has not yet taken the cut burst
+of the clear before.
+
+At an ingress clear the read side looks at the beats it drops, from its read pointer to the synchronized write
+pointer, while the write side waits for its answer. Any first or last bit among them means that the parser's burst had
+ended at the pins, so a frame it closes carries the key parity alone. A data burst whose first beat is among them and
+whose last beat is not was cut at the pins before the parser reached it: the FIFO keeps that first beat, and the
+parser starts it as a segment of its own ahead of any later beat, with the usual segment checks, and closes it with
+``TRUNCATED`` at once.
 
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 25 MHz (40 ns) from their own ports,
 ``scan_en`` and ``scan_mode`` are held at 1; in ``func`` both are 0. ``scan_mode`` opens the clock gates and lets the
@@ -556,10 +577,13 @@ RTL freeze
 The RTL is frozen at the state of commit ``2544e2b``. Since then an RTL change needs a reason from a report, a review
 or a failing test, and the DES revision is carried as a patch series applied to a copy of these sources.
 
-The base's RTL has stayed as frozen. One fault of it was found since and is mended only in the DES revision's patch,
-because mending it in the base would change the signed-off base: a close made by an ingress reset after the end of a
-frame's header burst was already queued may carry the frame's full fields where the interface asks for the key parity
-alone (reached with egress held, so that the parser falls behind the pins). The DES revision also shortens the
+Faults found at the ports since then were mended in the base's RTL and in the DES revision's patch alike, each with a
+test that failed before: a held PDU whose flow stopped in its middle never timed out, a BIND leaked a held PDU still
+arriving, an ingress reset inside a pushing edge could split the FIFO's write index, an ingress reset gave no
+``TRUNCATED`` to a burst cut at the pins that the parser had not reached and dropped the rest of a beat in use, the
+segment right behind the one that completed a replayable PDU was not held, an AES PDU with no full block missed the
+latency target, and a close after the end of a frame's header burst carried the frame's full fields in the base. The
+DES revision also shortens the
 parser's paths from the FIFO head and its fill count, which its block size had lengthened, by keeping each phase's
 block size and field room in registers.
 

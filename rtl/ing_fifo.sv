@@ -6,7 +6,10 @@
 // resetting side stops and raises a request, and the other side stops, clears
 // its pointer and its copy of the far pointer and answers. Only on that answer
 // does the resetting side clear its own pointer, so a pointer jumps only while
-// the far side has stopped.
+// the far side has stopped. An ingress clear waits while the parser finishes a
+// beat that it has begun, and tells the core whether the dropped beats ended
+// the parser's burst and which burst, if any, the reset cut at the pins before
+// the parser reached it.
 module ing_fifo
   import sailor_pkg::*;
 (
@@ -28,7 +31,12 @@ module ing_fifo
   output logic        head_valid,
   output beat_t       head,
   input  logic        pop,
-  output logic        cut
+  input  logic        hold_head,
+  output logic        cut,
+  output logic        cut_ended,
+  output logic        cut_waiting,
+  output beat_t       cut_beat,
+  input  logic        cut_taken
 );
 
   localparam int DEPTH = 16;
@@ -40,10 +48,9 @@ module ing_fifo
   logic       read_answer_seen;
   logic       write_clear;
   logic       write_run;
+  logic [4:0] write_gray;
   logic [4:0] write_binary;
   logic [4:0] write_next;
-  logic [3:0] write_gray_low;
-  logic [4:0] write_gray;
   logic [4:0] read_gray_seen;
   logic       full;
   logic       push;
@@ -63,6 +70,14 @@ module ing_fifo
   logic [4:0] read_gray;
   logic [4:0] write_gray_seen;
   logic       take;
+  logic       keeping;
+  logic       ingress_clear;
+  logic [4:0] write_seen_binary;
+  logic [4:0] held;
+  logic       held_end;
+  logic       held_open;
+  logic       held_first;
+  logic [3:0] first_index;
 
   // Reset handshake, write side. The request is set by the reset of this side
   // and held until the read side has answered, so the clear is done even
@@ -119,18 +134,23 @@ module ing_fifo
   assign ing_ready = write_run && !full;
   assign push = ing_valid && ing_ready;
 
-  // The top bit of a Gray count is the top bit of the binary count, so only
-  // the lower four bits have flops of their own.
+  // The write pointer is held only as a Gray count, and the slot index comes
+  // from it. An ingress reset inside the setup window of a pushing edge then
+  // leaves the one changing bit at its old or its new value, so the index is
+  // never a mix of the two.
+  always_comb begin
+    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+      write_binary[bit_index] = ^(write_gray >> bit_index);
+    end
+  end
+
   assign write_next = write_binary + 5'd1;
-  assign write_gray = {write_binary[4], write_gray_low};
 
   always_ff @(posedge ing_clk) begin
     if (write_clear) begin
-      write_binary <= 5'd0;
-      write_gray_low <= 4'd0;
+      write_gray <= 5'd0;
     end else if (push) begin
-      write_binary <= write_next;
-      write_gray_low <= write_next[4:1] ^ write_next[3:0];
+      write_gray <= write_next ^ (write_next >> 1);
     end
   end
 
@@ -162,7 +182,7 @@ module ing_fifo
   end
 
   always_ff @(posedge clk) begin
-    read_answer <= write_request_seen;
+    read_answer <= ingress_clear;
   end
 
   sync_2ff u_write_request_sync (
@@ -181,7 +201,14 @@ module ing_fifo
     .q     (write_answer_seen)
   );
 
-  assign read_clear = write_request_seen || (read_request && write_answer_seen);
+  // An ingress clear waits while the parser holds a beat of which it has used
+  // some bytes, and that beat stays at the head until it is popped, because
+  // frames taken from the FIFO are finished. The write side stays stopped
+  // meanwhile, since it clears only on the answer. A clear also waits while
+  // the parser has not yet taken the cut burst of the last one.
+  assign keeping = write_request_seen && !read_request && !read_answer && (hold_head || cut_waiting);
+  assign ingress_clear = write_request_seen && !keeping;
+  assign read_clear = ingress_clear || (read_request && write_answer_seen);
   assign read_run = !read_request && !write_answer_seen && !write_request_seen;
 
   // Read pointer and its copy of the write pointer
@@ -195,7 +222,7 @@ module ing_fifo
     .q     (write_gray_seen)
   );
 
-  assign head_valid = read_run && (read_gray != write_gray_seen);
+  assign head_valid = (read_run || (keeping && hold_head)) && (read_gray != write_gray_seen);
   assign head = storage[read_binary[3:0]];
   assign take = pop && head_valid;
 
@@ -212,13 +239,61 @@ module ing_fifo
     end
   end
 
-  // Cut, once for each clear that an ingress reset starts. The core reset holds
-  // it low, so a clear by both resets gives none.
+  // Beats that an ingress clear drops, from the read pointer to the
+  // synchronized write pointer. Their end bits tell whether the head burst
+  // had ended at the pins: by its last beat, or by the first beat of a later
+  // burst. A data burst whose first beat is among them and whose last beat is
+  // not was cut at the pins before the parser reached it.
+  always_comb begin
+    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+      write_seen_binary[bit_index] = ^(write_gray_seen >> bit_index);
+    end
+    held = write_seen_binary - read_binary;
+    held_end = 1'b0;
+    held_first = 1'b0;
+    held_open = 1'b0;
+    first_index = '0;
+    for (int distance = 0; distance < DEPTH; distance++) begin
+      logic [3:0] index;
+      index = read_binary[3:0] + 4'(distance);
+      if (5'(distance) < held) begin
+        if (storage[index].last || storage[index].first) begin
+          held_end = 1'b1;
+        end
+        if (storage[index].first) begin
+          held_first = 1'b1;
+          held_open = !storage[index].last;
+          first_index = index;
+        end else if (storage[index].last) begin
+          held_open = 1'b0;
+        end
+      end
+    end
+    held_open = held_open && held_first && !storage[first_index].cfg;
+  end
+
+  // Cut, once for each clear that an ingress reset starts, with the first beat
+  // of a burst cut at the pins, which the parser takes as a segment of its own.
+  // The core reset holds it low, so a clear by both resets gives none.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cut <= 1'b0;
+      cut_ended <= 1'b0;
+      cut_waiting <= 1'b0;
     end else begin
-      cut <= write_request_seen && !read_answer;
+      cut <= ingress_clear && !read_answer;
+      cut_ended <= ingress_clear && !read_answer && held_end;
+      if (ingress_clear && !read_answer && held_open) begin
+        cut_waiting <= 1'b1;
+      end else if (cut_taken) begin
+        cut_waiting <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ingress_clear && !read_answer) begin
+      cut_beat <= storage[first_index];
     end
   end
 

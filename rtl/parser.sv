@@ -16,7 +16,12 @@ module parser
   input  logic              head_valid,
   input  beat_t             head,
   output logic              pop,
+  output logic              hold_head,
   input  logic              fifo_cut,
+  input  logic              fifo_cut_ended,
+  input  logic              cut_waiting,
+  input  beat_t             cut_beat,
+  output logic              cut_taken,
 
   output logic              ctx_req_valid,
   input  logic              ctx_req_ready,
@@ -63,6 +68,9 @@ module parser
   output logic              q_write_valid,
   input  logic              q_write_ready,
   output quarantine_write_t q_write,
+  input  logic              q_write_staged,
+  output logic              q_abandon_valid,
+  output logic [8:0]        q_abandon_flow,
   output logic              q_timeout_valid,
   output logic [15:0]       q_timeout_value,
 
@@ -99,6 +107,11 @@ module parser
   logic [13:0]  burst_sid;
   logic         burst_over;
   logic         cut_pending;
+  logic         cut_after_end;
+  logic         beat_pop;
+  beat_t        start_beat;
+  logic         start_valid;
+  logic         read_pending;
 
   // Working context of the flow being parsed
   logic [127:0] chain;
@@ -143,6 +156,10 @@ module parser
   logic         lookup_issue_full;
   logic         lookup_early;
   logic         lookup_answer;
+  logic         lookup_header;
+  logic         header_lookup;
+  logic         header_early;
+  logic         header_lost;
   logic         frame_new;
   logic         frame_end;
   logic         resumed;
@@ -266,18 +283,24 @@ module parser
     status_full = {code, key_sequence, flow_said, 1'b0, sid, 2'd0, length, 21'd0};
   endfunction
 
-  // Segment header of the head beat
+  // Segment header of the burst being started: the head beat, or the first
+  // beat of a burst that an ingress reset cut at the pins before it reached
+  // the head
+  assign start_beat = cut_waiting ? cut_beat : head;
+  assign start_valid = cut_waiting || head_valid;
+
   crc16_x25 #(
     .BYTES (6)
   ) u_segment_hcs (
-    .data (head.data[63:16]),
+    .data (start_beat.data[63:16]),
     .crc  (segment_hcs)
   );
 
-  assign segment_hcs_right = (head.bytes == 4'd8) && (head.data[15:0] == {segment_hcs[7:0], segment_hcs[15:8]});
-  assign segment_pfi = head.data[63];
-  assign segment_pointer = head.data[61:48];
-  assign segment_sequence = head.data[47:35];
+  assign segment_hcs_right = (start_beat.bytes == 4'd8)
+                          && (start_beat.data[15:0] == {segment_hcs[7:0], segment_hcs[15:8]});
+  assign segment_pfi = start_beat.data[63];
+  assign segment_pointer = start_beat.data[61:48];
+  assign segment_sequence = start_beat.data[47:35];
 
   // Payload step: the bytes of the head beat from offset on, up to the end of the
   // field being assembled and of the PDU
@@ -458,6 +481,7 @@ module parser
   assign kt_cmd_key = chain;
   assign kt_cmd_iv = round_key0;
   assign q_timeout_value = config_timeout_value;
+  assign q_abandon_flow = config_bind_flow;
 
   // Context word as written back and as written by BIND
   always_comb begin
@@ -500,7 +524,7 @@ module parser
   // Control
   always_comb begin
     control_next = control;
-    pop = 1'b0;
+    beat_pop = 1'b0;
     job_load = 1'b0;
     job_next = '0;
     job_next.flow = burst_flow;
@@ -509,6 +533,7 @@ module parser
     write_next = '0;
     write_next.id = chain[7:4];
     write_next.generation = chain[3:0];
+    write_next.flow = burst_flow;
     ctx_req_valid = 1'b0;
     start_commit = 1'b0;
     config_start = 1'b0;
@@ -516,13 +541,20 @@ module parser
     kt_ldkey_valid = 1'b0;
     kt_actkey_valid = 1'b0;
     q_timeout_valid = 1'b0;
+    q_abandon_valid = 1'b0;
 
     case (control)
+      // The cut burst of an ingress reset goes first, once the context read
+      // of the start that the reset stopped has landed
       IDLE: begin
-        if (head_valid && !head.first) begin
-          pop = 1'b1;
+        if (cut_waiting) begin
+          if (!read_pending) begin
+            control_next = START;
+          end
+        end else if (head_valid && !head.first) begin
+          beat_pop = 1'b1;
         end else if (head_valid && head.cfg) begin
-          pop = 1'b1;
+          beat_pop = 1'b1;
           config_start = 1'b1;
           control_next = head.last ? COMMAND : CONFIG;
         end else if (head_valid) begin
@@ -536,7 +568,7 @@ module parser
         end else if (head_valid && head.first) begin
           control_next = IDLE;
         end else if (head_valid) begin
-          pop = 1'b1;
+          beat_pop = 1'b1;
           if (head.last) begin
             control_next = IDLE;
           end
@@ -554,14 +586,14 @@ module parser
           if (ctx_req_ready) begin
             control_next = START_READ;
           end
-        end else if (head_valid && !start_held) begin
+        end else if (start_valid && !start_held) begin
           if (!segment_right) begin
             if (!job_busy) begin
               job_load = 1'b1;
               job_next.kind = JOB_STATUS;
               job_next.data[127:64] = status_short(STATUS_SEGMENT_ERROR, 7'd0);
-              pop = 1'b1;
-              control_next = head.last ? IDLE : DISCARD;
+              beat_pop = 1'b1;
+              control_next = (start_beat.last || cut_waiting) ? IDLE : DISCARD;
             end
           end else if (same_flow) begin
             control_next = START_CHECK;
@@ -592,15 +624,16 @@ module parser
             job_load = 1'b1;
             job_next.kind = JOB_STATUS;
             job_next.data[127:64] = status_short(STATUS_UNBOUND, 7'd0);
-            pop = 1'b1;
-            control_next = head.last ? IDLE : DISCARD;
+            beat_pop = 1'b1;
+            control_next = (start_beat.last || cut_waiting) ? IDLE : DISCARD;
           end
-        end else if (live && !start_gap && !start_shortcut && !(key_ready && (!resume_early || rk0_ready))) begin
+        end else if (live && !start_gap && !start_shortcut && !cut_waiting
+                     && !(key_ready && (!resume_early || rk0_ready))) begin
           control_next = START_KEY;
         end else if (start_emit_ready) begin
           start_commit = 1'b1;
-          pop = 1'b1;
-          control_next = head.last ? FINISH : PAYLOAD;
+          beat_pop = 1'b1;
+          control_next = start_beat.last ? FINISH : PAYLOAD;
         end
       end
 
@@ -609,7 +642,7 @@ module parser
           control_next = IDLE;
         end else if (key_ready && (!frame_early || rk0_ready) && start_emit_ready) begin
           start_commit = 1'b1;
-          pop = 1'b1;
+          beat_pop = 1'b1;
           control_next = head.last ? FINISH : PAYLOAD;
         end
       end
@@ -621,7 +654,7 @@ module parser
           if (ctx_req_ready) begin
             job_load = live;
             job_next.kind = JOB_SEGMENT_END;
-            control_next = (head_valid && head.first && !head.cfg) ? START : IDLE;
+            control_next = (head_valid && head.first && !head.cfg && !cut_waiting) ? START : IDLE;
           end
         end
       end
@@ -632,7 +665,7 @@ module parser
         end else if (head_valid && head.first) begin
           control_next = FINISH;
         end else if (step) begin
-          pop = beat_done;
+          beat_pop = beat_done;
           case (phase)
             PHASE_HEADER: begin
               if (field_full) begin
@@ -738,7 +771,9 @@ module parser
         end else if (!job_busy) begin
           job_load = 1'b1;
           job_next.kind = JOB_STATUS;
-          if (live) begin
+          if (live && cut_after_end) begin
+            job_next.data[127:64] = status_full(STATUS_TRUNCATED, {3'd0, parity}, said, burst_sid, 11'd0);
+          end else if (live) begin
             job_next.data[127:64] = status_full(STATUS_TRUNCATED, frame_key_sequence, said, burst_sid, frame_length);
           end else begin
             job_next.data[127:64] = status_short(STATUS_TRUNCATED, said);
@@ -753,7 +788,7 @@ module parser
         end else if (head_valid && head.first) begin
           control_next = COMMAND;
         end else if (head_valid) begin
-          pop = 1'b1;
+          beat_pop = 1'b1;
           config_next = 1'b1;
           if (head.last) begin
             control_next = COMMAND;
@@ -773,9 +808,10 @@ module parser
         end else if (config_timeout) begin
           q_timeout_valid = 1'b1;
           control_next = REPLY;
-        end else begin
+        end else if (!q_write_valid && !q_write_staged) begin
           ctx_req_valid = 1'b1;
           if (ctx_req_ready) begin
+            q_abandon_valid = 1'b1;
             control_next = REPLY;
           end
         end
@@ -839,7 +875,10 @@ module parser
 
   assign start_emit = live && !start_shortcut;
   assign start_emit_ready = start_gap ? (held ? !write_busy : !job_busy) : (!start_emit || !job_busy);
-  assign start_held = ctx_sweep_busy || q_flow_replayable || (ends_outstanding >= 4'd7);
+  // A slot write still on its way to the quarantine may complete a PDU that
+  // can be replayed, which the flow query shows only once it has landed
+  assign start_held = ctx_sweep_busy || q_flow_replayable || (ends_outstanding >= 4'd7)
+                   || q_write_valid || q_write_staged;
   assign same_flow = working_valid && (working_flow == burst_flow);
   assign ends_outstanding = ends_sent - wb_count;
   assign written = (control == FINISH) && ctx_req_valid && ctx_req_ready;
@@ -850,9 +889,15 @@ module parser
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_request <= 1'b0;
+      read_pending <= 1'b0;
       working_valid <= 1'b0;
       ends_sent <= '0;
     end else begin
+      if ((control == START) && ctx_req_valid && ctx_req_ready) begin
+        read_pending <= 1'b1;
+      end else if (ctx_rsp_valid) begin
+        read_pending <= 1'b0;
+      end
       if ((control == START) && ctx_req_valid && !ctx_req_ready && !fifo_cut) begin
         read_request <= 1'b1;
       end else if ((control != START) || ctx_req_ready || fifo_cut) begin
@@ -889,12 +934,25 @@ module parser
     if (!rst_n) begin
       control <= IDLE;
       cut_pending <= 1'b0;
+      cut_after_end <= 1'b0;
       burst_over <= 1'b0;
     end else begin
       control <= control_next;
+      // A cut that comes after the ingress port had finished the burst, whose
+      // last beats went with the FIFO, belongs to a later segment. The frame's
+      // close then follows the rule for a header that ended in an earlier one.
+      // The flag is kept until CLOSE is left, because CLOSE may wait for the
+      // job register. The cut burst of a reset is closed as soon as its
+      // segment header has been taken.
+      if (closed) begin
+        cut_after_end <= 1'b0;
+      end
       if (control == CLOSE) begin
         cut_pending <= 1'b0;
       end else if (fifo_cut && (control inside {PAYLOAD, CHECK, DECIDE, ALLOC})) begin
+        cut_pending <= 1'b1;
+        cut_after_end <= fifo_cut_ended || burst_over;
+      end else if (start_commit && cut_waiting) begin
         cut_pending <= 1'b1;
       end
       if ((control == IDLE) || (control == START)) begin
@@ -906,10 +964,10 @@ module parser
   end
 
   always_ff @(posedge clk) begin
-    if (((control == IDLE) || (control == FINISH)) && (control_next != control) && head_valid && head.first) begin
-      burst_flow <= head.flow;
-      burst_channel <= head.channel;
-      burst_sid <= head.data[29:16];
+    if (((control == IDLE) || (control == FINISH)) && (control_next != control) && start_valid && start_beat.first) begin
+      burst_flow <= start_beat.flow;
+      burst_channel <= start_beat.channel;
+      burst_sid <= start_beat.data[29:16];
     end
   end
 
@@ -917,12 +975,18 @@ module parser
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       offset <= '0;
-    end else if (pop || (control == IDLE) || (control == START)) begin
+    end else if (beat_pop || (control == IDLE) || (control == START)) begin
       offset <= '0;
     end else if (step) begin
       offset <= offset + room[2:0];
     end
   end
+
+  // A beat of which some bytes are used stays at the FIFO's head through an
+  // ingress clear until it is popped. The cut burst's header is popped here.
+  assign hold_head = (offset != 3'd0);
+  assign pop = beat_pop && !cut_waiting;
+  assign cut_taken = beat_pop && cut_waiting;
 
   // Jobs
   assign job_busy = job_valid && !job_ready;
@@ -1009,7 +1073,14 @@ module parser
                        || (control == DECIDE)
                        || (control == ALLOC);
   assign lookup_early = (control == START_CHECK) ? resume_early : frame_early;
-  assign lookup_issue_full = live && !key_requested;
+
+  // The key of a new MAC header is asked for as soon as the header is in,
+  // before the checks decide, so that a short PDU's residual finds round key 0.
+  // The answer is dropped unless the decision makes the frame live.
+  assign lookup_header = (control == CHECK) && bound;
+  assign header_early = (header_length[3:0] != 4'd12) && (header_length <= 11'd32);
+  assign header_lost = decided && header_lookup && !frame_new;
+  assign lookup_issue_full = (live && !key_requested) || lookup_header;
   assign lookup_issue = lookup_allowed
                      && !kt_req_valid
                      && !lookup_busy
@@ -1021,6 +1092,7 @@ module parser
       kt_req_valid <= 1'b0;
       lookup_busy <= 1'b0;
       lookup_stale <= 1'b0;
+      header_lookup <= 1'b0;
       key_requested <= 1'b0;
       key_ready <= 1'b0;
       rk0_requested <= 1'b0;
@@ -1040,14 +1112,20 @@ module parser
 
       if (kt_rsp_valid && lookup_busy) begin
         lookup_stale <= 1'b0;
-      end else if ((frame_new || frame_end) && (kt_req_valid || lookup_busy)) begin
+      end else if (((frame_new && !header_lookup) || frame_end || header_lost) && (kt_req_valid || lookup_busy)) begin
         lookup_stale <= 1'b1;
       end
 
+      if (lookup_issue && lookup_header) begin
+        header_lookup <= 1'b1;
+      end else if (decided || frame_end) begin
+        header_lookup <= 1'b0;
+      end
+
       if (frame_new || frame_end) begin
-        key_requested <= 1'b0;
+        key_requested <= frame_new && header_lookup;
         key_ready <= 1'b0;
-        rk0_requested <= 1'b0;
+        rk0_requested <= frame_new && header_lookup && lookup_rk0;
         rk0_ready <= 1'b0;
       end else begin
         if (lookup_issue && lookup_issue_full) begin
@@ -1067,7 +1145,13 @@ module parser
   end
 
   always_ff @(posedge clk) begin
-    if (lookup_issue) begin
+    if (lookup_issue && lookup_header) begin
+      kt_req_said <= said;
+      kt_req_parity <= header_key_sequence[0];
+      kt_req_rk0 <= header_early;
+      lookup_full <= 1'b1;
+      lookup_rk0 <= header_early;
+    end else if (lookup_issue) begin
       kt_req_said <= said;
       kt_req_parity <= parity;
       kt_req_rk0 <= !lookup_issue_full || lookup_early;

@@ -1,8 +1,9 @@
 // Quarantine: PDUs whose key is not valid yet, held in 512 slots of 16 bytes
 // (two 512x64 macros) with 16 descriptors. The parser allocates a descriptor
 // with its slots at the tail of the slot ring and writes the slots as they fill.
-// A descriptor leaves through the replay engine, replayed or as a status word,
-// and is free at once; its slots are reclaimed when every older one has left.
+// A descriptor leaves through the replay engine, replayed, as a status word or,
+// when its flow was bound again while it arrived, silently. It is free at once,
+// and its slots are reclaimed when every older one has left.
 module quarantine
   import sailor_pkg::*;
 (
@@ -24,6 +25,10 @@ module quarantine
   input  logic              write_valid,
   output logic              write_ready,
   input  quarantine_write_t write,
+  output logic              write_staged,
+
+  input  logic              abandon_valid,
+  input  logic [8:0]        abandon_flow,
 
   input  logic              timeout_valid,
   input  logic [15:0]       timeout_value,
@@ -96,6 +101,7 @@ module quarantine
   logic                    write_held;
   logic [3:0]              staged_id;
   logic [3:0]              staged_generation;
+  logic [8:0]              staged_flow;
   logic [127:0]            staged_data;
   logic                    staged_last;
   logic                    staged_abort;
@@ -104,6 +110,10 @@ module quarantine
   logic [8:0]              staged_slot;
   logic                    drain;
   logic                    macro_write;
+
+  // Abandoned PDUs
+  logic                    abandon;
+  logic [8:0]              abandon_target;
 
   // Key events
   logic                    event_valid;
@@ -286,7 +296,28 @@ module quarantine
           next_slot[index] <= staged_slot + 9'd1;
           complete[index] <= staged_last;
         end
+      end else if (abandon && live[index] && !complete[index] && (flow[index] == abandon_target)) begin
+        complete[index] <= 1'b1;
+        aborted[index] <= 1'b1;
+        abort_code[index] <= STATUS_OK;
       end
+    end
+  end
+
+  // BIND of a flow abandons its PDU still arriving: the descriptor is closed
+  // with the code OK, which the replay engine takes as leave without a status
+  // word. The parser sends it only once its slot writes have drained.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      abandon <= 1'b0;
+    end else begin
+      abandon <= abandon_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (abandon_valid) begin
+      abandon_target <= abandon_flow;
     end
   end
 
@@ -319,10 +350,14 @@ module quarantine
 
   // Slot write stage. A write waits here while a read holds the macros. The
   // live bit matters after a core reset, which leaves the flags of a PDU cut
-  // in mid-write as they were.
+  // in mid-write as they were. A descriptor that left by timeout while its PDU
+  // arrived may be allocated again, so a write must match its flow as well as
+  // its generation, which repeats after 16 allocations.
   assign write_ready = !(write_held && read_hold);
+  assign write_staged = write_held;
   assign drain = write_held && !read_hold;
-  assign staged_hit = live[staged_id] && (generation[staged_id] == staged_generation) && !complete[staged_id];
+  assign staged_hit = live[staged_id] && (generation[staged_id] == staged_generation) && !complete[staged_id]
+                   && (flow[staged_id] == staged_flow);
   assign macro_write = drain && staged_hit && !staged_abort;
   assign staged_slot = next_slot[staged_id];
 
@@ -341,6 +376,7 @@ module quarantine
     if (write_valid && write_ready) begin
       staged_id <= write.id;
       staged_generation <= write.generation;
+      staged_flow <= write.flow;
       staged_data <= write.data;
       staged_last <= write.last;
       staged_abort <= write.abort;
@@ -393,10 +429,11 @@ module quarantine
   assign flow_held = |query_match;
   assign flow_replayable = |(query_match & ~ahead & leaving);
 
-  // Candidates of the engine: complete, no older descriptor of the flow, and
-  // either a valid key, an abort, or the timeout passed
-  assign candidate = live & complete & ~ahead & (key_ready | aborted | expired);
-  assign pick_status = |(pick & (aborted | ~key_ready));
+  // Candidates of the engine: no older descriptor of the flow, and either
+  // complete with a valid key, an abort or the timeout passed, or still
+  // arriving when the timeout passes, since its flow may never send the rest
+  assign candidate = live & ~ahead & ((complete & (key_ready | aborted | expired)) | (~complete & expired));
+  assign pick_status = |(pick & (aborted | ~key_ready | ~complete));
 
   // Descriptor fields of the one in service
   always_comb begin

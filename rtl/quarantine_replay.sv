@@ -1,5 +1,6 @@
 // Replay engine of the quarantine, serving one descriptor at a time. A PDU that
-// was closed early or has timed out leaves as one status word. Any other has its
+// was closed early or has timed out leaves as one status word, and one that was
+// abandoned leaves with none. Any other has its
 // key looked up through the key table's second port and its slots read in order,
 // each leaving as a clear, block or residual job with replay set. Slot reads take
 // two cycles and run up to two slots ahead of the jobs, one in the job register
@@ -60,6 +61,7 @@ module quarantine_replay
 
   state_e       state;
   logic         status_only;
+  logic         silent;
   logic         spoiled;
 
   // PDU shape
@@ -102,7 +104,8 @@ module quarantine_replay
 
   // Engine
   assign taken = job_valid && job_ready;
-  assign leave = taken && (job_last || (job_kind == JOB_STATUS));
+  assign silent = status_only && (engine_code == STATUS_OK);
+  assign leave = (taken && (job_last || (job_kind == JOB_STATUS))) || ((state == START) && silent);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -117,7 +120,12 @@ module quarantine_replay
           end
         end
         START: begin
-          state <= status_only ? STATUS : REQUEST;
+          if (silent) begin
+            engine <= '0;
+            state <= IDLE;
+          end else begin
+            state <= status_only ? STATUS : REQUEST;
+          end
         end
         STATUS: begin
           if (leave) begin
@@ -220,7 +228,7 @@ module quarantine_replay
       job_valid <= 1'b0;
       spare_valid <= 1'b0;
     end else begin
-      if ((state == START) && status_only) begin
+      if ((state == START) && status_only && !silent) begin
         job_valid <= 1'b1;
       end else if (load) begin
         job_valid <= 1'b1;

@@ -116,7 +116,12 @@ module sailor_bpi #(
   logic  head_valid;
   beat_t head;
   logic  head_pop;
+  logic  head_hold;
   logic  fifo_cut;
+  logic  fifo_cut_ended;
+  logic  cut_waiting;
+  beat_t cut_beat;
+  logic  cut_taken;
 
   ing_fifo u_ing_fifo (
     .ing_clk     (ing_clk),
@@ -135,7 +140,12 @@ module sailor_bpi #(
     .head_valid  (head_valid),
     .head        (head),
     .pop         (head_pop),
-    .cut         (fifo_cut)
+    .hold_head   (head_hold),
+    .cut         (fifo_cut),
+    .cut_ended   (fifo_cut_ended),
+    .cut_waiting (cut_waiting),
+    .cut_beat    (cut_beat),
+    .cut_taken   (cut_taken)
   );
 
   // Parser to context store
@@ -206,6 +216,9 @@ module sailor_bpi #(
   logic              q_write_valid;
   logic              q_write_ready;
   quarantine_write_t q_write;
+  logic              q_write_staged;
+  logic              q_abandon_valid;
+  logic [8:0]        q_abandon_flow;
   logic              q_timeout_valid;
   logic [15:0]       q_timeout_value;
 
@@ -223,7 +236,12 @@ module sailor_bpi #(
     .head_valid            (head_valid),
     .head                  (head),
     .pop                   (head_pop),
+    .hold_head             (head_hold),
     .fifo_cut              (fifo_cut),
+    .fifo_cut_ended        (fifo_cut_ended),
+    .cut_waiting           (cut_waiting),
+    .cut_beat              (cut_beat),
+    .cut_taken             (cut_taken),
     .ctx_req_valid         (ctx_req_valid),
     .ctx_req_ready         (ctx_req_ready),
     .ctx_req_write         (ctx_req_write),
@@ -267,6 +285,9 @@ module sailor_bpi #(
     .q_write_valid         (q_write_valid),
     .q_write_ready         (q_write_ready),
     .q_write               (q_write),
+    .q_write_staged        (q_write_staged),
+    .q_abandon_valid       (q_abandon_valid),
+    .q_abandon_flow        (q_abandon_flow),
     .q_timeout_valid       (q_timeout_valid),
     .q_timeout_value       (q_timeout_value),
     .job_valid             (parser_job_valid),
@@ -346,6 +367,9 @@ module sailor_bpi #(
     .write_valid            (q_write_valid),
     .write_ready            (q_write_ready),
     .write                  (q_write),
+    .write_staged           (q_write_staged),
+    .abandon_valid          (q_abandon_valid),
+    .abandon_flow           (q_abandon_flow),
     .timeout_valid          (q_timeout_valid),
     .timeout_value          (q_timeout_value),
     .key_event_valid        (key_event_valid),

@@ -133,6 +133,7 @@ package sailor_pkg;
   typedef struct packed {
     logic [3:0]   id;
     logic [3:0]   generation;
+    logic [8:0]   flow;
     logic [127:0] data;
     logic [4:0]   bytes;
     logic         last;

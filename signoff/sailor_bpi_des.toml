@@ -42,11 +42,11 @@ sdc = ["constraints/sailor_bpi.sdc"]
 # Crossings of the ingress FIFO
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ing_fifo.write_gray_low", "u_ing_fifo.write_binary[4]", "u_ing_fifo.read_gray_low", "u_ing_fifo.read_binary[4]"]
+from = ["u_ing_fifo.write_gray", "u_ing_fifo.read_gray_low", "u_ing_fifo.read_binary[4]"]
 to = ["u_ing_fifo.u_write_pointer_sync.stage1", "u_ing_fifo.u_read_pointer_sync.stage1"]
 gated_by = ["u_ing_fifo.u_read_request_sync.stage2", "u_ing_fifo.u_read_answer_sync.stage2", "u_ing_fifo.write_request",
             "u_ing_fifo.u_write_request_sync.stage2", "u_ing_fifo.u_write_answer_sync.stage2", "u_ing_fifo.read_request"]
-reason = "Gray-coded FIFO pointers, whose top bit is the binary count's own, change one bit a step into a two-flop synchronizer of the far clock; the synchronizer's clear comes from the reset handshake of its own side"
+reason = "Gray-coded FIFO pointers (the read count's top bit is its binary count's own) change one bit a step into a two-flop synchronizer of the far clock; the synchronizer's clear comes from the reset handshake of its own side"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -56,7 +56,7 @@ reason = "reset handshake of the FIFO, levels that are held until the far side a
 [[crossing]]
 scheme = "qualified"
 from = ["u_ing_fifo.storage*"]
-reason = "FIFO words written on ing_clk, read by the core only once the synchronized write pointer shows them written; the check of an ingress cut reads the first and last bits of only the words between the read pointer and the synchronized write pointer, with the write side stopped by the reset handshake"
+reason = "FIFO words written on ing_clk, read by the core only once the synchronized write pointer shows them written; at an ingress clear the core reads the first and last bits of the words between the read pointer and the synchronized write pointer, and takes the first beat of a burst cut at the pins into a register, with the write side stopped by the reset handshake until the core answers"
 
 # Resets
 [[crossing]]
