@@ -72,6 +72,7 @@ module ing_fifo
   logic       take;
   logic       keeping;
   logic       ingress_clear;
+  logic       cut_start;
   logic [4:0] write_seen_binary;
   logic [4:0] held;
   logic       held_end;
@@ -274,16 +275,20 @@ module ing_fifo
 
   // Cut, once for each clear that an ingress reset starts, with the first beat
   // of a burst cut at the pins, which the parser takes as a segment of its own.
-  // The core reset holds it low, so a clear by both resets gives none.
+  // The core reset holds it low, so a clear by both resets gives none, and so
+  // does the core's own request, which outlasts its reset by a cycle and
+  // leaves the pointers of no use.
+  assign cut_start = ingress_clear && !read_answer && !read_request;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cut <= 1'b0;
       cut_ended <= 1'b0;
       cut_waiting <= 1'b0;
     end else begin
-      cut <= ingress_clear && !read_answer;
-      cut_ended <= ingress_clear && !read_answer && held_end;
-      if (ingress_clear && !read_answer && held_open) begin
+      cut <= cut_start;
+      cut_ended <= cut_start && held_end;
+      if (cut_start && held_open) begin
         cut_waiting <= 1'b1;
       end else if (cut_taken) begin
         cut_waiting <= 1'b0;
@@ -292,7 +297,7 @@ module ing_fifo
   end
 
   always_ff @(posedge clk) begin
-    if (ingress_clear && !read_answer) begin
+    if (cut_start) begin
       cut_beat <= storage[first_index];
     end
   end

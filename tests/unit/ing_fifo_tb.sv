@@ -1,16 +1,10 @@
 `timescale 1ns / 1ps
-// Unit testbench of the ingress FIFO: traffic across clock ratios, and both resets
+// Unit testbench of the ingress FIFO: traffic across clock ratios, both resets,
+// and what an ingress clear tells the core about the beats it drops
 
-// Write pointer flops without a reset, which the pointer split test forces.
-// The FIFO with one Gray register for its write pointer, and the binary index
-// decoded from it, needs +define+FIFO_GRAY_POINTER.
-`ifdef FIFO_GRAY_POINTER
+// Write pointer flops without a reset, which the pointer split test forces
 `define WRITE_POINTER_FLOPS u_dut.write_gray
 `define WRITE_POINTER_WIDTH 5
-`else
-`define WRITE_POINTER_FLOPS {u_dut.write_binary, u_dut.write_gray_low}
-`define WRITE_POINTER_WIDTH 9
-`endif
 
 module ing_fifo_tb;
   import sailor_pkg::*;
@@ -41,7 +35,13 @@ module ing_fifo_tb;
   logic        head_valid;
   beat_t       head;
   logic        pop = 1'b0;
+  logic        hold_head = 1'b0;
   logic        cut;
+  logic        cut_ended;
+  logic        cut_waiting;
+  beat_t       cut_beat;
+  logic        cut_taken;
+  bit          take_cut = 1'b1;
 
   always begin
     #(write_half * 1ps);
@@ -67,6 +67,8 @@ module ing_fifo_tb;
     .rst_n_out (rst_n)
   );
 
+  assign cut_taken = cut_waiting && take_cut;
+
   ing_fifo u_dut (
     .ing_clk     (ing_clk),
     .ing_rst_n   (ing_rst_n),
@@ -84,7 +86,12 @@ module ing_fifo_tb;
     .head_valid  (head_valid),
     .head        (head),
     .pop         (pop),
-    .cut         (cut)
+    .hold_head   (hold_head),
+    .cut         (cut),
+    .cut_ended   (cut_ended),
+    .cut_waiting (cut_waiting),
+    .cut_beat    (cut_beat),
+    .cut_taken   (cut_taken)
   );
 
   // Bench state
@@ -125,6 +132,8 @@ module ing_fifo_tb;
   bit     core_in_reset = 1'b1;
   int     write_edges_since_core_reset = 0;
   int     cut_pulses = 0;
+  int     pops_requested = 0;
+  bit     cut_taken_seen = 1'b0;
   bit     cut_seen = 1'b0;
   bit     write_own_cleared = 1'b0;
   bit     write_answered = 1'b0;
@@ -254,7 +263,102 @@ module ing_fifo_tb;
       cut_pulses++;
     end
     cut_seen = cut;
-    pop <= reading && ($urandom_range(99, 0) < pop_percent);
+    if (head_valid && pop) begin
+      hold_head <= 1'b0;
+    end
+    if (pops_requested > 0) begin
+      pop <= 1'b1;
+      pops_requested--;
+    end else begin
+      pop <= reading && ($urandom_range(99, 0) < pop_percent);
+    end
+  end
+
+  // What a clear drops. The beats that the clear starting at this edge drops
+  // are those taken at the pins since the last clear and not yet popped, since
+  // neither side moves its pointer once the clear is requested. The cut pulse
+  // of the next edge must describe them: whether any of them ends a burst, and
+  // whether the youngest first beat among them starts a data burst that has no
+  // last beat among them, which then waits in cut_beat. A cut can also come
+  // during the clear of a core reset shorter than the minimum, whose read side
+  // still waits for its answer with the write pointer copy already zero; what
+  // it says of the dropped beats is not checked, only counted.
+  int     cleared_serial = 0;
+  bit     cut_predicted = 1'b0;
+  bit     predicted_ended;
+  bit     predicted_waiting;
+  beat_t  predicted_beat;
+  int     cuts_checked = 0;
+  int     cuts_ended = 0;
+  int     cuts_waiting = 0;
+  int     cuts_closed = 0;
+  int     cuts_unchecked = 0;
+  bit     cut_unchecked = 1'b0;
+
+  always @(posedge clk) begin
+    int first_index;
+    bit open;
+    if (checking && cut && cut_unchecked) begin
+      cuts_unchecked++;
+    end else if (checking && cut) begin
+      cuts_checked++;
+      if (!cut_predicted) begin
+        fail("cut with no ingress clear at the edge before");
+      end else begin
+        if (cut_ended !== predicted_ended) begin
+          fail($sformatf("cut_ended %b, expected %b", cut_ended, predicted_ended));
+        end
+        if (cut_waiting !== predicted_waiting) begin
+          fail($sformatf("cut_waiting %b, expected %b", cut_waiting, predicted_waiting));
+        end else if (predicted_waiting && (cut_beat !== predicted_beat)) begin
+          fail($sformatf("cut_beat %h, expected %h", cut_beat, predicted_beat));
+        end
+      end
+      cuts_ended += predicted_ended;
+      cuts_waiting += predicted_waiting;
+      cuts_closed += predicted_ended && !predicted_waiting;
+    end
+    if (checking && !cut && cut_ended) begin
+      fail("cut_ended without cut");
+    end
+    cut_predicted = 1'b0;
+    cut_unchecked = u_dut.ingress_clear && !u_dut.read_answer && u_dut.read_request;
+
+    if (u_dut.ingress_clear && !u_dut.read_answer && !u_dut.read_request) begin
+      cut_predicted = 1'b1;
+      predicted_ended = 1'b0;
+      first_index = -1;
+      open = 1'b0;
+      foreach (expected[index]) begin
+        if (int'(expected[index].beat.data[63:32]) > cleared_serial) begin
+          if (expected[index].beat.first || expected[index].beat.last) begin
+            predicted_ended = 1'b1;
+          end
+          if (expected[index].beat.first) begin
+            first_index = index;
+            open = !expected[index].beat.last;
+          end else if (expected[index].beat.last) begin
+            open = 1'b0;
+          end
+        end
+      end
+      predicted_waiting = (first_index >= 0) && open && !expected[first_index].beat.cfg;
+      predicted_beat = (first_index >= 0) ? expected[first_index].beat : '0;
+    end
+    if (u_dut.read_clear && (expected.size() > 0)) begin
+      cleared_serial = int'(expected[expected.size() - 1].beat.data[63:32]);
+    end
+  end
+
+  // cut_waiting falls only when the core takes the cut burst
+  bit last_cut_waiting = 1'b0;
+
+  always @(posedge clk) begin
+    if (checking && rst_n && last_cut_waiting && !cut_waiting && !cut_taken_seen) begin
+      fail("cut_waiting fell with no cut_taken");
+    end
+    last_cut_waiting = cut_waiting;
+    cut_taken_seen = cut_taken;
   end
 
   // Pointer jumps. A pointer may move by more than one Gray step only while the
@@ -682,6 +786,87 @@ module ing_fifo_tb;
              total_strays, bins_with_strays, bin_count);
   endtask
 
+  // Head held through an ingress clear. The core has used part of the head beat,
+  // so the clear waits with that beat at the head until the core pops it, and
+  // only then clears and pulses cut. The write side stays stopped meanwhile,
+  // also where the reset pin is released during the hold.
+  bit    hold_checking = 1'b0;
+  beat_t held_beat;
+
+  always @(posedge clk) begin
+    if (hold_checking && hold_head) begin
+      if (!head_valid || (head !== held_beat)) begin
+        fail($sformatf("head %h valid %b while held, expected %h", head, head_valid, held_beat));
+      end
+    end
+    if (hold_checking && ing_ready) begin
+      fail("ing_ready high while the head is held through an ingress clear");
+    end
+  end
+
+  task automatic hold_head_run(input int write_period_ps, input int read_period_ps, input bit release_early);
+    int cuts_before;
+    set_clocks(write_period_ps, read_period_ps);
+    phase = $sformatf("head held at %0d/%0d ps", 2 * write_half, 2 * read_half);
+    if (release_early) begin
+      phase = {phase, ", reset released during the hold"};
+    end
+
+    // Beats queued, the core stopped with part of the head used
+    reading = 1'b0;
+    writing = 1'b1;
+    offer_percent = 100;
+    repeat ($urandom_range(12, 2)) @(posedge ing_clk);
+    step_off_edges();
+    writing = 1'b0;
+    wait_ps(6 * slow_period());
+    if (!head_valid) begin
+      fail("no head beat to hold");
+    end
+    held_beat = head;
+    hold_head = 1'b1;
+    cuts_before = cut_pulses;
+
+    // Ingress reset, held well past its minimum
+    assert_resets(1'b1, 1'b0);
+    hold_checking = 1'b1;
+    wait_ps(12 * slow_period());
+    if (release_early) begin
+      release_resets(1'b1, 1'b0);
+      wait_ps(6 * slow_period());
+    end
+    if (cut_pulses != cuts_before) begin
+      fail("cut while the head is held");
+    end
+    if (!hold_head || !head_valid || write_own_cleared) begin
+      fail($sformatf("hold ended before the pop (hold %b, head_valid %b, write side cleared %b)", hold_head,
+                     head_valid, write_own_cleared));
+    end
+
+    // The core pops the held beat and lets go of the head
+    @(posedge clk);
+    pops_requested = 1;
+    while (hold_head) begin
+      @(posedge clk);
+    end
+    hold_checking = 1'b0;
+    #1ps;
+    if (head_valid) begin
+      fail("head_valid after the held beat was popped during an ingress clear");
+    end
+    wait_ps(8 * slow_period());
+    if (!release_early) begin
+      check_cleared(1'b1, 1'b0, phase);
+      release_resets(1'b1, 1'b0);
+    end
+    wait_ps(24 * slow_period());
+    if (cut_pulses != cuts_before + 1) begin
+      fail($sformatf("%0d cut pulses for a held clear, expected 1", cut_pulses - cuts_before));
+    end
+    reading = 1'b1;
+    wait_drained(phase);
+  endtask
+
   // Random traffic with back-pressure on both sides
   task automatic traffic(input int beats, input string label);
     int target;
@@ -864,6 +1049,22 @@ module ing_fifo_tb;
       reset_pulse(kind != 1, kind != 0, 1'b1, $sformatf("random %s", kind_name(kind)));
     end
     wait_drained("random resets");
+
+    // Head held through an ingress clear
+    for (int trial = 0; trial < 12; trial++) begin
+      case (trial % 3)
+        0: hold_head_run(9765, 7692, trial >= 6);
+        1: hold_head_run(4000, 13000, trial >= 6);
+        default: hold_head_run(13000, 4000, trial >= 6);
+      endcase
+    end
+    $display("head held through an ingress clear: checked");
+    $display("cuts: %0d checked, %0d ended the head burst, %0d with a cut burst waiting, %0d ended with none",
+             cuts_checked, cuts_ended, cuts_waiting, cuts_closed);
+    $display("cuts during the clear of a short core reset, not checked: %0d", cuts_unchecked);
+    if ((cuts_ended == 0) || (cuts_waiting == 0) || (cuts_closed == 0) || (cuts_checked == cuts_ended)) begin
+      fail("the cuts did not cover every kind of dropped beats");
+    end
 
     // Ingress reset in the hold window of a pushing edge
     checking = 1'b0;

@@ -22,6 +22,9 @@ module parser_quarantine_stub
   input  logic              write_valid,
   output logic              write_ready,
   input  quarantine_write_t write,
+  output logic              write_staged,
+  input  logic              abandon_valid,
+  input  logic [8:0]        abandon_flow,
   input  logic              timeout_valid,
   input  logic [15:0]       timeout_value,
 
@@ -86,6 +89,7 @@ module parser_quarantine_stub
       alloc_done <= 1'b0;
       stale_writes <= 0;
       orphan_writes <= 0;
+      write_staged <= 1'b0;
       timeout <= 16'd1024;
     end else begin
       alloc_done <= 1'b0;
@@ -122,11 +126,13 @@ module parser_quarantine_stub
         end
       end
 
-      // Slot writes
+      // Slot writes, each staged for a cycle or, while write_ready is low, longer
+      write_staged <= (write_valid && write_ready) || (write_staged && !write_ready);
       if (write_valid && write_ready) begin
         if (!descriptors[write.id].live) begin
           orphan_writes <= orphan_writes + 1;
-        end else if (descriptors[write.id].generation != write.generation) begin
+        end else if ((descriptors[write.id].generation != write.generation)
+                     || (descriptors[write.id].flow != write.flow) || descriptors[write.id].complete) begin
           stale_writes <= stale_writes + 1;
         end else if (write.abort) begin
           descriptors[write.id].complete <= 1'b1;
@@ -135,6 +141,18 @@ module parser_quarantine_stub
         end else begin
           descriptors[write.id].written <= descriptors[write.id].written + 1;
           descriptors[write.id].complete <= write.last;
+        end
+      end
+
+      // BIND closes the PDU of its flow still arriving
+      if (abandon_valid) begin
+        for (int index = 0; index < QUARANTINE_DESCRIPTORS; index++) begin
+          if (descriptors[index].live && !descriptors[index].complete
+              && (descriptors[index].flow == abandon_flow)) begin
+            descriptors[index].complete <= 1'b1;
+            descriptors[index].aborted <= 1'b1;
+            descriptors[index].code <= STATUS_OK;
+          end
         end
       end
 

@@ -20,7 +20,12 @@ module parser_tb;
   logic              head_valid;
   beat_t             head;
   logic              pop;
+  logic              hold_head;
   logic              fifo_cut = 1'b0;
+  logic              fifo_cut_ended = 1'b0;
+  logic              cut_waiting = 1'b0;
+  beat_t             cut_beat = '0;
+  logic              cut_taken;
   logic              ctx_req_valid;
   logic              ctx_req_ready;
   logic              ctx_req_write;
@@ -67,6 +72,9 @@ module parser_tb;
   logic              q_write_valid;
   logic              q_write_ready;
   quarantine_write_t q_write;
+  logic              q_write_staged;
+  logic              q_abandon_valid;
+  logic [8:0]        q_abandon_flow;
   logic              q_timeout_valid;
   logic [15:0]       q_timeout_value;
   logic              job_valid;
@@ -91,7 +99,12 @@ module parser_tb;
     .head_valid            (head_valid),
     .head                  (head),
     .pop                   (pop),
+    .hold_head             (hold_head),
     .fifo_cut              (fifo_cut),
+    .fifo_cut_ended        (fifo_cut_ended),
+    .cut_waiting           (cut_waiting),
+    .cut_beat              (cut_beat),
+    .cut_taken             (cut_taken),
     .ctx_req_valid         (ctx_req_valid),
     .ctx_req_ready         (ctx_req_ready),
     .ctx_req_write         (ctx_req_write),
@@ -135,6 +148,9 @@ module parser_tb;
     .q_write_valid         (q_write_valid),
     .q_write_ready         (q_write_ready),
     .q_write               (q_write),
+    .q_write_staged        (q_write_staged),
+    .q_abandon_valid       (q_abandon_valid),
+    .q_abandon_flow        (q_abandon_flow),
     .q_timeout_valid       (q_timeout_valid),
     .q_timeout_value       (q_timeout_value),
     .job_valid             (job_valid),
@@ -203,6 +219,9 @@ module parser_tb;
     .write_valid      (q_write_valid),
     .write_ready      (q_write_ready),
     .write            (q_write),
+    .write_staged     (q_write_staged),
+    .abandon_valid    (q_abandon_valid),
+    .abandon_flow     (q_abandon_flow),
     .timeout_valid    (q_timeout_valid),
     .timeout_value    (q_timeout_value),
     .replayable       (replayable),
@@ -359,6 +378,7 @@ module parser_tb;
   quarantine_write_t expected_writes [$];
   quarantine_alloc_t expected_allocs [$];
   command_t          expected_commands [$];
+  int                expected_abandons [$];
 
   int errors = 0;
   int jobs_checked = 0;
@@ -465,6 +485,7 @@ module parser_tb;
         abort = '0;
         abort.id = m_id[flow];
         abort.generation = m_generation[flow];
+        abort.flow = 9'(flow);
         abort.abort = 1'b1;
         abort.abort_code = code;
         expected_writes.push_back(abort);
@@ -586,6 +607,7 @@ module parser_tb;
           slot = '0;
           slot.id = m_id[flow];
           slot.generation = m_generation[flow];
+          slot.flow = 9'(flow);
           slot.data = pack(m_clear[flow]);
           slot.bytes = 5'd12;
           expected_writes.push_back(slot);
@@ -606,6 +628,7 @@ module parser_tb;
           slot = '0;
           slot.id = m_id[flow];
           slot.generation = m_generation[flow];
+          slot.flow = 9'(flow);
           slot.data = pack(m_pending[flow]);
           slot.bytes = 5'(m_pending[flow].size());
           slot.last = final_byte;
@@ -718,6 +741,7 @@ module parser_tb;
           m_said[flow] = instruction[18:12];
           m_phase[flow] = M_RESYNC;
           m_header[flow].delete();
+          expected_abandons.push_back(flow);
         end
       end
       OPCODE_TIMEOUT: begin
@@ -878,6 +902,23 @@ module parser_tb;
       end else if (expected_commands.pop_front() != seen) begin
         fail($sformatf("command %h not as expected", seen));
       end
+    end
+  end
+
+  // BIND abandons the flow's PDU still arriving, once no slot write is on its way
+  always @(posedge clk) begin
+    if (rst_n && q_abandon_valid) begin
+      if (expected_abandons.size() == 0) begin
+        fail($sformatf("abandon of flow %0d not expected", q_abandon_flow));
+      end else if (int'(q_abandon_flow) != expected_abandons.pop_front()) begin
+        fail($sformatf("abandon of flow %0d, not of the bound flow", q_abandon_flow));
+      end
+      if (q_write_valid || q_write_staged) begin
+        fail("abandon with a slot write still on its way");
+      end
+    end
+    if (rst_n && cut_taken && !cut_waiting) begin
+      fail("cut_taken with no cut burst waiting");
     end
   end
 
@@ -1266,6 +1307,10 @@ module parser_tb;
       fail($sformatf("%s: %0d commands missing", name, expected_commands.size()));
       expected_commands.delete();
     end
+    if (expected_abandons.size() != 0) begin
+      fail($sformatf("%s: %0d abandons missing", name, expected_abandons.size()));
+      expected_abandons.delete();
+    end
     $display("- %s: %0d jobs and %0d slot writes checked so far, %0d errors", name, jobs_checked,
              writes_checked, errors);
   endtask
@@ -1499,6 +1544,16 @@ module parser_tb;
     send_segment(10, 100, 0);
     add_pdu(10, 40, 4'd5, GOOD);
     send_segment(10, 300, OPTION_GAP);
+    release_quarantine();
+
+    // BIND of a flow whose held frame is still arriving, with its slot writes
+    // backed up: the abandon waits until they have drained
+    write_ready_percent = 10;
+    add_pdu(10, 300, 4'd2, GOOD);
+    send_segment(10, 150, 0);
+    bind_flow(10, 7'd9, 1'b1);
+    drain();
+    write_ready_percent = 70;
     release_quarantine();
     check_drained("quarantine");
   endtask

@@ -1,5 +1,6 @@
 `timescale 1ns / 1ps
-// Unit testbench of the quarantine: hold and replay, timeout, overflow, split and stale writes, aborts, LDKEY, queries
+// Unit testbench of the quarantine: hold and replay, timeout, overflow, split and stale writes, aborts, abandons,
+// LDKEY, queries
 module quarantine_tb;
   import sailor_pkg::*;
 
@@ -11,6 +12,7 @@ module quarantine_tb;
   // Outcomes of a held PDU
   localparam int REPLAY = 0;
   localparam int DROP = 1;
+  localparam int SILENT = 2;
 
   logic              clk = 1'b0;
   logic              rst_n = 1'b0;
@@ -27,6 +29,9 @@ module quarantine_tb;
   logic              write_valid = 1'b0;
   logic              write_ready;
   quarantine_write_t write = '0;
+  logic              write_staged;
+  logic              abandon_valid = 1'b0;
+  logic [8:0]        abandon_flow = '0;
   logic              timeout_valid = 1'b0;
   logic [15:0]       timeout_value = '0;
   logic              key_event_valid = 1'b0;
@@ -68,6 +73,9 @@ module quarantine_tb;
     .write_valid            (write_valid),
     .write_ready            (write_ready),
     .write                  (write),
+    .write_staged           (write_staged),
+    .abandon_valid          (abandon_valid),
+    .abandon_flow           (abandon_flow),
     .timeout_valid          (timeout_valid),
     .timeout_value          (timeout_value),
     .key_event_valid        (key_event_valid),
@@ -274,12 +282,13 @@ module quarantine_tb;
   endtask
 
   // Parser side: one slot write, an abort, or any raw write
-  task automatic write_raw(input int id, input int generation, input logic [127:0] data, input int bytes,
-                           input bit last, input bit abort, input int code);
+  task automatic write_raw(input int id, input int generation, input int flow, input logic [127:0] data,
+                           input int bytes, input bit last, input bit abort, input int code);
     @(negedge clk);
     write_valid = 1'b1;
     write.id = 4'(id);
     write.generation = 4'(generation);
+    write.flow = 9'(flow);
     write.data = data;
     write.bytes = 5'(bytes);
     write.last = last;
@@ -305,7 +314,8 @@ module quarantine_tb;
       end else begin
         bytes = 16;
       end
-      write_raw(pdu_id[pdu], pdu_generation[pdu], pdu_slot[pdu][slot], bytes, slot == slots - 1, 1'b0, 0);
+      write_raw(pdu_id[pdu], pdu_generation[pdu], pdu_flow[pdu], pdu_slot[pdu][slot], bytes, slot == slots - 1,
+                1'b0, 0);
       if (slot == slots - 1) begin
         pdu_completed[pdu] = cycle;
       end
@@ -317,7 +327,7 @@ module quarantine_tb;
   endtask
 
   task automatic abort(input int pdu, input int code);
-    write_raw(pdu_id[pdu], pdu_generation[pdu], '0, 0, 1'b0, 1'b1, code);
+    write_raw(pdu_id[pdu], pdu_generation[pdu], pdu_flow[pdu], '0, 0, 1'b0, 1'b1, code);
     pdu_completed[pdu] = cycle;
     pdu_outcome[pdu] = DROP;
     pdu_code[pdu] = code;
@@ -350,6 +360,18 @@ module quarantine_tb;
     timeout_value = 16'(value);
     @(negedge clk);
     timeout_valid = 1'b0;
+  endtask
+
+  // BIND of a flow, sent as the parser sends it once no slot write is staged
+  task automatic abandon(input int flow);
+    @(negedge clk);
+    while (write_staged) begin
+      @(negedge clk);
+    end
+    abandon_valid = 1'b1;
+    abandon_flow = 9'(flow);
+    @(negedge clk);
+    abandon_valid = 1'b0;
   endtask
 
   task automatic idle(input int cycles);
@@ -450,6 +472,12 @@ module quarantine_tb;
                      pdu_channel[pdu]));
     end
 
+    if (pdu_outcome[pdu] == SILENT) begin
+      fail($sformatf("PDU %0d, abandoned, left with a job of kind %0d", pdu, seen.kind));
+      finish_pdu(pdu);
+      return;
+    end
+
     if (pdu_outcome[pdu] == DROP) begin
       if ((seen.kind !== JOB_STATUS) || (seen.data !== {status_word(pdu_code[pdu], pdu), 64'd0})
           || seen.frame_first || seen.frame_last) begin
@@ -542,6 +570,57 @@ module quarantine_tb;
     if (rst_n && $isunknown({alloc_ready, write_ready, job_valid, kt_req_valid, flow_held, alloc_done})) begin
       fail("unknown value on a control output");
     end
+  end
+
+  // A descriptor that leaves with no job taken must hold an abandoned PDU, the
+  // oldest held one of its flow
+  int silent_leaves = 0;
+
+  always @(posedge clk) begin
+    int id;
+    int pdu;
+    if (rst_n && dut.leave && !(job_valid && job_ready)) begin
+      id = -1;
+      for (int index = 0; index < 16; index++) begin
+        if (dut.engine[index]) begin
+          id = index;
+        end
+      end
+      pdu = -1;
+      foreach (expected[flow]) begin
+        if ((expected[flow].size() > 0) && (pdu_id[expected[flow][0]] == id)) begin
+          pdu = expected[flow][0];
+        end
+      end
+      if ((pdu < 0) || (current >= 0)) begin
+        fail($sformatf("descriptor %0d left with no job, and it holds no PDU that can leave", id));
+      end else if (pdu_outcome[pdu] != SILENT) begin
+        fail($sformatf("PDU %0d left with no job, although it was not abandoned", pdu));
+      end else begin
+        void'(expected[pdu_flow[pdu]].pop_front());
+        finish_pdu(pdu);
+        silent_leaves++;
+      end
+    end
+  end
+
+  // write_staged against a staging register rebuilt from the write port: set by
+  // an accepted write, kept while write_ready is low
+  bit staged_model = 1'b0;
+  int staged_cycles = 0;
+  int staged_held_cycles = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && (write_staged !== staged_model)) begin
+      fail($sformatf("write_staged %b, expected %b", write_staged, staged_model));
+    end
+    if (rst_n && write_staged) begin
+      staged_cycles++;
+      if (!write_ready) begin
+        staged_held_cycles++;
+      end
+    end
+    staged_model = rst_n && ((write_valid && write_ready) || (staged_model && !write_ready));
   end
 
   // Watchdog
@@ -737,17 +816,17 @@ module quarantine_tb;
     drain(1000, "first of the stale pair");
 
     // The descriptor is free now: a write with its old generation changes nothing
-    write_raw(id, generation, random_block(), 16, 1'b1, 1'b0, 0);
+    write_raw(id, generation, 9'h130, random_block(), 16, 1'b1, 1'b0, 0);
     ldkey(said_other, 1);
-    second = new_pdu(9'h131, said_other, 3, 60, 1'b0);
+    second = new_pdu(9'h130, said_other, 3, 60, 1'b0);
     allocate_held(second);
     if (pdu_id[second] != id) begin
       $display("  note: the second PDU took descriptor %0d, not %0d", pdu_id[second], id);
     end
     write_slots(second, 0, 2);
     if (pdu_id[second] == id) begin
-      write_raw(id, generation, random_block(), 16, 1'b1, 1'b0, 0);
-      write_raw(id, generation, '0, 0, 1'b0, 1'b1, STATUS_SEQUENCE_GAP);
+      write_raw(id, generation, 9'h130, random_block(), 16, 1'b1, 1'b0, 0);
+      write_raw(id, generation, 9'h130, '0, 0, 1'b0, 1'b1, STATUS_SEQUENCE_GAP);
     end
     actkey(said_other, 3);
     idle(200);
@@ -917,9 +996,7 @@ module quarantine_tb;
     int fillers [3];
     int older;
     int younger;
-    int arriving;
-    longint completed;
-    $display("- two PDUs of a flow time out in their order, and one still arriving waits for its last slot");
+    $display("- two PDUs of a flow time out in their order");
     for (int index = 0; index < 3; index++) begin
       fillers[index] = new_pdu(9'h190, 41, 2, 40, 1'b0);
       allocate_held(fillers[index]);
@@ -949,22 +1026,109 @@ module quarantine_tb;
     set_timeout(1);
     drain(1000, "timeouts of one flow");
     expect_left_before(older, younger, "timeouts of one flow");
+    set_timeout(1024);
+  endtask
 
-    arriving = new_pdu(9'h185, 42, 2, 300, 1'b0);
+  task automatic test_arriving_timeout();
+    int     arriving;
+    int     filler;
+    int     reused;
+    int     id;
+    int     generation;
+    longint waited;
+    $display("- a PDU still arriving leaves with TIMEOUT, though its key is valid, and its later writes are dropped");
+    set_timeout(1);
+    arriving = new_pdu(9'h185, 42, 2, 300, 1'b1);
     pdu_outcome[arriving] = DROP;
     pdu_code[arriving] = STATUS_TIMEOUT;
     allocate_held(arriving);
     write_slots(arriving, 0, 5);
-    idle(3 * 256);
-    expect_held_still(arriving, "timed out while arriving");
-    write_slots(arriving, 5, slot_count(300) - 5);
-    completed = cycle;
-    drain(100, "timed out while arriving");
-    if (pdu_left[arriving] - completed > 40) begin
-      fail($sformatf("timed out while arriving: dropped %0d cycles after its last slot",
-                     pdu_left[arriving] - completed));
+    drain(3 * 256, "timed out while arriving");
+    waited = pdu_left[arriving] - pdu_allocated[arriving];
+    if ((pdu_left[arriving] >= 0) && (waited < 256)) begin
+      fail($sformatf("timed out while arriving: left after %0d cycles, before one tick", waited));
+    end
+    id = pdu_id[arriving];
+    generation = pdu_generation[arriving];
+
+    // The rest of its slots, to the free descriptor
+    for (int slot = 5; slot < slot_count(300); slot++) begin
+      write_raw(id, generation, 9'h185, pdu_slot[arriving][slot], 16, slot == slot_count(300) - 1, 1'b0, 0);
     end
     set_timeout(1024);
+
+    // Fifteen more allocations bring the descriptor back to the same generation
+    for (int round = 1; round < 16; round++) begin
+      filler = new_pdu(9'h186, 42, 2, 18, 1'b1);
+      allocate_held(filler);
+      write_all(filler);
+      drain(1000, "descriptor brought round");
+      if (pdu_id[filler] != id) begin
+        fail($sformatf("arriving timeout: filler took descriptor %0d, not %0d", pdu_id[filler], id));
+      end
+    end
+
+    // A stale write and abort of the timed-out PDU hit the same id and
+    // generation, and must leave the new PDU of another flow as it is
+    reused = new_pdu(9'h187, 42, 2, 60, 1'b1);
+    allocate_held(reused);
+    if ((pdu_id[reused] != id) || (pdu_generation[reused] != generation)) begin
+      fail($sformatf("arriving timeout: descriptor %0d generation %0d, not %0d %0d, does not test the flow match",
+                     pdu_id[reused], pdu_generation[reused], id, generation));
+    end
+    write_slots(reused, 0, 2);
+    write_raw(id, generation, 9'h185, random_block(), 16, 1'b1, 1'b0, 0);
+    write_raw(id, generation, 9'h185, '0, 0, 1'b0, 1'b1, STATUS_SEQUENCE_GAP);
+    idle(100);
+    expect_held_still(reused, "stale writes of the timed-out PDU");
+    write_slots(reused, 2, slot_count(60) - 2);
+    drain(1000, "reused descriptor");
+  endtask
+
+  task automatic test_abandon();
+    int older;
+    int arriving;
+    int other;
+    int fill [6];
+    int late;
+    $display("- BIND abandons the PDU still arriving: it leaves silently behind the older PDU of its flow");
+    older = new_pdu(9'h1F0, 50, 2, 64, 1'b0);
+    arriving = new_pdu(9'h1F0, 50, 2, 1518, 1'b0);
+    other = new_pdu(9'h1F1, 51, 2, 18, 1'b0);
+    allocate_held(older);
+    write_all(older);
+    allocate_held(arriving);
+    write_slots(arriving, 0, 5);
+    allocate_held(other);
+    write_slots(other, 0, 1);
+    pdu_outcome[arriving] = SILENT;
+    abandon(9'h1F0);
+    idle(100);
+    expect_held_still(older, "abandon with an older PDU waiting for its key");
+    expect_held_still(arriving, "abandon with an older PDU waiting for its key");
+    expect_query(9'h1F0, 1'b1, 1'b0, "abandoned behind an older PDU");
+    expect_query(9'h1F1, 1'b1, 1'b0, "other flow, still arriving");
+    actkey(50, 2);
+    outstanding_check(1, "after the older PDU's ACTKEY");
+    expect_left_before(older, arriving, "abandon");
+    expect_query(9'h1F0, 1'b0, 1'b0, "abandoned PDU gone");
+
+    // The abandoned PDU's 96 slots are free: 510 slots fit beside the two of
+    // the other flow, and no more
+    for (int index = 0; index < 5; index++) begin
+      fill[index] = new_pdu(9'h1F2, 51, 2, 1518, 1'b0);
+      allocate_held(fill[index]);
+    end
+    fill[5] = new_pdu(9'h1F2, 51, 2, 12 + 16 * 29, 1'b0);
+    allocate_held(fill[5]);
+    late = new_pdu(9'h1F3, 51, 2, 18, 1'b0);
+    allocate_refused(late);
+    write_slots(other, 1, 1);
+    for (int index = 0; index < 6; index++) begin
+      write_all(fill[index]);
+    end
+    actkey(51, 2);
+    drain(5000, "after the abandon");
   endtask
 
   task automatic test_timer_reuse();
@@ -1054,8 +1218,8 @@ module quarantine_tb;
     // those of the PDUs cut by the reset, so the full ring keeps its contents
     for (int id = 0; id < 16; id++) begin
       if (!dut.live[id]) begin
-        write_raw(id, 0, random_block(), 16, 1'b0, 1'b0, 0);
-        write_raw(id, 0, random_block(), 16, 1'b1, 1'b0, 0);
+        write_raw(id, 0, 0, random_block(), 16, 1'b0, 1'b0, 0);
+        write_raw(id, 0, 0, random_block(), 16, 1'b1, 1'b0, 0);
       end
     end
     actkey(44, 2);
@@ -1111,6 +1275,8 @@ module quarantine_tb;
     test_lookup_recheck();
     test_actkey_other();
     test_timeout_order();
+    test_arriving_timeout();
+    test_abandon();
     test_stress();
     test_timer_reuse();
     test_reset();
@@ -1122,6 +1288,12 @@ module quarantine_tb;
     if (outstanding() != 0) begin
       fail($sformatf("%0d PDUs never left", outstanding()));
     end
+    if ((silent_leaves == 0) || (staged_held_cycles == 0)) begin
+      fail($sformatf("%0d silent leaves, %0d cycles of a write staged behind a read", silent_leaves,
+                     staged_held_cycles));
+    end
+    $display("%0d silent leaves, write staged %0d cycles, %0d of them behind a read", silent_leaves, staged_cycles,
+             staged_held_cycles);
     $display("%0d PDUs, %0d replay jobs checked", pdu_count, jobs_seen);
     if (errors == 0) begin
       $display("BENCH PASS");
