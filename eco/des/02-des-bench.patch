@@ -1,7 +1,8 @@
-diff -ruN pristine_tb/tb/README.rst tbwork/tb/README.rst
---- pristine_tb/tb/README.rst	2026-12-26 05:25:11.000000000 +0000
-+++ tbwork/tb/README.rst	2026-12-26 14:30:55.453607298 +0000
-@@ -23,7 +23,8 @@
+diff --git a/tb/README.rst b/tb/README.rst
+index 1993735..e0e38ab 100644
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -23,7 +23,8 @@ The plusargs of the twelve runs, one run a line::
    +test=reset_sweep
    +test=random_start +case=config +verilator+rand+reset+2 +verilator+seed+5
  
@@ -11,7 +12,7 @@ diff -ruN pristine_tb/tb/README.rst tbwork/tb/README.rst
  ``+show_blocks`` prints where each block ends in the stimulus and its latency, and ``+stall_cycles=N`` and
  ``+time_limit_us=N`` change the watchdog and the time limit.
  
-@@ -58,6 +59,57 @@
+@@ -59,6 +60,57 @@ The plusargs of the twelve runs, one run a line::
       - The config case from a random state of every register and memory (in Verilator only when built with
         ``--x-initial unique``, see below). No output is judged before the reset has acted.
  
@@ -69,7 +70,7 @@ diff -ruN pristine_tb/tb/README.rst tbwork/tb/README.rst
  Checks in every run
  -------------------
  
-@@ -100,9 +152,11 @@
+@@ -101,9 +153,11 @@ on every ingress edge therefore gives 6554 Mbit/s at 9.765 ns.
  
  The latency of a block runs from the second core edge after the ingress edge that takes the beat holding its last byte
  to the core edge at which egress hands over its last plaintext beat. The testbench follows each flow's bytes through
@@ -84,7 +85,7 @@ diff -ruN pristine_tb/tb/README.rst tbwork/tb/README.rst
  
  Resets away from idle
  ---------------------
-@@ -139,7 +193,8 @@
+@@ -167,7 +221,8 @@ Running
  -------
  
  ``tb/bench.mk`` builds and runs every run (``BENCH_RUNS`` selects some) and prints each run's time, verdict and figures.
@@ -94,26 +95,20 @@ diff -ruN pristine_tb/tb/README.rst tbwork/tb/README.rst
  
  .. list-table::
     :header-rows: 1
-@@ -170,7 +225,14 @@
+@@ -204,5 +259,9 @@ Limits
+ - Under Verilator the X and Z checks cannot fail, so they act only in the four-state simulator.
  - The timed reset points are placed for the specification's clock periods. At other periods the runs still pass, but
    the points may miss the moments that they are meant to meet.
- - A ``TRUNCATED`` close after a reset that meets a segment still being parsed may carry the frame's full fields, where
--  the close rule accepts only the key parity and a length of 0; the cases keep 40 idle cycles before such points, and
--  the sweep has not been seen to reach one.
-+  the close rule accepts only the key parity and a length of 0; the base's cases keep 40 idle cycles before such
-+  points, and the sweep has not been seen to reach one. The first timed ingress reset of ``des_resets`` does reach
-+  one: it falls 40 ns after a short segment that continues a frame of the segment just before it on the same flow.
-+  The block was seen to close that frame with its key sequence and length there, and the run fails on it. The same
-+  stimulus with AES keys gives that close on the base revision too, at 20 ns.
 +- Surviving mutant 11 of the gearbox, bit 4 of the source index stuck at 0, cannot be seen at the ports. An index
 +  of 16 or more wraps into the beat only at positions past the field (for example positions 9 and up with no bytes
 +  carried and a take from byte 7), and no later stage reads those bytes, so ``des_padding`` plays that traffic and
 +  still passes with the mutant.
  - Egress's write-back valid flag loses only its reset value in the surviving mutant 95: its next edge loads 0 while
    the core is in reset, and its readers are held in reset until then, so no reset of the specified length shows it.
-diff -ruN pristine_tb/tb/bench.mk tbwork/tb/bench.mk
---- pristine_tb/tb/bench.mk	2026-12-26 05:25:11.000000000 +0000
-+++ tbwork/tb/bench.mk	2026-12-26 14:01:00.647227634 +0000
+diff --git a/tb/bench.mk b/tb/bench.mk
+index c5c8aa7..459b704 100644
+--- a/tb/bench.mk
++++ b/tb/bench.mk
 @@ -3,6 +3,7 @@
  #   make -f tb/bench.mk bench-verilator            every run in Verilator, built as sign-off builds it
  #   make -f tb/bench.mk bench-sim                  every run in the four-state simulator
@@ -122,7 +117,7 @@ diff -ruN pristine_tb/tb/bench.mk tbwork/tb/bench.mk
  #
  # The top Makefile can include this file. Logs go to build/bench/.
  
-@@ -12,8 +13,20 @@
+@@ -12,8 +13,20 @@ BENCH_PERIOD_NS ?= 7.692
  BENCH_SEED ?= 1
  
  # Runs, in the order of tb/README.rst
@@ -144,7 +139,7 @@ diff -ruN pristine_tb/tb/bench.mk tbwork/tb/bench.mk
  BENCH_RUNS ?= $(BENCH_ALL_RUNS)
  
  bench_plusargs_workload := +test=workload
-@@ -28,6 +41,14 @@
+@@ -28,6 +41,14 @@ bench_plusargs_resets_core := +test=resets_core
  bench_plusargs_resets_both := +test=resets_both
  bench_plusargs_reset_sweep := +test=reset_sweep
  bench_plusargs_random_start := +test=random_start +case=config +verilator+rand+reset+2 +verilator+seed+5
@@ -159,7 +154,7 @@ diff -ruN pristine_tb/tb/bench.mk tbwork/tb/bench.mk
  
  # Design sources from the design description, else the package and every RTL file
  BENCH_DESIGN_FILES ?= $(or $(DESIGN_FILES),$(shell cd $(BENCH_ROOT) && test -f design.json && \
-@@ -101,11 +122,11 @@
+@@ -101,11 +122,11 @@ bench-verilator: $(addprefix bench-verilator-,$(BENCH_RUNS))
  $(BENCH_BUILD)/sim_%.f: $(BENCH_BUILD)/sources.f FORCE
  	cp $< $@
  	printf '%s\n' $(bench_plusargs_$*) +period_ns=$(BENCH_PERIOD_NS) >> $@
@@ -173,7 +168,7 @@ diff -ruN pristine_tb/tb/bench.mk tbwork/tb/bench.mk
  		$(BENCH_SIMULATOR_MK) must define four_state_random_start)))
  	@cd $(BENCH_ROOT) && start=$$(date +%s.%N) && \
  	$(call four_state_sim,sailor_bpi_tb,$<,$(BENCH_SEED)) > $(BENCH_BUILD)/$*.sim.log 2>&1; \
-@@ -116,7 +137,7 @@
+@@ -116,7 +137,7 @@ bench-sim: $(addprefix bench-sim-,$(BENCH_RUNS))
  
  FORCE:
  
@@ -182,10 +177,11 @@ diff -ruN pristine_tb/tb/bench.mk tbwork/tb/bench.mk
  
  bench-clean:
  	rm -rf $(BENCH_BUILD)/verilator $(BENCH_BUILD)/*.log $(BENCH_BUILD)/*.f $(BENCH_BUILD)/*.result
-diff -ruN pristine_tb/tb/sailor_bpi_tb.sv tbwork/tb/sailor_bpi_tb.sv
---- pristine_tb/tb/sailor_bpi_tb.sv	2026-12-26 05:25:11.000000000 +0000
-+++ tbwork/tb/sailor_bpi_tb.sv	2026-12-26 14:18:20.389973201 +0000
-@@ -169,6 +169,7 @@
+diff --git a/tb/sailor_bpi_tb.sv b/tb/sailor_bpi_tb.sv
+index 22c8303..b11dc6b 100644
+--- a/tb/sailor_bpi_tb.sv
++++ b/tb/sailor_bpi_tb.sv
+@@ -177,6 +177,7 @@ module sailor_bpi_tb;
    int        track_event_blocks[$];
    int        track_event_block_count[$];
    int        track_event_residual[$];
@@ -193,7 +189,7 @@ diff -ruN pristine_tb/tb/sailor_bpi_tb.sv tbwork/tb/sailor_bpi_tb.sv
    int        track_event_type[$];
    bit        track_event_complete[$];
    logic [38:0] track_event_fields[$];
-@@ -186,6 +187,9 @@
+@@ -194,6 +195,9 @@ module sailor_bpi_tb;
    int        track_pdu_position[Flows];
    int        track_pdu_event[Flows];
    bit        track_pdu_decrypt[Flows];
@@ -203,7 +199,7 @@ diff -ruN pristine_tb/tb/sailor_bpi_tb.sv tbwork/tb/sailor_bpi_tb.sv
    int        track_sid[Flows];
  
    // Results
-@@ -205,6 +209,7 @@
+@@ -213,6 +217,7 @@ module sailor_bpi_tb;
    int      window_first_beat = -1;
    int      window_last_beat = -1;
    int      window_beats = 0;
@@ -211,7 +207,7 @@ diff -ruN pristine_tb/tb/sailor_bpi_tb.sv tbwork/tb/sailor_bpi_tb.sv
    realtime window_start_time = 0.0;
    realtime window_end_time = 0.0;
    bit      finishing = 1'b0;
-@@ -571,6 +576,7 @@
+@@ -590,6 +595,7 @@ module sailor_bpi_tb;
      track_event_blocks.push_back(0);
      track_event_block_count.push_back(0);
      track_event_residual.push_back(0);
@@ -219,7 +215,7 @@ diff -ruN pristine_tb/tb/sailor_bpi_tb.sv tbwork/tb/sailor_bpi_tb.sv
      return track_event_burst.size() - 1;
    endfunction
  
-@@ -603,6 +609,10 @@
+@@ -622,6 +628,10 @@ module sailor_bpi_tb;
      end
      track_event_type[event_index] = EventPdu;
      track_event_fields[event_index] = {header[5][7:4], header[6][5:0], header[7], 10'h000, length[10:0]};
@@ -230,7 +226,7 @@ diff -ruN pristine_tb/tb/sailor_bpi_tb.sv tbwork/tb/sailor_bpi_tb.sv
      track_pdu_length[flow] = length;
      track_pdu_position[flow] = 0;
      track_pdu_event[flow] = event_index;
-@@ -616,20 +626,22 @@
+@@ -635,20 +645,22 @@ module sailor_bpi_tb;
      int encrypted;
      int full_blocks;
      int event_index;
@@ -257,7 +253,7 @@ diff -ruN pristine_tb/tb/sailor_bpi_tb.sv tbwork/tb/sailor_bpi_tb.sv
        end
      end
      track_pdu_position[flow]++;
-@@ -710,15 +722,21 @@
+@@ -729,15 +741,21 @@ module sailor_bpi_tb;
      end
    endfunction
  
@@ -280,7 +276,7 @@ diff -ruN pristine_tb/tb/sailor_bpi_tb.sv tbwork/tb/sailor_bpi_tb.sv
    endfunction
  
    // After a core reset every flow is unbound and nothing of it is closed. An
-@@ -743,11 +761,17 @@
+@@ -762,11 +780,17 @@ module sailor_bpi_tb;
  
    function automatic void track_stimulus();
      int next_burst;
@@ -298,7 +294,7 @@ diff -ruN pristine_tb/tb/sailor_bpi_tb.sv tbwork/tb/sailor_bpi_tb.sv
      for (int i = 0; i < item_kind.size(); i++) begin
        if (item_kind[i] == ItemReset)
          track_reset(item_arg[i], (next_burst > 0 && burst_cut[next_burst - 1]) ? next_burst - 1 : -1);
-@@ -759,7 +783,7 @@
+@@ -778,7 +802,7 @@ module sailor_bpi_tb;
        if (!burst_cfg[next_burst])
          track_data_burst(next_burst);
        else if (!burst_cut[next_burst])
@@ -307,7 +303,7 @@ diff -ruN pristine_tb/tb/sailor_bpi_tb.sv tbwork/tb/sailor_bpi_tb.sv
        next_burst++;
      end
    endfunction
-@@ -805,6 +829,7 @@
+@@ -824,6 +848,7 @@ module sailor_bpi_tb;
      int   wanted;
      int   residual;
      int   blocks;
@@ -315,7 +311,7 @@ diff -ruN pristine_tb/tb/sailor_bpi_tb.sv tbwork/tb/sailor_bpi_tb.sv
      int   reply;
      bit   all_mapped;
      all_mapped = 1'b1;
-@@ -846,9 +871,10 @@
+@@ -865,9 +890,10 @@ module sailor_bpi_tb;
            continue;
          residual = track_event_residual[event_index];
          blocks = track_event_block_count[event_index] - (residual != 0 ? 1 : 0);
@@ -327,7 +323,7 @@ diff -ruN pristine_tb/tb/sailor_bpi_tb.sv tbwork/tb/sailor_bpi_tb.sv
          if (data_beats != wanted) begin
            if (data_beats != 0 && need_map && measure_latency)
              fail($sformatf("flow %03h frame %0d: %0d data beats expected, %0d from its length", f, k,
-@@ -856,7 +882,7 @@
+@@ -875,7 +901,7 @@ module sailor_bpi_tb;
            continue;
          end
          for (int j = 0; j < blocks; j++)
@@ -336,7 +332,7 @@ diff -ruN pristine_tb/tb/sailor_bpi_tb.sv tbwork/tb/sailor_bpi_tb.sv
              sorted[track_event_blocks[event_index] + j];
          if (residual != 0)
            exp_latency_beat[flow_beats[f][frame_start[f][k] + data_beats - 1]] =
-@@ -1527,6 +1553,9 @@
+@@ -1725,6 +1751,9 @@ module sailor_bpi_tb;
    function automatic void find_window();
      int state;
      state = 0;
@@ -346,7 +342,7 @@ diff -ruN pristine_tb/tb/sailor_bpi_tb.sv tbwork/tb/sailor_bpi_tb.sv
      for (int i = 0; i < item_kind.size(); i++) begin
        if (item_kind[i] == ItemMark && marks[item_arg[i]] == "window start" && state == 0)
          state = 1;
-@@ -1575,6 +1604,7 @@
+@@ -1777,6 +1806,7 @@ module sailor_bpi_tb;
      track_event_blocks.delete();
      track_event_block_count.delete();
      track_event_residual.delete();
@@ -354,7 +350,7 @@ diff -ruN pristine_tb/tb/sailor_bpi_tb.sv tbwork/tb/sailor_bpi_tb.sv
      track_block_beat.delete();
      track_block_event.delete();
      track_event_type.delete();
-@@ -1727,11 +1757,48 @@
+@@ -1934,11 +1964,48 @@ module sailor_bpi_tb;
        end
    endtask
  
@@ -404,7 +400,7 @@ diff -ruN pristine_tb/tb/sailor_bpi_tb.sv tbwork/tb/sailor_bpi_tb.sv
      else if (test_name == "latency")
        case_names = '{"latency", "latency_split"};
      else
-@@ -1745,7 +1812,7 @@
+@@ -1952,7 +2019,7 @@ module sailor_bpi_tb;
      if (rng_state == 0)
        rng_state = 32'h1;
      case (test_name)
@@ -413,7 +409,7 @@ diff -ruN pristine_tb/tb/sailor_bpi_tb.sv tbwork/tb/sailor_bpi_tb.sv
        "latency": begin
          measure_latency = 1'b1;
          pace_beats = 1'b1;
-@@ -1776,8 +1843,6 @@
+@@ -1983,8 +2050,6 @@ module sailor_bpi_tb;
    end
  
    function automatic void report_and_finish();
@@ -422,7 +418,7 @@ diff -ruN pristine_tb/tb/sailor_bpi_tb.sv tbwork/tb/sailor_bpi_tb.sv
      string names;
      if (reported)
        return;
-@@ -1793,18 +1858,8 @@
+@@ -2002,18 +2067,8 @@ module sailor_bpi_tb;
                 frames_dropped);
      if (reset_events > 1)
        $display("summary: ing_ready rose at most %0d ingress cycles after a release", ready_rise_worst);
@@ -443,7 +439,7 @@ diff -ruN pristine_tb/tb/sailor_bpi_tb.sv tbwork/tb/sailor_bpi_tb.sv
      if (measure_latency) begin
        if (latency_blocks == 0)
          fail("no block latency measured");
-@@ -1857,6 +1912,8 @@
+@@ -2066,6 +2121,8 @@ module sailor_bpi_tb;
          finish_run();
          if (c < case_names.size() - 1)
            void'(outstanding(1'b1));

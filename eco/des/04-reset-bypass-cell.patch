@@ -1,6 +1,8 @@
---- a/rtl/reset_sync.sv	2026-12-26 17:14:43.629700106 +0000
-+++ b/rtl/reset_sync.sv	2026-12-26 17:14:43.632600559 +0000
-@@ -20,7 +20,14 @@
+diff --git a/rtl/reset_sync.sv b/rtl/reset_sync.sv
+index 9570d5b..b2cc21d 100644
+--- a/rtl/reset_sync.sv
++++ b/rtl/reset_sync.sv
+@@ -20,7 +20,14 @@ module reset_sync (
    end
  
    // In scan mode the reset pin drives every flop directly, so that the

@@ -1,6 +1,8 @@
---- a/rtl/parser.sv	2026-12-26 17:18:04.874832768 +0000
-+++ b/rtl/parser.sv	2026-12-26 17:18:05.027432851 +0000
-@@ -1022,8 +1022,12 @@
+diff --git a/rtl/parser.sv b/rtl/parser.sv
+index 179dc14..84c5b68 100644
+--- a/rtl/parser.sv
++++ b/rtl/parser.sv
+@@ -1073,8 +1073,12 @@ module parser
      end
    end
  
