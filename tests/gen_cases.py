@@ -925,6 +925,49 @@ def quarantine():
     case.set_timeout(0x400)
     case.drain()
     require_empty(case)
+
+    # Were the abandoned PDU to keep its slots, every later PDU's slots would stay behind it
+    # and the fifth PDU below would overflow
+    case.marker("the slots of an abandoned held PDU stay free across a gap and an ingress reset on its flow")
+    abandon_said, replay_said = 0x70, 0x71
+    for said in (abandon_said, replay_said):
+        case.load_key(said, 0)
+        case.load_key(said, 1)
+        case.actkey(said, 2)
+    case.set_timeout(0)
+    abandoned = case.flow(0x185, abandon_said)
+    replayed = case.flow(0x186, replay_said)
+    case.drain()
+    require_empty(case)
+    case.add(abandoned, 1518, 3)
+    case.add(abandoned, 64, 2)
+    abandoned.segment(payload_cut(0, 300))
+    case.bind(abandoned.index, abandon_said, abandon_held=True)
+    abandoned.segment()
+    case.drain()
+
+    key_sequences = (3, 5, 7, 9, 0xB, 0xD, 0xF, 1, 3, 5)
+    for key_sequence in key_sequences[:7]:
+        case.add(replayed, 1518, key_sequence)
+        replayed.segment()
+        case.actkey(replay_said, key_sequence)
+        case.drain()
+
+    case.comment("the gap closes no frame of the abandoned PDU")
+    abandoned.lose(0)
+    case.add(abandoned, 64, 2)
+    abandoned.segment()
+    case.drain()
+    case.reset("ing_rst_n")
+
+    for key_sequence in key_sequences[7:]:
+        case.add(replayed, 1518, key_sequence)
+        replayed.segment()
+        case.actkey(replay_said, key_sequence)
+        case.drain()
+    case.set_timeout(0x400)
+    case.drain()
+    require_empty(case)
     return case
 
 
@@ -1483,6 +1526,67 @@ def resets_ingress():
         case.add(residual, 64, 2)
         residual.segment()
         case.drain()
+
+    # With egress held, the pins stop in the cut segment once the FIFO is full, and the marker
+    # stands after the last beat that they take at the sign-off clock periods. The driver
+    # offers nothing more until the reset, about 50 ingress cycles later, and then offers the
+    # rest of the segment without ing_first.
+    def rest_of_segment(flow):
+        rest = bytes(flow.stream[flow.sent:])
+        beats = [rest[index:index + 8] for index in range(0, len(rest), 8)]
+        for index, data in enumerate(beats):
+            case.beat(0, int(index == len(beats) - 1), data, flow.channel, flow.index)
+        flow.lose(len(rest), segments=0)
+
+    ready_low_ns = 490.0
+    taken_beats = 8
+    case.marker("burst cut once ing_ready has been low for 50 cycles, behind a burst that egress holds")
+    case.hold_egress(hold_cycles)
+    case.add(held, 2000, 2)
+    held.segment(payload_cut(0, held_bytes))
+    case.add(behind, 2000, 2)
+    behind.segment(8 * taken_beats, cut=True)
+    case.reset_at("ing_rst_n", ready_low_ns)
+    rest_of_segment(behind)
+    held.lose(held.pending)
+    case.add(held, 64, 2)
+    case.add(behind, 64, 2)
+    held.segment()
+    behind.segment()
+    case.drain()
+
+    case.marker("segment cut once ing_ready has been low for 50 cycles, the parser held in the segment before it")
+    case.hold_egress(hold_cycles)
+    case.add(held, 2000, 5)
+    held.segment(payload_cut(0, held_bytes))
+    held.segment(8 * taken_beats, cut=True)
+    case.reset_at("ing_rst_n", ready_low_ns)
+    rest_of_segment(held)
+    case.add(held, 64, 5)
+    held.segment()
+    case.drain()
+
+    # The held PDU has handed nothing over at the reset, and the parser has started the frame
+    # behind it, so losing the PDU would break the order of the stream
+    waiting = case.flow(0x027, said)
+    case.drain()
+    case.marker("held PDU ahead of the burst in which egress holds the parser, with a burst cut behind")
+    case.hold_egress(hold_cycles)
+    case.add(waiting, 64, 7)
+    waiting.segment()
+    case.add(held, 2000, 2)
+    held.segment(payload_cut(0, held_bytes))
+    case.add(behind, 2000, 2)
+    behind.segment(8 * taken_beats, cut=True)
+    case.reset_at("ing_rst_n", ready_low_ns)
+    rest_of_segment(behind)
+    held.lose(held.pending)
+    case.add(held, 64, 2)
+    case.add(behind, 64, 2)
+    held.segment()
+    behind.segment()
+    case.actkey(said, 7)
+    case.drain()
     return case
 
 
