@@ -327,8 +327,11 @@ bits 59 to 57 at 0), a PDU length of 0 and the SID of the segment header of the 
 status word and in a ``SEQUENCE_GAP`` or ``TRUNCATED`` that closes it. The context word has no room for these fields
 between segments (the specification's context word). A held frame keeps all three in its descriptor and always
 carries them. Segments are counted at the pins: a ``TRUNCATED`` that an ingress reset causes
-belongs to the burst that the reset cut at ``ing_valid`` and ``ing_ready``, so a frame whose MAC header came in a burst
-that had ended at the pins before the reset carries the parity alone, whatever the core had parsed of it. A frame is in progress from the end of its MAC header, once it has
+belongs to the burst that the reset cut at ``ing_valid`` and ``ing_ready``, or closes a frame that the parser was still
+reading from a burst that had ended at the pins and whose tail went with the FIFO. Either way a frame whose MAC header
+came in a burst that had ended at the pins before the reset carries the parity alone, whatever the core had parsed of
+it. Where such a frame and the cut burst belong to one flow, the flow gets both status words: the frame's close, then
+the cut burst's ``TRUNCATED``, which closes nothing. A frame is in progress from the end of its MAC header, once it has
 passed every check (decrypted or held), until its last byte has arrived; a PDU that is skipped or dropped at its header
 is never in progress.
 
