@@ -13,3 +13,8 @@ include $(FLOW_DIR)/config.mk
 export LANE_DENSITY = 0.80
 export METAL3_ADJUSTMENT = 0.40
 export LANE_EAST_GAP = 80
+
+# The global router's rip-up rounds on the DES netlist end lower every six
+# rounds (47, 38 and 33 gcell edges short at rounds 21, 26 and 30 of the
+# mended RTL's first route), so it gets more rounds than the stock 30.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
