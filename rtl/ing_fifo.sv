@@ -7,9 +7,9 @@
 // its pointer and its copy of the far pointer and answers. Only on that answer
 // does the resetting side clear its own pointer, so a pointer jumps only while
 // the far side has stopped. An ingress clear waits while the parser finishes a
-// beat that it has begun, and tells the core whether the dropped beats ended
-// the parser's burst and which burst, if any, the reset cut at the pins before
-// the parser reached it.
+// beat that it has begun, tells the core whether the dropped beats ended the
+// parser's burst, and first shows at the head the first beat of a burst that
+// the reset cut at the pins before the parser reached it.
 module ing_fifo
   import sailor_pkg::*;
 (
@@ -34,9 +34,7 @@ module ing_fifo
   input  logic        hold_head,
   output logic        cut,
   output logic        cut_ended,
-  output logic        cut_waiting,
-  output beat_t       cut_beat,
-  input  logic        cut_taken
+  output logic        cut_waiting
 );
 
   localparam int DEPTH = 16;
@@ -73,12 +71,14 @@ module ing_fifo
   logic       keeping;
   logic       ingress_clear;
   logic       cut_start;
+  logic       cut_given;
+  logic [4:0] first_distance;
+  logic [4:0] first_pointer;
   logic [4:0] write_seen_binary;
   logic [4:0] held;
   logic       held_end;
   logic       held_open;
   logic       held_first;
-  logic [3:0] first_index;
 
   // Reset handshake, write side. The request is set by the reset of this side
   // and held until the read side has answered, so the clear is done even
@@ -204,10 +204,12 @@ module ing_fifo
 
   // An ingress clear waits while the parser holds a beat of which it has used
   // some bytes, and that beat stays at the head until it is popped, because
-  // frames taken from the FIFO are finished. The write side stays stopped
-  // meanwhile, since it clears only on the answer. A clear also waits while
-  // the parser has not yet taken the cut burst of the last one.
-  assign keeping = write_request_seen && !read_request && !read_answer && (hold_head || cut_waiting);
+  // frames taken from the FIFO are finished. It then waits while the first
+  // beat of a burst cut at the pins stands at the head, until the parser has
+  // popped it. The write side stays stopped meanwhile, since it clears only
+  // on the answer.
+  assign keeping = write_request_seen && !read_request && !read_answer
+                && (hold_head || cut_waiting || (cut_start && held_open));
   assign ingress_clear = write_request_seen && !keeping;
   assign read_clear = ingress_clear || (read_request && write_answer_seen);
   assign read_run = !read_request && !write_answer_seen && !write_request_seen;
@@ -223,17 +225,24 @@ module ing_fifo
     .q     (write_gray_seen)
   );
 
-  assign head_valid = (read_run || (keeping && hold_head)) && (read_gray != write_gray_seen);
+  assign head_valid = (read_run || (keeping && (hold_head || cut_waiting))) && (read_gray != write_gray_seen);
   assign head = storage[read_binary[3:0]];
   assign take = pop && head_valid;
 
   assign read_next = read_binary + 5'd1;
   assign read_gray = {read_binary[4], read_gray_low};
 
+  // The read pointer jumps to a cut burst's first beat only while the write
+  // side is stopped, as it does at a clear
+  assign first_pointer = read_binary + first_distance;
+
   always_ff @(posedge clk) begin
     if (read_clear) begin
       read_binary <= 5'd0;
       read_gray_low <= 4'd0;
+    end else if (cut_start && held_open) begin
+      read_binary <= first_pointer;
+      read_gray_low <= first_pointer[4:1] ^ first_pointer[3:0];
     end else if (take) begin
       read_binary <= read_next;
       read_gray_low <= read_next[4:1] ^ read_next[3:0];
@@ -253,7 +262,7 @@ module ing_fifo
     held_end = 1'b0;
     held_first = 1'b0;
     held_open = 1'b0;
-    first_index = '0;
+    first_distance = '0;
     for (int distance = 0; distance < DEPTH; distance++) begin
       logic [3:0] index;
       index = read_binary[3:0] + 4'(distance);
@@ -263,42 +272,43 @@ module ing_fifo
         end
         if (storage[index].first) begin
           held_first = 1'b1;
-          held_open = !storage[index].last;
-          first_index = index;
+          held_open = !storage[index].last && !storage[index].cfg;
+          first_distance = 5'(distance);
         end else if (storage[index].last) begin
           held_open = 1'b0;
         end
       end
     end
-    held_open = held_open && held_first && !storage[first_index].cfg;
+    held_open = held_open && held_first;
   end
 
-  // Cut, once for each clear that an ingress reset starts, with the first beat
-  // of a burst cut at the pins, which the parser takes as a segment of its own.
-  // The core reset holds it low, so a clear by both resets gives none, and so
-  // does the core's own request, which outlasts its reset by a cycle and
-  // leaves the pointers of no use.
-  assign cut_start = ingress_clear && !read_answer && !read_request;
+  // Cut, once for each clear that an ingress reset starts. Where a burst cut at
+  // the pins lies among the dropped beats, its first beat stands at the head
+  // (cut_waiting) until the parser pops it, and the parser takes it as a
+  // segment of its own. The core reset holds the cut low, so a clear by both
+  // resets gives none, and so does the core's own request, which outlasts its
+  // reset by a cycle and leaves the pointers of no use.
+  assign cut_start = write_request_seen && !read_request && !read_answer && !hold_head && !cut_given;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cut <= 1'b0;
       cut_ended <= 1'b0;
       cut_waiting <= 1'b0;
+      cut_given <= 1'b0;
     end else begin
       cut <= cut_start;
       cut_ended <= cut_start && held_end;
       if (cut_start && held_open) begin
         cut_waiting <= 1'b1;
-      end else if (cut_taken) begin
+      end else if (take) begin
         cut_waiting <= 1'b0;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (cut_start) begin
-      cut_beat <= storage[first_index];
+      if (!write_request_seen) begin
+        cut_given <= 1'b0;
+      end else if (cut_start) begin
+        cut_given <= 1'b1;
+      end
     end
   end
 

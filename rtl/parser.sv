@@ -20,8 +20,6 @@ module parser
   input  logic              fifo_cut,
   input  logic              fifo_cut_ended,
   input  logic              cut_waiting,
-  input  beat_t             cut_beat,
-  output logic              cut_taken,
 
   output logic              ctx_req_valid,
   input  logic              ctx_req_ready,
@@ -109,8 +107,6 @@ module parser
   logic         cut_pending;
   logic         cut_after_end;
   logic         beat_pop;
-  beat_t        start_beat;
-  logic         start_valid;
   logic         read_pending;
 
   // Working context of the flow being parsed
@@ -283,24 +279,18 @@ module parser
     status_full = {code, key_sequence, flow_said, 1'b0, sid, 2'd0, length, 21'd0};
   endfunction
 
-  // Segment header of the burst being started: the head beat, or the first
-  // beat of a burst that an ingress reset cut at the pins before it reached
-  // the head
-  assign start_beat = cut_waiting ? cut_beat : head;
-  assign start_valid = cut_waiting || head_valid;
-
+  // Segment header of the head beat
   crc16_x25 #(
     .BYTES (6)
   ) u_segment_hcs (
-    .data (start_beat.data[63:16]),
+    .data (head.data[63:16]),
     .crc  (segment_hcs)
   );
 
-  assign segment_hcs_right = (start_beat.bytes == 4'd8)
-                          && (start_beat.data[15:0] == {segment_hcs[7:0], segment_hcs[15:8]});
-  assign segment_pfi = start_beat.data[63];
-  assign segment_pointer = start_beat.data[61:48];
-  assign segment_sequence = start_beat.data[47:35];
+  assign segment_hcs_right = (head.bytes == 4'd8) && (head.data[15:0] == {segment_hcs[7:0], segment_hcs[15:8]});
+  assign segment_pfi = head.data[63];
+  assign segment_pointer = head.data[61:48];
+  assign segment_sequence = head.data[47:35];
 
   // Payload step: the bytes of the head beat from offset on, up to the end of the
   // field being assembled and of the PDU
@@ -544,8 +534,8 @@ module parser
     q_abandon_valid = 1'b0;
 
     case (control)
-      // The cut burst of an ingress reset goes first, once the context read
-      // of the start that the reset stopped has landed
+      // The first beat of a burst that an ingress reset cut at the pins waits
+      // at the head for the context read of the start that the reset stopped
       IDLE: begin
         if (cut_waiting) begin
           if (!read_pending) begin
@@ -586,14 +576,14 @@ module parser
           if (ctx_req_ready) begin
             control_next = START_READ;
           end
-        end else if (start_valid && !start_held) begin
+        end else if (head_valid && !start_held) begin
           if (!segment_right) begin
             if (!job_busy) begin
               job_load = 1'b1;
               job_next.kind = JOB_STATUS;
               job_next.data[127:64] = status_short(STATUS_SEGMENT_ERROR, 7'd0);
               beat_pop = 1'b1;
-              control_next = (start_beat.last || cut_waiting) ? IDLE : DISCARD;
+              control_next = (head.last || cut_waiting) ? IDLE : DISCARD;
             end
           end else if (same_flow) begin
             control_next = START_CHECK;
@@ -625,7 +615,7 @@ module parser
             job_next.kind = JOB_STATUS;
             job_next.data[127:64] = status_short(STATUS_UNBOUND, 7'd0);
             beat_pop = 1'b1;
-            control_next = (start_beat.last || cut_waiting) ? IDLE : DISCARD;
+            control_next = (head.last || cut_waiting) ? IDLE : DISCARD;
           end
         end else if (live && !start_gap && !start_shortcut && !cut_waiting
                      && !(key_ready && (!resume_early || rk0_ready))) begin
@@ -633,7 +623,7 @@ module parser
         end else if (start_emit_ready) begin
           start_commit = 1'b1;
           beat_pop = 1'b1;
-          control_next = start_beat.last ? FINISH : PAYLOAD;
+          control_next = head.last ? FINISH : PAYLOAD;
         end
       end
 
@@ -964,10 +954,10 @@ module parser
   end
 
   always_ff @(posedge clk) begin
-    if (((control == IDLE) || (control == FINISH)) && (control_next != control) && start_valid && start_beat.first) begin
-      burst_flow <= start_beat.flow;
-      burst_channel <= start_beat.channel;
-      burst_sid <= start_beat.data[29:16];
+    if (((control == IDLE) || (control == FINISH)) && (control_next != control) && head_valid && head.first) begin
+      burst_flow <= head.flow;
+      burst_channel <= head.channel;
+      burst_sid <= head.data[29:16];
     end
   end
 
@@ -983,10 +973,9 @@ module parser
   end
 
   // A beat of which some bytes are used stays at the FIFO's head through an
-  // ingress clear until it is popped. The cut burst's header is popped here.
+  // ingress clear until it is popped
   assign hold_head = (offset != 3'd0);
-  assign pop = beat_pop && !cut_waiting;
-  assign cut_taken = beat_pop && cut_waiting;
+  assign pop = beat_pop;
 
   // Jobs
   assign job_busy = job_valid && !job_ready;

@@ -120,8 +120,6 @@ module sailor_bpi #(
   logic  fifo_cut;
   logic  fifo_cut_ended;
   logic  cut_waiting;
-  beat_t cut_beat;
-  logic  cut_taken;
 
   ing_fifo u_ing_fifo (
     .ing_clk     (ing_clk),
@@ -143,9 +141,7 @@ module sailor_bpi #(
     .hold_head   (head_hold),
     .cut         (fifo_cut),
     .cut_ended   (fifo_cut_ended),
-    .cut_waiting (cut_waiting),
-    .cut_beat    (cut_beat),
-    .cut_taken   (cut_taken)
+    .cut_waiting (cut_waiting)
   );
 
   // Parser to context store
@@ -240,8 +236,6 @@ module sailor_bpi #(
     .fifo_cut              (fifo_cut),
     .fifo_cut_ended        (fifo_cut_ended),
     .cut_waiting           (cut_waiting),
-    .cut_beat              (cut_beat),
-    .cut_taken             (cut_taken),
     .ctx_req_valid         (ctx_req_valid),
     .ctx_req_ready         (ctx_req_ready),
     .ctx_req_write         (ctx_req_write),

@@ -24,8 +24,6 @@ module parser_tb;
   logic              fifo_cut = 1'b0;
   logic              fifo_cut_ended = 1'b0;
   logic              cut_waiting = 1'b0;
-  beat_t             cut_beat = '0;
-  logic              cut_taken;
   logic              ctx_req_valid;
   logic              ctx_req_ready;
   logic              ctx_req_write;
@@ -103,8 +101,6 @@ module parser_tb;
     .fifo_cut              (fifo_cut),
     .fifo_cut_ended        (fifo_cut_ended),
     .cut_waiting           (cut_waiting),
-    .cut_beat              (cut_beat),
-    .cut_taken             (cut_taken),
     .ctx_req_valid         (ctx_req_valid),
     .ctx_req_ready         (ctx_req_ready),
     .ctx_req_write         (ctx_req_write),
@@ -916,9 +912,6 @@ module parser_tb;
       if (q_write_valid || q_write_staged) begin
         fail("abandon with a slot write still on its way");
       end
-    end
-    if (rst_n && cut_taken && !cut_waiting) begin
-      fail("cut_taken with no cut burst waiting");
     end
   end
 
