@@ -566,8 +566,8 @@ one unit by either reset: the resetting side stops its transfers, the other side
 its own transfers and clears its pointers, and only then does the resetting side clear its pointers. Each reset must be
 held low for at least 8 cycles of ``ing_clk`` and 8 cycles of ``clk`` (78.2 ns in functional mode), so that this
 exchange finishes inside it. An ingress reset's exchange waits while the parser finishes a beat of which it has used
-some bytes, which can take as long as egress holds the parser, and while the parser takes the cut burst of the reset
-before it. ``ing_ready`` stays low until the exchange is done.
+some bytes, which can take as long as egress holds the parser, and then while the parser takes the first beat of the
+burst that the reset cut at the pins. ``ing_ready`` stays low until the exchange is done.
 
 .. list-table::
    :header-rows: 1

@@ -502,15 +502,16 @@ inside its setup window. The write pointer is held only as a Gray count, from wh
 ``ing_ready`` and the push fall with ``ing_rst_n`` between clock edges: an ingress reset inside the setup window of a
 pushing edge then leaves the one changing bit at its old or its new value, never a mix of old and new index bits. The
 minimum reset length (8 cycles of each clock) covers the exchange, except that the core's answer to an ingress clear
-waits while the parser finishes a beat of which it has used some bytes, and while it has not yet taken the cut burst
-of the clear before.
+waits while the parser finishes a beat of which it has used some bytes, and then while the first beat of a burst cut
+at the pins waits at the head for the parser (below).
 
 At an ingress clear the read side looks at the beats it drops, from its read pointer to the synchronized write
 pointer, while the write side waits for its answer. Any first or last bit among them means that the parser's burst had
 ended at the pins, so a frame it closes carries the key parity alone. A data burst whose first beat is among them and
-whose last beat is not was cut at the pins before the parser reached it: the FIFO keeps that first beat, and the
-parser starts it as a segment of its own ahead of any later beat, with the usual segment checks, and closes it with
-``TRUNCATED`` at once.
+whose last beat is not was cut at the pins before the parser reached it. The read side then moves its pointer to that
+first beat and shows it at the head, marked as a cut burst, before it clears. The parser starts it as a segment of its
+own, with the usual segment checks, pops it, and closes it with ``TRUNCATED`` at once; the clear and the answer follow
+the pop. The pointer jumps only while the write side is stopped, as at a clear.
 
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 25 MHz (40 ns) from their own ports,
 ``scan_en`` and ``scan_mode`` are held at 1; in ``func`` both are 0. ``scan_mode`` opens the clock gates and lets the

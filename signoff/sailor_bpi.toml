@@ -53,7 +53,7 @@ reason = "reset handshake of the FIFO, levels that are held until the far side a
 [[crossing]]
 scheme = "qualified"
 from = ["u_ing_fifo.storage*"]
-reason = "FIFO words written on ing_clk, read by the core only once the synchronized write pointer shows them written; at an ingress clear the core reads the first and last bits of the words between the read pointer and the synchronized write pointer, and takes the first beat of a burst cut at the pins into a register, with the write side stopped by the reset handshake until the core answers"
+reason = "FIFO words written on ing_clk, read by the core only once the synchronized write pointer shows them written; at an ingress clear the core reads the first and last bits of the words between the read pointer and the synchronized write pointer, and then reads the first beat of a burst cut at the pins at its head, with the write side stopped by the reset handshake until the core answers"
 
 # Resets
 [[crossing]]
