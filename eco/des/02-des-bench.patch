@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 1993735..e0e38ab 100644
+index f92bed8..2714564 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -23,7 +23,8 @@ The plusargs of the twelve runs, one run a line::
@@ -85,7 +85,7 @@ index 1993735..e0e38ab 100644
  
  Resets away from idle
  ---------------------
-@@ -167,7 +221,8 @@ Running
+@@ -169,7 +223,8 @@ Running
  -------
  
  ``tb/bench.mk`` builds and runs every run (``BENCH_RUNS`` selects some) and prints each run's time, verdict and figures.
@@ -95,7 +95,7 @@ index 1993735..e0e38ab 100644
  
  .. list-table::
     :header-rows: 1
-@@ -204,5 +259,9 @@ Limits
+@@ -206,5 +261,9 @@ Limits
  - Under Verilator the X and Z checks cannot fail, so they act only in the four-state simulator.
  - The timed reset points are placed for the specification's clock periods. At other periods the runs still pass, but
    the points may miss the moments that they are meant to meet.

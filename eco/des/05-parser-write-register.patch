@@ -1,8 +1,8 @@
 diff --git a/rtl/parser.sv b/rtl/parser.sv
-index 179dc14..84c5b68 100644
+index 7764ab2..96a04e9 100644
 --- a/rtl/parser.sv
 +++ b/rtl/parser.sv
-@@ -1073,8 +1073,12 @@ module parser
+@@ -1062,8 +1062,12 @@ module parser
      end
    end
  
