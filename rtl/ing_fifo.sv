@@ -78,7 +78,14 @@ module ing_fifo
   logic [4:0] held;
   logic       held_end;
   logic       held_open;
-  logic       held_first;
+  logic [15:0] first_order;
+  logic [15:0] last_order;
+  logic [15:0] cfg_order;
+  logic [15:0] held_marks;
+  logic       drop_checked;
+  logic       drop_end;
+  logic       drop_open;
+  logic [4:0] drop_distance;
 
   // Reset handshake, write side. The request is set by the reset of this side
   // and held until the read side has answered, so the clear is done even
@@ -204,12 +211,12 @@ module ing_fifo
 
   // An ingress clear waits while the parser holds a beat of which it has used
   // some bytes, and that beat stays at the head until it is popped, because
-  // frames taken from the FIFO are finished. It then waits while the first
-  // beat of a burst cut at the pins stands at the head, until the parser has
-  // popped it. The write side stays stopped meanwhile, since it clears only
-  // on the answer.
+  // frames taken from the FIFO are finished. It then takes a cycle to look at
+  // the beats it drops, and waits while the first beat of a burst cut at the
+  // pins stands at the head, until the parser has popped it. The write side
+  // stays stopped meanwhile, since it clears only on the answer.
   assign keeping = write_request_seen && !read_request && !read_answer
-                && (hold_head || cut_waiting || (cut_start && held_open));
+                && (hold_head || cut_waiting || (!cut_given && !(cut_start && !drop_open)));
   assign ingress_clear = write_request_seen && !keeping;
   assign read_clear = ingress_clear || (read_request && write_answer_seen);
   assign read_run = !read_request && !write_answer_seen && !write_request_seen;
@@ -234,13 +241,13 @@ module ing_fifo
 
   // The read pointer jumps to a cut burst's first beat only while the write
   // side is stopped, as it does at a clear
-  assign first_pointer = read_binary + first_distance;
+  assign first_pointer = read_binary + drop_distance;
 
   always_ff @(posedge clk) begin
     if (read_clear) begin
       read_binary <= 5'd0;
       read_gray_low <= 4'd0;
-    end else if (cut_start && held_open) begin
+    end else if (cut_start && drop_open) begin
       read_binary <= first_pointer;
       read_gray_low <= first_pointer[4:1] ^ first_pointer[3:0];
     end else if (take) begin
@@ -250,36 +257,46 @@ module ing_fifo
   end
 
   // Beats that an ingress clear drops, from the read pointer to the
-  // synchronized write pointer. Their end bits tell whether the head burst
-  // had ended at the pins: by its last beat, or by the first beat of a later
-  // burst. A data burst whose first beat is among them and whose last beat is
-  // not was cut at the pins before the parser reached it.
+  // synchronized write pointer, in order. Their end bits tell whether the head
+  // burst had ended at the pins: by its last beat, or by the first beat of a
+  // later burst. Where the youngest of them with an end bit is the first beat
+  // of a data burst, and not its last, that burst was cut at the pins before
+  // the parser reached it. The findings are registered and acted on a cycle
+  // later, while the dropped beats stand still.
   always_comb begin
+    logic [15:0] first_bits;
+    logic [15:0] last_bits;
+    logic [15:0] cfg_bits;
     for (int bit_index = 0; bit_index < 5; bit_index++) begin
       write_seen_binary[bit_index] = ^(write_gray_seen >> bit_index);
     end
     held = write_seen_binary - read_binary;
-    held_end = 1'b0;
-    held_first = 1'b0;
+    for (int index = 0; index < DEPTH; index++) begin
+      first_bits[index] = storage[index].first;
+      last_bits[index] = storage[index].last;
+      cfg_bits[index] = storage[index].cfg;
+    end
+    first_order = 16'({first_bits, first_bits} >> read_binary[3:0]);
+    last_order = 16'({last_bits, last_bits} >> read_binary[3:0]);
+    cfg_order = 16'({cfg_bits, cfg_bits} >> read_binary[3:0]);
+    for (int distance = 0; distance < DEPTH; distance++) begin
+      held_marks[distance] = (first_order[distance] || last_order[distance]) && (5'(distance) < held);
+    end
+    held_end = |held_marks;
     held_open = 1'b0;
     first_distance = '0;
     for (int distance = 0; distance < DEPTH; distance++) begin
-      logic [3:0] index;
-      index = read_binary[3:0] + 4'(distance);
-      if (5'(distance) < held) begin
-        if (storage[index].last || storage[index].first) begin
-          held_end = 1'b1;
-        end
-        if (storage[index].first) begin
-          held_first = 1'b1;
-          held_open = !storage[index].last && !storage[index].cfg;
-          first_distance = 5'(distance);
-        end else if (storage[index].last) begin
-          held_open = 1'b0;
-        end
+      if (held_marks[distance]) begin
+        held_open = first_order[distance] && !last_order[distance] && !cfg_order[distance];
+        first_distance = 5'(distance);
       end
     end
-    held_open = held_open && held_first;
+  end
+
+  always_ff @(posedge clk) begin
+    drop_end <= held_end;
+    drop_open <= held_open;
+    drop_distance <= first_distance;
   end
 
   // Cut, once for each clear that an ingress reset starts. Where a burst cut at
@@ -288,7 +305,7 @@ module ing_fifo
   // segment of its own. The core reset holds the cut low, so a clear by both
   // resets gives none, and so does the core's own request, which outlasts its
   // reset by a cycle and leaves the pointers of no use.
-  assign cut_start = write_request_seen && !read_request && !read_answer && !hold_head && !cut_given;
+  assign cut_start = drop_checked && write_request_seen && !read_request && !read_answer && !hold_head && !cut_given;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -296,10 +313,12 @@ module ing_fifo
       cut_ended <= 1'b0;
       cut_waiting <= 1'b0;
       cut_given <= 1'b0;
+      drop_checked <= 1'b0;
     end else begin
+      drop_checked <= write_request_seen && !read_request && !read_answer && !hold_head && !cut_given;
       cut <= cut_start;
-      cut_ended <= cut_start && held_end;
-      if (cut_start && held_open) begin
+      cut_ended <= cut_start && drop_end;
+      if (cut_start && drop_open) begin
         cut_waiting <= 1'b1;
       end else if (take) begin
         cut_waiting <= 1'b0;
