@@ -39,9 +39,6 @@ module ing_fifo_tb;
   logic        cut;
   logic        cut_ended;
   logic        cut_waiting;
-  beat_t       cut_beat;
-  logic        cut_taken;
-  bit          take_cut = 1'b1;
 
   always begin
     #(write_half * 1ps);
@@ -67,8 +64,6 @@ module ing_fifo_tb;
     .rst_n_out (rst_n)
   );
 
-  assign cut_taken = cut_waiting && take_cut;
-
   ing_fifo u_dut (
     .ing_clk     (ing_clk),
     .ing_rst_n   (ing_rst_n),
@@ -89,9 +84,7 @@ module ing_fifo_tb;
     .hold_head   (hold_head),
     .cut         (cut),
     .cut_ended   (cut_ended),
-    .cut_waiting (cut_waiting),
-    .cut_beat    (cut_beat),
-    .cut_taken   (cut_taken)
+    .cut_waiting (cut_waiting)
   );
 
   // Bench state
@@ -111,6 +104,9 @@ module ing_fifo_tb;
   int     popped = 0;
   int     discarded = 0;
   entry_t expected [$];
+
+  // Kinds of the next beats offered, each {first, last, cfg}, ahead of random ones
+  logic [2:0] scripted [$];
 
   // Beats accepted before the write side resumes after a reset belong to the
   // old epoch and may be dropped with the FIFO. Those of the current epoch must
@@ -133,7 +129,6 @@ module ing_fifo_tb;
   int     write_edges_since_core_reset = 0;
   int     cut_pulses = 0;
   int     pops_requested = 0;
-  bit     cut_taken_seen = 1'b0;
   bit     cut_seen = 1'b0;
   bit     write_own_cleared = 1'b0;
   bit     write_answered = 1'b0;
@@ -189,6 +184,9 @@ module ing_fifo_tb;
     if (checking && ing_ready && core_in_reset && write_edges_since_core_reset >= 3) begin
       fail("ing_ready high three edges into a core reset");
     end
+    if (checking && ing_ready && cut_waiting) begin
+      fail("ing_ready high while a cut burst's first beat waits at the head");
+    end
     if (core_in_reset) begin
       write_edges_since_core_reset++;
     end
@@ -212,16 +210,104 @@ module ing_fifo_tb;
       serial++;
       ing_valid <= 1'b1;
       ing_data <= {32'(serial), $urandom()};
-      ing_first <= 1'($urandom_range(1, 0));
-      ing_last <= 1'($urandom_range(1, 0));
       ing_bytes <= 4'($urandom_range(15, 0));
       ing_channel <= 4'($urandom_range(15, 0));
       ing_flow <= 9'($urandom_range(511, 0));
-      ing_cfg <= 1'($urandom_range(1, 0));
+      if (scripted.size() > 0) begin
+        {ing_first, ing_last, ing_cfg} <= scripted.pop_front();
+      end else begin
+        ing_first <= 1'($urandom_range(1, 0));
+        ing_last <= 1'($urandom_range(1, 0));
+        ing_cfg <= 1'($urandom_range(1, 0));
+      end
     end else begin
       ing_valid <= 1'b0;
     end
   end
+
+  // What a clear drops. A clear that an ingress reset starts looks at the
+  // beats that it drops once the core holds no begun beat: those taken at the
+  // pins since the last clear and not yet popped, since neither side moves its
+  // pointer once the clear is requested. Its one cut pulse must describe them:
+  // whether any of them ends a burst, and whether the youngest first beat among
+  // them starts a data burst that has no last beat among them. That first beat
+  // then waits at the head, and the beats before it are dropped unseen. The
+  // prediction is made at every edge of the clear up to the cut, after the
+  // pops of that edge, so it holds however long the read side takes to look.
+  // No cut comes while the core's own request or the read side's answer
+  // stands.
+  int     cleared_serial = 0;
+  bit     cut_allowed = 1'b0;
+  bit     clear_cut_given = 1'b0;
+  bit     predicted_ended;
+  bit     predicted_waiting;
+  int     predicted_index;
+  beat_t  predicted_beat;
+  int     cuts_checked = 0;
+  int     cuts_ended = 0;
+  int     cuts_waiting = 0;
+  int     cuts_closed = 0;
+
+  function automatic void predict_cut();
+    bit open;
+    predicted_ended = 1'b0;
+    predicted_index = -1;
+    open = 1'b0;
+    foreach (expected[index]) begin
+      if (int'(expected[index].beat.data[63:32]) > cleared_serial) begin
+        if (expected[index].beat.first || expected[index].beat.last) begin
+          predicted_ended = 1'b1;
+        end
+        if (expected[index].beat.first) begin
+          predicted_index = index;
+          open = !expected[index].beat.last;
+        end else if (expected[index].beat.last) begin
+          open = 1'b0;
+        end
+      end
+    end
+    predicted_waiting = (predicted_index >= 0) && open && !expected[predicted_index].beat.cfg;
+    predicted_beat = (predicted_index >= 0) ? expected[predicted_index].beat : '0;
+  endfunction
+
+  function automatic void check_cut();
+    if (checking) begin
+      cuts_checked++;
+      if (!cut_allowed) begin
+        fail("cut with no ingress clear, or a second cut in one clear");
+      end else begin
+        if (cut_ended !== predicted_ended) begin
+          fail($sformatf("cut_ended %b, expected %b", cut_ended, predicted_ended));
+        end
+        if (cut_waiting !== predicted_waiting) begin
+          fail($sformatf("cut_waiting %b, expected %b", cut_waiting, predicted_waiting));
+        end else if (predicted_waiting && (!head_valid || (head !== predicted_beat))) begin
+          fail($sformatf("head %h valid %b at the cut, expected the cut burst's first beat %h", head, head_valid,
+                         predicted_beat));
+        end
+      end
+      cuts_ended += predicted_ended;
+      cuts_waiting += predicted_waiting;
+      cuts_closed += predicted_ended && !predicted_waiting;
+    end
+
+    // Jump of the read pointer to the cut burst's first beat
+    if (cut_allowed && predicted_waiting) begin
+      repeat (predicted_index) begin
+        void'(expected.pop_front());
+        discarded++;
+      end
+    end
+    clear_cut_given = 1'b1;
+  endfunction
+
+  // Pop of a cut burst's first beat, after a delay counted in clk edges from
+  // the cut: the next delay if set, else a random one that is at times long.
+  // Where pop is already high at the cut, the beat goes at once, so pop is
+  // high only half the time during an ingress clear.
+  int     cut_delay = 0;
+  int     cut_delay_next = -1;
+  longint cut_popped_ps = 0;
 
   // Read side: every head is the oldest beat not yet taken, then pop at random
   always @(posedge clk) begin
@@ -243,6 +329,15 @@ module ing_fifo_tb;
     end
     if (checking && head_valid && core_in_reset) begin
       fail("head_valid high while the core reset is asserted");
+    end
+    if (checking && head_valid && u_dut.write_request_seen && !cut_waiting && !hold_head) begin
+      fail($sformatf("head %h shown during an ingress clear, with no cut burst waiting and no beat held", head));
+    end
+    if (cut) begin
+      check_cut();
+    end
+    if (checking && !cut && cut_ended) begin
+      fail("cut_ended without cut");
     end
     if (checking && head_valid) begin
       if (expected.size() == 0) begin
@@ -266,99 +361,76 @@ module ing_fifo_tb;
     if (head_valid && pop) begin
       hold_head <= 1'b0;
     end
+
+    // Prediction for a cut at the next edge
+    if (!u_dut.write_request_seen || u_dut.read_request) begin
+      clear_cut_given = 1'b0;
+    end
+    cut_allowed = u_dut.write_request_seen && !u_dut.read_request && !u_dut.read_answer && !clear_cut_given;
+    if (cut_allowed) begin
+      predict_cut();
+    end
+    if (u_dut.read_clear && (expected.size() > 0)) begin
+      cleared_serial = int'(expected[expected.size() - 1].beat.data[63:32]);
+    end
+
+    // Cut burst's first beat
+    if (cut && cut_waiting) begin
+      if (cut_delay_next >= 0) begin
+        cut_delay = cut_delay_next;
+        cut_delay_next = -1;
+      end else begin
+        cut_delay = ($urandom_range(3, 0) == 0) ? $urandom_range(60, 8) : $urandom_range(3, 0);
+      end
+    end
+    if (head_valid && pop && cut_waiting) begin
+      cut_popped_ps = longint'($realtime / 1ps);
+    end
+
     if (pops_requested > 0) begin
       pop <= 1'b1;
       pops_requested--;
+    end else if (cut_waiting) begin
+      pop <= cut_delay == 0;
+      if (cut_delay > 0) begin
+        cut_delay--;
+      end
+    end else if (u_dut.write_request_seen) begin
+      pop <= reading && ($urandom_range(1, 0) == 1);
     end else begin
       pop <= reading && ($urandom_range(99, 0) < pop_percent);
     end
   end
 
-  // What a clear drops. The beats that the clear starting at this edge drops
-  // are those taken at the pins since the last clear and not yet popped, since
-  // neither side moves its pointer once the clear is requested. The cut pulse
-  // of the next edge must describe them: whether any of them ends a burst, and
-  // whether the youngest first beat among them starts a data burst that has no
-  // last beat among them, which then waits in cut_beat. A cut can also come
-  // during the clear of a core reset shorter than the minimum, whose read side
-  // still waits for its answer with the write pointer copy already zero; what
-  // it says of the dropped beats is not checked, only counted.
-  int     cleared_serial = 0;
-  bit     cut_predicted = 1'b0;
-  bit     predicted_ended;
-  bit     predicted_waiting;
-  beat_t  predicted_beat;
-  int     cuts_checked = 0;
-  int     cuts_ended = 0;
-  int     cuts_waiting = 0;
-  int     cuts_closed = 0;
-  int     cuts_unchecked = 0;
-  bit     cut_unchecked = 1'b0;
-
-  always @(posedge clk) begin
-    int first_index;
-    bit open;
-    if (checking && cut && cut_unchecked) begin
-      cuts_unchecked++;
-    end else if (checking && cut) begin
-      cuts_checked++;
-      if (!cut_predicted) begin
-        fail("cut with no ingress clear at the edge before");
-      end else begin
-        if (cut_ended !== predicted_ended) begin
-          fail($sformatf("cut_ended %b, expected %b", cut_ended, predicted_ended));
-        end
-        if (cut_waiting !== predicted_waiting) begin
-          fail($sformatf("cut_waiting %b, expected %b", cut_waiting, predicted_waiting));
-        end else if (predicted_waiting && (cut_beat !== predicted_beat)) begin
-          fail($sformatf("cut_beat %h, expected %h", cut_beat, predicted_beat));
-        end
-      end
-      cuts_ended += predicted_ended;
-      cuts_waiting += predicted_waiting;
-      cuts_closed += predicted_ended && !predicted_waiting;
-    end
-    if (checking && !cut && cut_ended) begin
-      fail("cut_ended without cut");
-    end
-    cut_predicted = 1'b0;
-    cut_unchecked = u_dut.ingress_clear && !u_dut.read_answer && u_dut.read_request;
-
-    if (u_dut.ingress_clear && !u_dut.read_answer && !u_dut.read_request) begin
-      cut_predicted = 1'b1;
-      predicted_ended = 1'b0;
-      first_index = -1;
-      open = 1'b0;
-      foreach (expected[index]) begin
-        if (int'(expected[index].beat.data[63:32]) > cleared_serial) begin
-          if (expected[index].beat.first || expected[index].beat.last) begin
-            predicted_ended = 1'b1;
-          end
-          if (expected[index].beat.first) begin
-            first_index = index;
-            open = !expected[index].beat.last;
-          end else if (expected[index].beat.last) begin
-            open = 1'b0;
-          end
-        end
-      end
-      predicted_waiting = (first_index >= 0) && open && !expected[first_index].beat.cfg;
-      predicted_beat = (first_index >= 0) ? expected[first_index].beat : '0;
-    end
-    if (u_dut.read_clear && (expected.size() > 0)) begin
-      cleared_serial = int'(expected[expected.size() - 1].beat.data[63:32]);
-    end
-  end
-
-  // cut_waiting falls only when the core takes the cut burst
+  // Cut burst waiting. cut_waiting falls only at a pop of the head. While it
+  // is high the head is the cut burst's first beat, and the write side has had
+  // no answer.
   bit last_cut_waiting = 1'b0;
+  bit head_taken = 1'b0;
+  int cut_wait_edges = 0;
+  int longest_cut_wait = 0;
+  int long_cut_waits = 0;
 
   always @(posedge clk) begin
-    if (checking && rst_n && last_cut_waiting && !cut_waiting && !cut_taken_seen) begin
-      fail("cut_waiting fell with no cut_taken");
+    if (checking && rst_n && last_cut_waiting && !cut_waiting && !head_taken) begin
+      fail("cut_waiting fell with no pop");
+    end
+    if (checking && cut_waiting && !cut && (!head_valid || (head !== predicted_beat))) begin
+      fail($sformatf("head %h valid %b while the cut burst waits, expected its first beat %h", head, head_valid,
+                     predicted_beat));
+    end
+    if (checking && cut_waiting && write_own_cleared) begin
+      fail("write side cleared while the cut burst's first beat waits at the head");
+    end
+    if (cut_waiting) begin
+      cut_wait_edges++;
+    end else if (last_cut_waiting) begin
+      longest_cut_wait = (cut_wait_edges > longest_cut_wait) ? cut_wait_edges : longest_cut_wait;
+      long_cut_waits += cut_wait_edges >= 8;
+      cut_wait_edges = 0;
     end
     last_cut_waiting = cut_waiting;
-    cut_taken_seen = cut_taken;
+    head_taken = head_valid && pop;
   end
 
   // Pointer jumps. A pointer may move by more than one Gray step only while the
@@ -480,6 +552,24 @@ module ing_fifo_tb;
     end
   endtask
 
+  // Wait for the exchange of a reset. It also waits while a cut burst's first
+  // beat stands at the head, and then for the same time again after its pop.
+  task automatic wait_exchange(input int periods);
+    longint start_ps;
+    longint end_ps;
+    start_ps = longint'($realtime / 1ps);
+    wait_ps(periods * slow_period());
+    for (int edges = 0; cut_waiting && edges < 400; edges++) begin
+      @(posedge clk);
+    end
+    if (cut_popped_ps > start_ps) begin
+      end_ps = cut_popped_ps + longint'(periods * slow_period());
+      if (end_ps > longint'($realtime / 1ps)) begin
+        wait_ps(int'(end_ps - longint'($realtime / 1ps)));
+      end
+    end
+  endtask
+
   task automatic assert_resets(input bit ingress, input bit core);
     step_off_edges();
     if (ingress) begin
@@ -527,7 +617,7 @@ module ing_fifo_tb;
     cuts_before = cut_pulses;
     phase = what;
     assert_resets(ingress, core);
-    wait_ps(8 * slow_period());
+    wait_exchange(8);
     check_cleared(ingress, core, what);
     release_resets(ingress, core);
     wait_ps(24 * slow_period());
@@ -577,7 +667,9 @@ module ing_fifo_tb;
   // that pushes a beat, inside the hold window of that edge. The simulated
   // flops take their new values there, so a force right after the edge gives
   // each pointer bit that moved its old or its new value instead. Up to the cut,
-  // every beat that the core pops must be the oldest one taken at the pins.
+  // every beat that the core pops must be the oldest one taken at the pins. A
+  // cut burst's first beat shown after the cut may skip older ones, but must
+  // also have been taken at the pins.
   logic [`WRITE_POINTER_WIDTH-1:0] pointer_old;
   logic [`WRITE_POINTER_WIDTH-1:0] pointer_new;
   logic [`WRITE_POINTER_WIDTH-1:0] pointer_split;
@@ -585,6 +677,7 @@ module ing_fifo_tb;
   beat_t  split_taken [$];
   int     split_strays = 0;
   int     split_cuts = 0;
+  int     split_cut_bursts = 0;
   int     split_phases = 0;
   int     split_phases_with_strays = 0;
   longint last_clk_rise = 0;
@@ -624,7 +717,7 @@ module ing_fifo_tb;
         split_strays++;
         fail($sformatf("stray beat %h popped, never taken at the pins", head));
       end else begin
-        if (position > 0) begin
+        if (position > 0 && !cut_waiting) begin
           fail($sformatf("popped beat skips %0d older beats taken at the pins", position));
         end
         repeat (position + 1) begin
@@ -634,6 +727,9 @@ module ing_fifo_tb;
     end
     if (split_checking && cut) begin
       split_cuts++;
+      split_cut_bursts += cut_waiting;
+    end
+    if (split_checking && ((cut && !cut_waiting) || (cut_waiting && head_valid && pop))) begin
       split_taken.delete();
     end
   end
@@ -734,7 +830,7 @@ module ing_fifo_tb;
     release `WRITE_POINTER_FLOPS;
 
     // Minimum reset, then back to idle
-    wait_ps(8 * slow_period());
+    wait_exchange(8);
     check_cleared(1'b1, 1'b0, phase);
     release_resets(1'b1, 1'b0);
     wait_ps(12 * slow_period());
@@ -851,10 +947,10 @@ module ing_fifo_tb;
     end
     hold_checking = 1'b0;
     #1ps;
-    if (head_valid) begin
+    if (head_valid && !cut_waiting) begin
       fail("head_valid after the held beat was popped during an ingress clear");
     end
-    wait_ps(8 * slow_period());
+    wait_exchange(8);
     if (!release_early) begin
       check_cleared(1'b1, 1'b0, phase);
       release_resets(1'b1, 1'b0);
@@ -863,6 +959,125 @@ module ing_fifo_tb;
     if (cut_pulses != cuts_before + 1) begin
       fail($sformatf("%0d cut pulses for a held clear, expected 1", cut_pulses - cuts_before));
     end
+    reading = 1'b1;
+    wait_drained(phase);
+  endtask
+
+  // Cut burst shown at the head through an ingress clear. Older beats are
+  // queued, then a data burst begun and not ended, with the core stopped. The
+  // core pops the burst's first beat a given number of clk edges after the
+  // cut. The clear waits for that pop with the write side stopped, also where
+  // the reset pin is released meanwhile, and no beat is at the head after the
+  // pop until the write side has cleared.
+  task automatic cut_wait_run(input int write_period_ps, input int read_period_ps, input int delay,
+                              input bit release_early);
+    int    cuts_before;
+    int    waiting_before;
+    int    written_before;
+    int    count;
+    int    middle;
+    int    edges;
+    longint release_ps;
+    beat_t burst_first;
+    set_clocks(write_period_ps, read_period_ps);
+    phase = $sformatf("cut burst popped %0d edges after the cut at %0d/%0d ps", delay, 2 * write_half, 2 * read_half);
+    if (release_early) begin
+      phase = {phase, ", reset released during the wait"};
+    end
+
+    // Beats queued, the core stopped
+    reading = 1'b0;
+    written_before = written;
+    repeat ($urandom_range(5, 0)) begin
+      scripted.push_back(3'($urandom_range(7, 0)));
+    end
+    scripted.push_back(3'b100);
+    middle = $urandom_range(4, 1);
+    repeat (middle) begin
+      scripted.push_back({2'b00, 1'($urandom_range(1, 0))});
+    end
+    count = scripted.size();
+    offer_percent = 100;
+    @(posedge ing_clk);
+    step_off_edges();
+    writing = 1'b1;
+    while (scripted.size() > 0) begin
+      @(posedge ing_clk);
+      step_off_edges();
+    end
+    writing = 1'b0;
+    wait_ps(6 * slow_period());
+    if (written - written_before != count || !head_valid) begin
+      fail($sformatf("%0d of %0d beats queued", written - written_before, count));
+      scripted.delete();
+    end
+    burst_first = expected[expected.size() - 1 - middle].beat;
+
+    // Ingress reset, then the cut with the burst's first beat at the head
+    cut_delay_next = delay;
+    cuts_before = cut_pulses;
+    waiting_before = cuts_waiting;
+    assert_resets(1'b1, 1'b0);
+    release_ps = longint'($realtime / 1ps) + longint'(8 * slow_period());
+    edges = 0;
+    while (cut_pulses == cuts_before && edges < 50) begin
+      @(posedge clk);
+      edges++;
+    end
+    #1ps;
+    if (cuts_waiting != waiting_before + 1 || !cut_waiting || !head_valid || (head !== burst_first)) begin
+      fail($sformatf("head %h valid %b, cut_waiting %b at the cut, expected the cut burst's first beat %h", head,
+                     head_valid, cut_waiting, burst_first));
+    end
+
+    // The clear waits for the pop
+    while (edges < delay - 2) begin
+      @(posedge clk);
+      edges++;
+      if (release_early && ingress_in_reset && longint'($realtime / 1ps) > release_ps) begin
+        release_resets(1'b1, 1'b0);
+      end
+    end
+    #1ps;
+    if (release_early && ingress_in_reset) begin
+      fail("reset pin not released during the wait");
+    end
+    if (!cut_waiting || write_own_cleared || ing_ready) begin
+      fail($sformatf("clear did not wait for the pop (cut_waiting %b, write side cleared %b, ing_ready %b)",
+                     cut_waiting, write_own_cleared, ing_ready));
+    end
+
+    // After the pop, no beat at the head until the write side has cleared
+    edges = 0;
+    while (cut_waiting && edges < 20) begin
+      @(posedge clk);
+      #1ps;
+      edges++;
+    end
+    edges = 0;
+    while (!write_own_cleared && edges < 8 * slow_period() / (2 * read_half)) begin
+      if (head_valid) begin
+        fail($sformatf("head %h shown after the cut burst's first beat was popped, before the clear", head));
+      end
+      @(posedge clk);
+      #1ps;
+      edges++;
+    end
+    if (!write_own_cleared) begin
+      fail("clear not done 8 periods after the cut burst's first beat was popped");
+    end
+
+    // Exactly one cut for the clear
+    wait_exchange(8);
+    if (!release_early) begin
+      check_cleared(1'b1, 1'b0, phase);
+      release_resets(1'b1, 1'b0);
+    end
+    wait_ps(24 * slow_period());
+    if (cut_pulses != cuts_before + 1) begin
+      fail($sformatf("%0d cut pulses for a clear with a cut burst waiting, expected 1", cut_pulses - cuts_before));
+    end
+    cut_delay_next = -1;
     reading = 1'b1;
     wait_drained(phase);
   endtask
@@ -963,7 +1178,7 @@ module ing_fifo_tb;
         reading = 1'b1;
         wait_ps(4 * slow_period());
         assert_resets(kind != 1, kind != 0);
-        wait_ps(8 * slow_period());
+        wait_exchange(8);
         check_cleared(kind != 1, kind != 0, "first of two resets");
         release_resets(kind != 1, kind != 0);
         wait_ps(gap);
@@ -1025,7 +1240,7 @@ module ing_fifo_tb;
           assert_resets(kind != 1, kind != 0);
           wait_ps(length);
           release_resets(kind != 1, kind != 0);
-          wait_ps(30 * slow_period());
+          wait_exchange(30);
           check_cleared(kind != 1, kind != 0, phase, 1'b0);
           if (kind == 0 && cut_pulses != cuts_before + 1) begin
             fail($sformatf("%0d cut pulses, expected 1", cut_pulses - cuts_before));
@@ -1059,9 +1274,20 @@ module ing_fifo_tb;
       endcase
     end
     $display("head held through an ingress clear: checked");
+
+    // Cut burst waiting through an ingress clear
+    for (int trial = 0; trial < 12; trial++) begin
+      case (trial % 3)
+        0: cut_wait_run(9765, 7692, $urandom_range(120, 60), trial >= 6);
+        1: cut_wait_run(4000, 13000, $urandom_range(120, 60), trial >= 6);
+        default: cut_wait_run(13000, 4000, $urandom_range(120, 60), trial >= 6);
+      endcase
+    end
+    $display("cut burst waiting through an ingress clear: checked");
     $display("cuts: %0d checked, %0d ended the head burst, %0d with a cut burst waiting, %0d ended with none",
              cuts_checked, cuts_ended, cuts_waiting, cuts_closed);
-    $display("cuts during the clear of a short core reset, not checked: %0d", cuts_unchecked);
+    $display("cut bursts' first beats popped after 8 or more clk edges: %0d, after up to %0d", long_cut_waits,
+             longest_cut_wait);
     if ((cuts_ended == 0) || (cuts_waiting == 0) || (cuts_closed == 0) || (cuts_checked == cuts_ended)) begin
       fail("the cuts did not cover every kind of dropped beats");
     end
@@ -1071,8 +1297,8 @@ module ing_fifo_tb;
     pointer_split_sweep(9765, 7692, 12);
     pointer_split_sweep(4002, 12998, 12);
     pointer_split_sweep(13004, 3996, 12);
-    $display("pointer split: %0d stray beats in %0d of %0d phases", split_strays, split_phases_with_strays,
-             split_phases);
+    $display("pointer split: %0d stray beats in %0d of %0d phases, %0d cuts with a cut burst shown", split_strays,
+             split_phases_with_strays, split_phases, split_cut_bursts);
 
     $display("resets: %0d, longest release to ing_ready %0.1f ns, first beat taken at the first ready edge %0d times",
              resets, longest_recovery, first_edge_accepts);
