@@ -12,9 +12,13 @@ include $(FLOW_DIR)/config.mk
 # of 80 um east of the lanes opens a way down to egress for their results.
 export LANE_DENSITY = 0.80
 export METAL3_ADJUSTMENT = 0.40
+# The vertical layers keep more tracks for global routing: Metal2 40% rather
+# than 35% and Metal4 90% rather than 85%. On the mended RTL the passage down
+# to egress between the key table's east end and the east edge, which all
+# the lanes' results and the egress pins' wires cross, is the worst place
+# (2822, 705 um at 151 to 156% of what detailed routing can fill), and every
+# global route of the stock settings ended a few gcell edges short there or
+# after repair (runs/mends.rst, d34 to d40).
+export METAL2_ADJUSTMENT = 0.60
+export METAL4_ADJUSTMENT = 0.10
 export LANE_EAST_GAP = 80
-
-# The global router's rip-up rounds on the DES netlist end lower every six
-# rounds (47, 38 and 33 gcell edges short at rounds 21, 26 and 30 of the
-# mended RTL's first route), so it gets more rounds than the stock 30.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
