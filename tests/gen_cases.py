@@ -968,6 +968,45 @@ def quarantine():
     case.set_timeout(0x400)
     case.drain()
     require_empty(case)
+
+    # The dropped PDU's flow still names its descriptor, which the aborted PDU of another flow
+    # now holds under the next generation. The stale abort must leave that PDU's code alone.
+    case.marker("a stale abort to a descriptor that another flow's aborted PDU holds")
+    stale_said, waiting_said = 0x72, 0x73
+    for said in (stale_said, waiting_said):
+        case.load_key(said, 0)
+        case.load_key(said, 1)
+        case.actkey(said, 2)
+    case.set_timeout(0x20)
+    stale = case.flow(0x187, stale_said)
+    waiting = case.flow(0x188, waiting_said)
+    case.drain()
+    require_empty(case)
+    case.comment("held PDU in descriptor 0, still arriving")
+    case.add(stale, 1518, 3)
+    stale.segment(payload_cut(0, 40))
+    case.drain()
+    case.wait(0x1400)
+    case.comment("held PDU in descriptor 1, complete, its key not valid")
+    case.add(waiting, 64, 3)
+    waiting.segment()
+    case.wait(0x680)
+    if [entry.flow for entry in case.block.quarantine.ring] != [waiting.index]:
+        raise RuntimeError("the stale abort section does not drop the first held PDU in time")
+    case.comment("held PDU in descriptor 0 behind the one in descriptor 1, closed by a gap")
+    case.add(waiting, 1518, 2)
+    waiting.segment(payload_cut(0, 40))
+    waiting.lose(200)
+    waiting.segment(64, pointer=None)
+    case.comment("the cut burst continues the dropped PDU, and the reset sends its abort to descriptor 0")
+    stale.segment(56, pointer=None, cut=True)
+    case.drain()
+    case.reset("ing_rst_n")
+    case.actkey(waiting_said, 3)
+    case.drain()
+    case.set_timeout(0x400)
+    case.drain()
+    require_empty(case)
     return case
 
 
