@@ -45,8 +45,10 @@ scheme = "synchroniser"
 from = ["u_ing_fifo.write_gray", "u_ing_fifo.read_gray_low", "u_ing_fifo.read_binary[4]"]
 to = ["u_ing_fifo.u_write_pointer_sync.stage1", "u_ing_fifo.u_read_pointer_sync.stage1"]
 gated_by = ["u_ing_fifo.u_read_request_sync.stage2", "u_ing_fifo.u_read_answer_sync.stage2", "u_ing_fifo.write_request",
-            "u_ing_fifo.u_write_request_sync.stage2", "u_ing_fifo.u_write_answer_sync.stage2", "u_ing_fifo.read_request"]
-reason = "Gray-coded FIFO pointers (the read count's top bit is its binary count's own) change one bit a step into a two-flop synchronizer of the far clock; the synchronizer's clear comes from the reset handshake of its own side"
+            "u_ing_fifo.u_write_request_sync.stage2", "u_ing_fifo.u_write_answer_sync.stage2", "u_ing_fifo.read_request",
+            "u_ing_fifo.read_answer", "u_ing_fifo.cut_given", "u_ing_fifo.cut_waiting", "u_ing_fifo.drop_checked",
+            "u_ing_fifo.drop_open", "u_parser.offset"]
+reason = "Gray-coded FIFO pointers (the read count's top bit is its binary count's own) change one bit a step into a two-flop synchronizer of the far clock; the synchronizer's clear comes from the reset handshake of its own side, and on the read side waits, in its own clock, while the parser finishes a begun beat (its byte offset) and takes a cut burst's first beat"
 
 [[crossing]]
 scheme = "synchroniser"
