@@ -8,14 +8,17 @@ hands the plaintext frames to the upstream MAC, each closed by a status word. It
 southwest corner.
 
 The block comes in two revisions with the same ports, outline, pins, SRAM placement and grid. The base decrypts
-AES-128, and the DES revision, the final RTL drop, also decrypts 56-bit DES-CBC; both are signed off (README). Every
+AES-128, and the DES revision, the final RTL drop, also decrypts 56-bit DES-CBC. The base is signed off with the RTL
+mended since release 1.2, and the DES revision with those mends is not yet (README). Every
 make target takes ``REVISION=base`` (the default) or ``REVISION=des``, and ``make views`` writes the hand-off views of that revision's routed layout into ``build/views/base`` or ``build/views/des``. The
 folder is named after ``FLOW_VARIANT``, which defaults to the revision name.
 
 The views quoted here were built by release 1.2 (``runs/release.rst``), which rebuilt both layouts and their views
 from a clean checkout with ``make release`` and signed both off (s22, s23): the base's from its layout r23 into
-``build/views/base``, and the DES revision's from d32 into ``build/views/des``. Where a figure comes from the base's
-earlier layout r17 (signed off in s11 to s20), it says so.
+``build/views/base``, and the DES revision's from d32 into ``build/views/des``. They come from the RTL before the
+mends of ``runs/mends.rst``, whose base layout r26 is signed off (s26) with the figures of the README; its views are
+built by ``make views`` but not quoted here yet. Where a figure comes from the base's earlier layout r17 (signed off
+in s11 to s20), it says so.
 
 Ports
 -----

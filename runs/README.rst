@@ -67,6 +67,10 @@ the layout runs; ``signoff.csv`` holds the figures of the last whole one, as
    * - ``views.rst``
      - views of r17, r23, d19, d28, d29 and d32
      - the hand-off views, Liberty against the block's own timing
+   * - ``mends.rst``
+     - r24 to r26, d33 to d43, s24 to s26
+     - the layouts of the RTL mended for release 1.2's port faults: the FIFO's second read port out of the crowded
+       west column, the DES revision's Metal2 and Metal4 derating for the passage down to egress
    * - ``release.rst``
      - s12, s14, s17, s18, s20 to s23
      - the base's release runs: SIGNOFF PASS with nothing open; release 1.0, one ``make release`` from a clean
@@ -76,7 +80,7 @@ the layout runs; ``signoff.csv`` holds the figures of the last whole one, as
 Pictures: ``r0_congestion.png`` (``channels.rst``) and ``r9_congestion.png``
 map the router's crowded gcell edges before and after; ``r9_placement.png``
 shows the placement of r9 by unit (``route.rst``), ``layout.png`` that
-of r23, the base's result, which the top-level README shows, and
+of r26, the base's result, which the top-level README shows, and
 ``des_layout.png`` that of d32, the DES revision's layout (``des.rst``).
 
 Figures
@@ -573,6 +577,33 @@ whose synthesis gives the same netlist.
      - 0 / \-
      - 0
      - 2.538, 58.44% by the floorplan check
+   * - r24
+     - the mended RTL at e4eb627, in a scratch checkout (``mends.rst``)
+     - detailed route, stopped for an RTL change
+     - \+0.06 at global route
+     - 0.000
+     - \-
+     - 0 / \-
+     - \-
+     - \-
+   * - r25
+     - ``base`` at afed9a1 (``mends.rst``)
+     - detailed route, stopped for an RTL change (132 violations after eight rounds)
+     - \-
+     - \-
+     - \-
+     - 0 / \-
+     - 132
+     - \-
+   * - r26
+     - ``base`` at 054c7c4, the FIFO showing a cut burst's first beat at its head (``mends.rst``)
+     - final, sign-off (s24, s26)
+     - \+0.051 (sign-off's extraction)
+     - 0.000
+     - \+0.097
+     - 0 / \-
+     - 0
+     - 2.573, 59.25% by the floorplan check
    * - d1
      - first DES RTL, lanes at 72% (``des.rst``)
      - detailed route, stopped at 0 violations
@@ -836,6 +867,87 @@ whose synthesis gives the same netlist.
      - 0 / 10,487
      - 0
      - 2.728, 62.84% by the floorplan check
+   * - d33
+     - the mended RTL at e4eb627 (``mends.rst``)
+     - detailed route, stopped for an RTL change
+     - \-
+     - \-
+     - \-
+     - 0 / \-
+     - \-
+     - \-
+   * - d34
+     - at afed9a1
+     - global route (failed)
+     - \-
+     - \-
+     - \-
+     - 33 / \-
+     - \-
+     - \-
+   * - d35
+     - d34 with 60 router rounds
+     - global route (failed)
+     - \-
+     - \-
+     - \-
+     - 33 / \-
+     - \-
+     - \-
+   * - d36
+     - d34 with Metal2 derated 0.60
+     - global route (failed)
+     - \-
+     - \-
+     - \-
+     - 28 / \-
+     - \-
+     - \-
+   * - d37, d38
+     - d36 with the lanes' east gap at 100 and 120 um
+     - global route (failed)
+     - \-
+     - \-
+     - \-
+     - 25 and 46 / \-
+     - \-
+     - \-
+   * - d39
+     - at 054c7c4, Metal2 0.65
+     - global route (failed)
+     - \-
+     - \-
+     - \-
+     - 1 / \-
+     - \-
+     - \-
+   * - d40
+     - at 054c7c4, Metal2 0.60
+     - global route, failed after repair (GRT-0232)
+     - \-
+     - \-
+     - \-
+     - 0, then 4 / \-
+     - \-
+     - \-
+   * - d41
+     - at 054c7c4, Metal2 0.55
+     - global route (failed)
+     - \-
+     - \-
+     - \-
+     - 1 / \-
+     - \-
+     - \-
+   * - d42
+     - at 054c7c4, Metal2 0.60 and Metal4 0.10
+     - global route, stopped
+     - \-
+     - \-
+     - \-
+     - 0 / \-
+     - \-
+     - \-
 
 Sign-off runs
 -------------
@@ -1004,3 +1116,24 @@ fast one for hold.
      - \+0.103
      - SIGNOFF PASS, 31 checks, no check open, figures equal to s21's (``release.rst``); 32 minutes at ``-j 6``,
        alone
+   * - s24
+     - r26
+     - all, release bars
+     - \+0.051
+     - \+0.097
+     - FAIL: crossings (the clear of the write pointer's synchronizer took five FIFO registers and the parser's byte
+       offset that its gated_by list did not name), record (7,538 excepted endpoints against 7,466 recorded, 2.1%)
+       (``mends.rst``); 47 minutes at ``-j 6``, beside the DES layout
+   * - s25
+     - r26
+     - crossings
+     - \-
+     - \-
+     - PASS, 7 of 7, with those registers listed
+   * - s26
+     - r26
+     - all, with ``--record``
+     - \+0.051
+     - \+0.097
+     - SIGNOFF PASS, 29 checks passed and record not applicable (``--record``); figures written to ``signoff.csv``;
+       52 minutes at ``-j 6``, beside the DES layout (``mends.rst``)

@@ -1,20 +1,20 @@
 name,figure,value
 sailor_bpi,bench_latency_cycles,16
-sailor_bpi,bench_throughput_mbps,6549.1
-sailor_bpi,cell_area_um2,2.53646e+06
+sailor_bpi,bench_throughput_mbps,6551.3
+sailor_bpi,cell_area_um2,2.57273e+06
 sailor_bpi,core_area_um2,6.2065e+06
 sailor_bpi,die_area_um2,6.31606e+06
-sailor_bpi,excepted_endpoints,7466
+sailor_bpi,excepted_endpoints,7538
 sailor_bpi,exceptions,16
-sailor_bpi,hold_slack_ns,0.092153
+sailor_bpi,hold_slack_ns,0.096907
 sailor_bpi,max_delays_ns,7.692
 sailor_bpi,multicycles,3
 sailor_bpi,period_ns,7.692
-sailor_bpi,power_mw,174.966
-sailor_bpi,setup_slack_ns,0.001535
-sailor_bpi,synth_cells,147125
-sailor_bpi,timed_endpoints,75681
-sailor_bpi,wire_length_um,1.56832e+07
+sailor_bpi,power_mw,177.347
+sailor_bpi,setup_slack_ns,0.051158
+sailor_bpi,synth_cells,148437
+sailor_bpi,timed_endpoints,75847
+sailor_bpi,wire_length_um,1.56237e+07
 sailor_bpi-des,bench_des_mixed_throughput_mbps,5062.5
 sailor_bpi-des,bench_des_throughput_mbps,4535.2
 sailor_bpi-des,bench_latency_cycles,16
