@@ -193,11 +193,12 @@ took it to the figures above.
 The DES revision
 ----------------
 
-d43's global route closed through both repairs. Its detailed routing ran
-far longer than any earlier DES layout's (27 to 31 minutes): after 70
-minutes it was still at 20 to 40 violations, repeating its last rounds, when
-this state was committed, so the DES revision with the mends has neither a
-routed layout nor a sign-off run. Its source checks (lock, design, bench,
+d43's global route closed through both repairs. Its detailed routing took
+111 minutes, against 27 to 31 for every earlier DES layout, and ended with
+13 violations still open; the ECO stage after it read -0.04 ns of setup on
+its own extraction, and the useful skew stage was running when this state
+was committed. The run was stopped there, so the DES revision with the mends
+has no finished layout and no sign-off run. Its source checks (lock, design, bench,
 coverage, mutants), its floorplan check at global routing (63.38%, within a
 point of 64%, with the frozen outline, pins and SRAM placement), the proof
 of its netlist with the clock tree against its RTL, its early check and its
