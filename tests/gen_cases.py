@@ -551,8 +551,98 @@ def require_empty(case):
         raise RuntimeError(f"{case.name}: the quarantine still holds PDUs")
 
 
+class NumberedQuarantine(model.Quarantine):
+    """The model's quarantine with descriptor numbers, each taken lowest free first as the block takes it."""
+
+    def allocate(self, descriptor):
+        taken = {entry.number for entry in self.live()}
+        if not super().allocate(descriptor):
+            return False
+        descriptor.number = min(set(range(model.QUARANTINE_DESCRIPTORS)) - taken)
+        return True
+
+
+def descriptor_numbers(case, flow):
+    return [descriptor.number for descriptor in case.block.quarantine.held(flow.index)]
+
+
+def held_in(numbers):
+    if len(numbers) == 1:
+        return f"held PDU in descriptor {numbers[0]}"
+    return f"held PDUs in descriptors {numbers[0]} to {numbers[-1]}"
+
+
+def stale_abort(case, index, first_flow, first_said):
+    """A stale TRUNCATED abort reaches descriptor `index` while another flow's PDU, closed by a gap, holds it."""
+    # The dropped PDU's flow still names its descriptor, which the aborted PDU of another flow
+    # now holds under the next generation. The stale abort must leave that PDU's code alone.
+    # Descriptors are taken lowest free first, so a third flow's held PDUs fill those below
+    # `index` when the first PDU takes it, and the second flow's older PDUs when its aborted
+    # PDU does.
+    case.marker(f"a stale abort to descriptor {index}, which another flow's aborted PDU holds")
+    stale_said, waiting_said, early_said = first_said, first_said + 1, first_said + 2
+    saids = (stale_said, waiting_said, early_said) if index else (stale_said, waiting_said)
+    for said in saids:
+        case.load_key(said, 0)
+        case.load_key(said, 1)
+        case.actkey(said, 2)
+    case.set_timeout(0x18)
+    stale = case.flow(first_flow, stale_said)
+    waiting = case.flow(first_flow + 1, waiting_said)
+    early = case.flow(first_flow + 2, early_said) if index else None
+    case.drain()
+    require_empty(case)
+
+    # Fillers are 18-byte PDUs, the shortest allowed, so that their few beats add little to the
+    # time that the model must allow around the timeout.
+    if index:
+        case.comment(f"{held_in(range(index))}, replayed once the next one is taken")
+        for _ in range(index):
+            case.add(early, 18, 3)
+        early.segment()
+    case.comment(f"{held_in([index])}, still arriving")
+    case.add(stale, 1518, 3)
+    stale.segment(payload_cut(0, 40))
+    dropped = case.block.contexts[stale.index].frame.held
+    if dropped.number != index or (index and descriptor_numbers(case, early) != list(range(index))):
+        raise RuntimeError(f"the stale abort section does not hold its PDU in descriptor {index}")
+    if index:
+        case.actkey(early_said, 3)
+    case.drain()
+    case.wait(0x400)
+
+    others = [number for number in range(model.QUARANTINE_DESCRIPTORS) if number != index][:max(index, 1)]
+    case.comment(f"{held_in(others)}, complete, under a key not valid yet")
+    for _ in others:
+        case.add(waiting, 18, 3)
+    waiting.segment()
+    if descriptor_numbers(case, waiting) != others:
+        raise RuntimeError(f"the stale abort section does not fill the descriptors around {index}")
+    case.wait(0x1000)
+    if not dropped.left:
+        raise RuntimeError(f"the stale abort section does not drop the PDU in descriptor {index} in time")
+    # The timeout goes back to 1024 units here, since the second flow's older PDUs must outlast the section
+    case.set_timeout(0x400)
+
+    case.comment(f"held PDU in descriptor {index} behind the flow's older ones, closed by a gap")
+    case.add(waiting, 1518, 2)
+    waiting.segment(payload_cut(0, 40))
+    if case.block.contexts[waiting.index].frame.held.number != index:
+        raise RuntimeError(f"the stale abort section does not hold the gap's PDU in descriptor {index}")
+    waiting.lose(200)
+    waiting.segment(64, pointer=None)
+    case.comment(f"the cut burst continues the dropped PDU, and the reset sends its abort to descriptor {index}")
+    stale.segment(56, pointer=None, cut=True)
+    case.drain()
+    case.reset("ing_rst_n")
+    case.actkey(waiting_said, 3)
+    case.drain()
+    require_empty(case)
+
+
 def quarantine():
     case = Case("quarantine", 104, "held PDUs: ACTKEY replay, timeout, overflow and LDKEY")
+    case.block.quarantine = NumberedQuarantine()
     saids = {"slots": 0x11, "other": 0x12, "descriptors": 0x21, "queue": 0x31, "reload": 0x41, "timer": 0x51}
     for said in saids.values():
         case.load_key(said, 0)
@@ -969,44 +1059,9 @@ def quarantine():
     case.drain()
     require_empty(case)
 
-    # The dropped PDU's flow still names its descriptor, which the aborted PDU of another flow
-    # now holds under the next generation. The stale abort must leave that PDU's code alone.
-    case.marker("a stale abort to a descriptor that another flow's aborted PDU holds")
-    stale_said, waiting_said = 0x72, 0x73
-    for said in (stale_said, waiting_said):
-        case.load_key(said, 0)
-        case.load_key(said, 1)
-        case.actkey(said, 2)
-    case.set_timeout(0x20)
-    stale = case.flow(0x187, stale_said)
-    waiting = case.flow(0x188, waiting_said)
-    case.drain()
-    require_empty(case)
-    case.comment("held PDU in descriptor 0, still arriving")
-    case.add(stale, 1518, 3)
-    stale.segment(payload_cut(0, 40))
-    case.drain()
-    case.wait(0x1400)
-    case.comment("held PDU in descriptor 1, complete, its key not valid")
-    case.add(waiting, 64, 3)
-    waiting.segment()
-    case.wait(0x680)
-    if [entry.flow for entry in case.block.quarantine.ring] != [waiting.index]:
-        raise RuntimeError("the stale abort section does not drop the first held PDU in time")
-    case.comment("held PDU in descriptor 0 behind the one in descriptor 1, closed by a gap")
-    case.add(waiting, 1518, 2)
-    waiting.segment(payload_cut(0, 40))
-    waiting.lose(200)
-    waiting.segment(64, pointer=None)
-    case.comment("the cut burst continues the dropped PDU, and the reset sends its abort to descriptor 0")
-    stale.segment(56, pointer=None, cut=True)
-    case.drain()
-    case.reset("ing_rst_n")
-    case.actkey(waiting_said, 3)
-    case.drain()
-    case.set_timeout(0x400)
-    case.drain()
-    require_empty(case)
+    stale_abort(case, 0, 0x187, 0x72)
+    stale_abort(case, 10, 0x189, 0x74)
+    stale_abort(case, 15, 0x18C, 0x77)
     return case
 
 
