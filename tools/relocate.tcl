@@ -1,21 +1,19 @@
 # Registers moved beside the logic they serve, on the routed DES layout
 #
-# The parser's end count (RELOCATE_REGISTERS) was placed beside egress's
-# write-back count, which it is compared with, 2.3 mm from the parser's job
-# logic, so that both the path into it and the path out of it cross the die
-# (runs/des.rst). Here the registers and the logic of their cones that stands
-# east of RELOCATE_EAST_OF go to the parser's side: the cone is followed from
+# The registers (RELOCATE_REGISTERS) and the logic of their cones that stands
+# east of RELOCATE_EAST_OF go west of that line: the cone is followed from
 # the registers' data inputs upstream and from their outputs downstream,
-# through cells east of that line and through buffers and inverters, and a
+# through cells east of the line and through buffers and inverters, and a
 # cell joins only where all its loads are in the cone or west of the line, so
 # that no new wire crosses back. The repeaters of the cone are taken out
 # (with one inverter kept where a load needs the other polarity), the rest is
-# placed at the middle of the cone's pins west of the line, the registers'
-# clock pins go to the nearest leaves of the same clock with room under the
-# fanout limit, and delay cells left without a load are removed. Only moved
-# and new cells are legalized and only their nets routed again. The routed
-# repair then buffers the wires that now cross (the write-back count's), as
-# in 5_9_eco.
+# placed at the middle of the cone's pins west of the line, or beside
+# RELOCATE_BESIDE, the registers' clock pins go to the nearest leaves of the
+# same clock with room under the fanout limit, and delay cells left without a
+# load are removed. Only moved and new cells are legalized and only their
+# nets routed again. The routed repair then buffers the wires that now
+# cross, as in 5_9_eco. The DES layout moves two reset synchronizers beside
+# their scan bypass muxes this way (5_6_reset, 5_13_reset).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -293,11 +291,20 @@ foreach inst [concat $registers $logic [dict values $repeaters]] {
         }
     }
 }
-if {$count == 0} {
+# A reset synchronizer goes beside the cell that its chain feeds
+# (RELOCATE_BESIDE), since its scan output's load would pull it back
+if {[info exists ::env(RELOCATE_BESIDE)]} {
+    set beside [$block findInst $::env(RELOCATE_BESIDE)]
+    if {$beside eq "NULL"} {
+        error "relocate: no cell $::env(RELOCATE_BESIDE)"
+    }
+    lassign [$beside getLocation] target_x target_y
+} elseif {$count == 0} {
     error "relocate: the cone has no pin west of the line"
+} else {
+    set target_x [expr {round(double($sum_x) / $count)}]
+    set target_y [expr {round(double($sum_y) / $count)}]
 }
-set target_x [expr {round(double($sum_x) / $count)}]
-set target_y [expr {round(double($sum_y) / $count)}]
 utl::info FLW 954 "relocate: [llength $registers] registers, [llength $logic] cells of logic and\
     [dict size $repeaters] repeaters; target ([um $target_x], [um $target_y]) from $count nets"
 report_worst_slack -max
@@ -600,7 +607,7 @@ set stem [file rootname $::env(RELOCATE_OUTPUT)]
 set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 set calls 1
-while {([detailed_route_num_drvs] > 0 || [check_antennas]) && $calls < 4} {
+while {([detailed_route_num_drvs] > 0 || [check_antennas]) && $calls < 8} {
     repair_antennas
     detailed_route {*}$route_args
     incr calls
