@@ -219,7 +219,7 @@ $(LAYOUT_RESULTS)/5_5_uskew.odb: $(LAYOUT_RESULTS)/5_4_eco.odb $(TIMING_DIR)/5_4
 # reroute detour nets whose drivers it had sized (5_6_electrical,
 # runs/des.rst). The base takes only the useful skew stage above.
 ifeq ($(REVISION),des)
-ROUTED_STAGE := 5_14_electrical
+ROUTED_STAGE := 5_13_reset
 else
 ROUTED_STAGE := 5_5_uskew
 endif
@@ -241,15 +241,30 @@ $(LAYOUT_RESULTS)/5_6_electrical.odb: $(LAYOUT_RESULTS)/5_5_skew.odb $(TIMING_DI
 	    ECO_SPEF_SLOW=$(abspath $(TIMING_DIR)/5_5_skew_slow.spef) ECO_SPEF_FAST=$(abspath $(TIMING_DIR)/5_5_skew_fast.spef)
 	test -s $@
 
+# The scheduler's reset synchronizer was placed at the east edge, 1.9 mm from
+# its scan bypass mux, and the repeaters between them took 3.9 ns, so that the
+# recovery checks at the scheduler's registers missed by up to 0.66 ns. Its
+# two flops go beside the mux, and the repeater chain between them is taken
+# out (5_6_reset, tools/relocate.tcl).
+$(LAYOUT_RESULTS)/5_6_reset.odb: $(LAYOUT_RESULTS)/5_6_electrical.odb $(ECO_RULES) $(FLOW_SDC) $(FLOW_CONFIGS) \
+		tools/relocate.tcl
+	rm -f $@
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath tools/relocate.tcl) RUN_LOG_NAME_STEM=5_6_reset \
+	    RELOCATE_INPUT=5_6_electrical.odb RELOCATE_OUTPUT=5_6_reset.odb RELOCATE_SDC=$(abspath $(FLOW_SDC)) \
+	    RELOCATE_REGISTERS='u_scheduler_reset.stage??_DFF_PN0_' RELOCATE_EAST_OF=1800 RELOCATE_LEAF_FANOUT=6 RELOCATE_TREE_FANOUT=8 \
+	    RELOCATE_INVERTER=sg13g2_inv_4 RELOCATE_TREE_PINS='RESET_B SCE' \
+	    RELOCATE_RULES=$(abspath $(ECO_RULES)) RELOCATE_SETUP_MARGIN=0.1
+	test -s $@
+
 # A second round, since the first one's reroute can lengthen a neighbouring
 # net in the same corner (d28: an inverter left with 0.36 pF and a 2.27 ns edge)
-$(LAYOUT_RESULTS)/5_7_electrical.odb: $(LAYOUT_RESULTS)/5_6_electrical.odb $(TIMING_DIR)/5_6_electrical_slow.spef \
-		$(TIMING_DIR)/5_6_electrical_fast.spef $(FLOW_SDC) $(FLOW_CONFIGS) flow/eco_electrical.tcl
+$(LAYOUT_RESULTS)/5_7_electrical.odb: $(LAYOUT_RESULTS)/5_6_reset.odb $(TIMING_DIR)/5_6_reset_slow.spef \
+		$(TIMING_DIR)/5_6_reset_fast.spef $(FLOW_SDC) $(FLOW_CONFIGS) flow/eco_electrical.tcl
 	rm -f $@
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/eco_electrical.tcl) RUN_LOG_NAME_STEM=5_7_electrical \
-	    ECO_INPUT=5_6_electrical.odb ECO_OUTPUT=5_7_electrical.odb ECO_SDC=$(abspath $(FLOW_SDC)) ECO_SLEW_MARGIN=10 \
-	    ECO_SPEF_SLOW=$(abspath $(TIMING_DIR)/5_6_electrical_slow.spef) \
-	    ECO_SPEF_FAST=$(abspath $(TIMING_DIR)/5_6_electrical_fast.spef)
+	    ECO_INPUT=5_6_reset.odb ECO_OUTPUT=5_7_electrical.odb ECO_SDC=$(abspath $(FLOW_SDC)) ECO_SLEW_MARGIN=10 \
+	    ECO_SPEF_SLOW=$(abspath $(TIMING_DIR)/5_6_reset_slow.spef) \
+	    ECO_SPEF_FAST=$(abspath $(TIMING_DIR)/5_6_reset_fast.spef)
 	test -s $@
 
 # Later clocks, register by register, where a register's input misses and its
@@ -311,31 +326,18 @@ $(LAYOUT_RESULTS)/5_12_electrical.odb: $(LAYOUT_RESULTS)/5_11_skew.odb $(TIMING_
 	    ECO_SPEF_FAST=$(abspath $(TIMING_DIR)/5_11_skew_fast.spef)
 	test -s $@
 
-# The parser's end count and the logic of its cones east of x = 1,800 um go
-# beside the parser's job logic, where both its input and its output paths
-# had crossed the die from the south-east; the repeaters of those wires go,
-# the registers take clock, reset and scan enable leaves near their new
-# place, and the routed repair buffers what now crosses: the write-back
-# count's four bits, straight from their registers (5_13_relocate). Then a
-# round of slew and capacitance repair on sign-off's parasitics
-# (5_14_electrical).
-$(LAYOUT_RESULTS)/5_13_relocate.odb: $(LAYOUT_RESULTS)/5_12_electrical.odb $(ECO_RULES) $(FLOW_SDC) $(FLOW_CONFIGS) \
+# The key table's reset synchronizer is moved beside its bypass mux as the
+# scheduler's is in 5_6_reset, since the later clocks left its recovery paths
+# 0.67 ns short across the 1 mm between them (5_13_reset).
+$(LAYOUT_RESULTS)/5_13_reset.odb: $(LAYOUT_RESULTS)/5_12_electrical.odb $(ECO_RULES) $(FLOW_SDC) $(FLOW_CONFIGS) \
 		tools/relocate.tcl
 	rm -f $@
-	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath tools/relocate.tcl) RUN_LOG_NAME_STEM=5_13_relocate \
-	    RELOCATE_INPUT=5_12_electrical.odb RELOCATE_OUTPUT=5_13_relocate.odb RELOCATE_SDC=$(abspath $(FLOW_SDC)) \
-	    RELOCATE_REGISTERS='u_parser.ends_sent*' RELOCATE_EAST_OF=1800 RELOCATE_LEAF_FANOUT=6 RELOCATE_TREE_FANOUT=8 \
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath tools/relocate.tcl) RUN_LOG_NAME_STEM=5_13_reset \
+	    RELOCATE_INPUT=5_12_electrical.odb RELOCATE_OUTPUT=5_13_reset.odb RELOCATE_SDC=$(abspath $(FLOW_SDC)) \
+	    RELOCATE_REGISTERS='u_key_table_reset.stage??_DFF_PN0_' RELOCATE_EAST_OF=480 \
+	    RELOCATE_BESIDE=u_key_table_reset.u_bypass RELOCATE_LEAF_FANOUT=6 RELOCATE_TREE_FANOUT=8 \
 	    RELOCATE_INVERTER=sg13g2_inv_4 RELOCATE_TREE_PINS='RESET_B SCE' \
 	    RELOCATE_RULES=$(abspath $(ECO_RULES)) RELOCATE_SETUP_MARGIN=0.1
-	test -s $@
-
-$(LAYOUT_RESULTS)/5_14_electrical.odb: $(LAYOUT_RESULTS)/5_13_relocate.odb $(TIMING_DIR)/5_13_relocate_slow.spef \
-		$(TIMING_DIR)/5_13_relocate_fast.spef $(FLOW_SDC) $(FLOW_CONFIGS) flow/eco_electrical.tcl
-	rm -f $@
-	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/eco_electrical.tcl) RUN_LOG_NAME_STEM=5_14_electrical \
-	    ECO_INPUT=5_13_relocate.odb ECO_OUTPUT=5_14_electrical.odb ECO_SDC=$(abspath $(FLOW_SDC)) ECO_SLEW_MARGIN=10 \
-	    ECO_SPEF_SLOW=$(abspath $(TIMING_DIR)/5_13_relocate_slow.spef) \
-	    ECO_SPEF_FAST=$(abspath $(TIMING_DIR)/5_13_relocate_fast.spef)
 	test -s $@
 
 $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/$(ROUTED_STAGE).odb

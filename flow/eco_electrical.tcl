@@ -100,7 +100,7 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/[file rootname $::env(ECO_O
 # the antenna rules again.
 detailed_route {*}$route_args
 set calls 1
-while { ([detailed_route_num_drvs] > 0 || [check_antennas]) && $calls < 4 } {
+while { ([detailed_route_num_drvs] > 0 || [check_antennas]) && $calls < 8 } {
     repair_antennas
     detailed_route {*}$route_args
     incr calls
