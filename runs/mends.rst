@@ -190,16 +190,68 @@ and +0.0969 ns of hold, as s26 did. Of the base's layout stages, the ECO
 (5_4_eco) read +0.043 ns on its own extraction and useful skew (5_5_uskew)
 took it to the figures above.
 
+Release bars on the base (s27)
+------------------------------
+
+s27 ran every check on r26 with ``--release`` at 31d0f25: SIGNOFF PASS,
+30 passed (frozen, rebuilt, levels and faults not applicable), crossings
+7 of 7 and record 18 of 18 among them, 66 minutes at ``-j 6`` beside the DES
+layout. Its figures equal s26's. s28 ran only design, bench, coverage and
+mutants at 0b7ddbf, whose quarantine case meets a stale abort at
+descriptors 0, 10 and 15: the command's mutant 98 sits in descriptor 10's
+copy of the unrolled loop and is now caught (control 18 of 20, all 26 of 30).
+
 The DES revision
 ----------------
 
 d43's global route closed through both repairs. Its detailed routing took
-111 minutes, against 27 to 31 for every earlier DES layout, and ended with
-13 violations still open; the ECO stage after it read -0.04 ns of setup on
-its own extraction, and the useful skew stage was running when this state
-was committed. The run was stopped there, so the DES revision with the mends
-has no finished layout and no sign-off run. Its source checks (lock, design, bench,
-coverage, mutants), its floorplan check at global routing (63.38%, within a
-point of 64%, with the frozen outline, pins and SRAM placement), the proof
-of its netlist with the clock tree against its RTL, its early check and its
-four-state reset check pass.
+111 minutes and left 13 violations, which the ECO's reroute closed. On
+sign-off's extraction the layout then missed by 0.66 ns on recovery checks
+from the scheduler's reset synchronizer, whose flops stood at the east edge
+1.9 mm from their bypass mux behind 3.9 ns of repeaters. 5_7_electrical
+also failed once with 53 router violations after four calls in the corner
+west of bank 1.
+
+d44 is d43's route with these stages (3bd7d22): 5_6_reset moves the
+scheduler's synchronizer beside its mux and removes the chain, the
+electrical repair calls the router up to eight times, and 5_13_reset does
+the same for the key table's synchronizer, whose clock the later clocks had
+delayed by two cells (-0.67 ns at 5_12_electrical). The relocation of the
+parser's end count (5_13_relocate, last run at 31d0f25) is left out, since
+on d44's placement it took those paths from -0.01 to -4.47 ns and the routed
+repair could not buffer them. A sizing stage on sign-off's parasitics was
+tried after 5_13_reset: it changed no cell and left four open nets, so it
+is not in the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage of d44
+     - setup WNS, slow (ns)
+     - TNS (ns)
+     - worst group
+   * - 5_6_electrical
+     - -0.663
+     - -16.61
+     - scheduler reset recovery
+   * - 5_9_eco
+     - -0.244
+     - -1.04
+     - lane ready into the next lane's clock gates
+   * - 5_12_electrical
+     - -0.669
+     - -64.72
+     - key table reset recovery
+   * - 6_final (after 5_13_reset)
+     - -0.2445
+     - -1.05
+     - lane ready into the next lane's clock gates
+
+The figures are the flow's final timing script on flow/extract.tcl's SPEF.
+6_final reads +0.0995 ns of hold (fast), +1.018 ns of setup in ``shift``,
+and no router violation. The ten paths left are a lane's ready register into
+the clock gates of the next lane (-0.24 to -0.02 ns), which the routed repair
+reads as met on its own extraction, the parser's end count (-0.010 ns) and
+the scheduler's last-lane register (-0.001 ns). No sign-off run was made of
+d44, and its own checks (equivalence, scan shift, floorplan, views) were not
+run on it.
