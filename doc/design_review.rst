@@ -54,8 +54,9 @@ First review of the plan
        PDUs queued behind one bad PDU.
      - serious
      - A full quarantine never stalls ingress: an arriving PDU that does not fit is dropped with ``OVERFLOW``. A
-       timeout drops only PDUs whose key is still invalid. While a replay runs, the next segment of its flow waits at
-       the parser with every flow behind it, and ``ing_ready`` is held low once the FIFO is full.
+       timeout drops only PDUs whose key is still invalid or that are still arriving. While a replay runs, the next
+       segment of its flow waits at the parser with every flow behind it, and ``ing_ready`` is held low once the FIFO
+       is full.
      - messages model; quarantine run: overflow with an ACTKEY behind, timeout with valid PDUs behind. Result: both
        pass
    * - R6
