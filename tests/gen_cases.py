@@ -1681,6 +1681,49 @@ def resets_ingress():
     behind.segment()
     case.actkey(said, 7)
     case.drain()
+
+    # An ingress reset whose request reaches the FIFO in the cycle in which the parser takes
+    # a segment's start leaves the header in the FIFO, which shows it again as the cut burst.
+    # A 40-beat burst of another flow comes between the two segments, so the cut burst owes
+    # one TRUNCATED. Behind a discarded burst the parser keeps the frame's context and key and
+    # takes the start about two core cycles after the header. Behind a PDU it reads the
+    # context and asks for the key again, which takes some ten cycles.
+    resumed = case.flow(0x028, said)
+    case.drain()
+
+    # bursts between the two segments
+    def discarded_burst():
+        case.burst(model.segment_header(second.sequence, second.sid, None, good_hcs=False)
+                   + case.rng.randbytes(8 * 39), second.channel, second.index)
+
+    def same_said_pdu():
+        case.add(second, 300, 7)
+        second.segment()
+
+    def other_said_residual():
+        case.add(other, 305, 0)
+        other.segment()
+
+    # Each point is timed from the edge that takes the header
+    kept = [(discarded_burst, beats, 4.0 + 1.0 * step) for beats in (1, 2, 3) for step in range(27)]
+    read = [(same_said_pdu, beats, 70.0 + 1.5 * step) for beats in (2, 5) for step in range(21)]
+    uncached = [(other_said_residual, beats, 70.0 + 1.5 * step) for beats in (2, 5, 8) for step in range(21)]
+    case.marker("segment header cut by the reset after the FIFO has stopped the parser's pop")
+    for between, beats, header_ns in kept + read + uncached:
+        offset_ns = round(header_ns - (beats - 1) * 9.765, 1)
+        if offset_ns < 0.5:
+            continue
+        case.add(resumed, 1545, 7)
+        resumed.segment(payload_cut(0, 142))
+        case.drain()
+        between()
+        case.drain()
+        resumed.segment(8 * (beats - 1), cut=True)
+        case.reset_at("ing_rst_n", offset_ns)
+        resumed.lose(resumed.pending, segments=0)
+        case.add(resumed, 60, 7)
+        resumed.segment()
+        case.drain()
     return case
 
 
