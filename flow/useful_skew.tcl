@@ -6,7 +6,8 @@
 # the smallest cell that covers what its inputs miss (less USKEW_MARGIN), or
 # else the largest that the slack at its outputs leaves. The timing is then
 # updated and the choice made again, so that chains of registers take their
-# delay in steps. Hold is then repaired with the shift paths included, and
+# delay in steps. A clock gate whose enable misses can be treated the same
+# way (USKEW_GATES=1). Hold is then repaired with the shift paths included, and
 # only the changed nets are routed again.
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -81,10 +82,53 @@ proc choose_cell {need room} {
     return $fit
 }
 
-# Registers only: a clock gate's delay would move its whole domain, and an
-# SRAM's clock pin stands where the routes are crowded
+# Registers, and with USKEW_GATES=1 clock gates too. A gate's delay moves
+# every register below it, so a gate is judged by the worst slack at those
+# registers' outputs. An SRAM's clock pin stands where the routes are crowded.
+set gates [expr {[info exists ::env(USKEW_GATES)] && $::env(USKEW_GATES)}]
+
+proc is_gate {inst} {
+    return [string match *lgcp* [[$inst getMaster] getName]]
+}
+
 proc movable {inst} {
+    if {$::gates && [is_gate $inst]} {
+        return 1
+    }
     return [string match *dfrbp* [[$inst getMaster] getName]]
+}
+
+# Registers below a clock net, through the tree's buffers and inverters
+proc clock_sinks {net} {
+    set found {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {[string match *buf* $master] || [string match *inv* $master] || [string match *dly* $master]} {
+            foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                lappend found {*}[clock_sinks [get_nets -of_objects $output]]
+            }
+        } else {
+            lappend found $cell
+        }
+    }
+    return $found
+}
+
+proc output_slack {cell inst} {
+    if {![is_gate $inst]} {
+        return [pin_slack $cell output]
+    }
+    set worst ""
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        foreach register [clock_sinks [get_nets -of_objects $output]] {
+            set slack [pin_slack $register output]
+            if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
 }
 
 proc clock_pin {cell} {
@@ -125,7 +169,7 @@ proc fanout_moves {cell need} {
             continue
         }
         set clock [clock_pin $end]
-        set out_slack [pin_slack $end output]
+        set out_slack [output_slack $end $inst]
         if {$clock eq "" || $out_slack eq ""} {
             continue
         }
@@ -160,7 +204,7 @@ for {set pass 1} {$pass <= $::env(USKEW_PASSES)} {incr pass} {
             continue
         }
         set in_slack [pin_slack $cell input]
-        set out_slack [pin_slack $cell output]
+        set out_slack [output_slack $cell $inst]
         if {$in_slack eq "" || $out_slack eq ""} {
             continue
         }
