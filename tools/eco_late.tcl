@@ -19,8 +19,13 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 remove_fillers
 
-# Extraction as in 5_4_eco, with the slow corner's capacitance
+# Extraction as in 5_4_eco, with the slow corner's capacitance. The repair
+# weighs a step's area against its gain in slack; ECO_AREA_PER_PERIOD, where
+# given, is the percent of area that a percent of the period is worth.
 set_extraction_rules_file $::env(ECO_RULES)
+if {[info exists ::env(ECO_AREA_PER_PERIOD)]} {
+    set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
+}
 repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin 0.1 -all_gains \
     -extract_args {-lef_res}
 

@@ -15,6 +15,10 @@ EQUIV_REMOVED_PORTS := scan_out
 EQUIV_LAYOUT_STAGES := 3_place 4_cts 5_route 6_final
 EQUIV_DEF ?= $(or $(lastword $(wildcard $(foreach stage,$(EQUIV_LAYOUT_STAGES),$(LAYOUT_RESULTS)/$(stage).def))),$(LAYOUT_RESULTS)/5_route.def)
 
+# The netlist that the layout is proved against: the synthesized one, or for
+# a DES layout before its netlist ECO the layout's own (LAYOUT_NETLIST)
+EQUIV_GOLDEN ?= $(SYNTH_NETLIST)
+
 EQUIV_LIBERTY = $(realpath $(KIT_SLOW_LIBS))
 EQUIV_REFERENCE_OPTIONS = --top $(DESIGN_TOP) $(addprefix --lib ,$(KIT_SLOW_LIBS)) \
 	$(addprefix -I ,$(DESIGN_INCLUDES)) $(addprefix -D ,$(DESIGN_DEFINES))
@@ -101,7 +105,7 @@ $(EQUIV_DIR)/layout/in/netlist.v: $(EQUIV_DEF) tools/equiv/netlist.tcl
 	$(EQUIV_NETLIST_FROM) EQUIV_DEF=$< $(LAYPNR) -no_init -exit tools/equiv/netlist.tcl \
 	    > $(EQUIV_DIR)/layout/netlist.log 2>&1 || { tail -n 20 $(EQUIV_DIR)/layout/netlist.log; exit 1; }
 
-$(EQUIV_DIR)/layout/in/synth.v: $(SYNTH_NETLIST) tools/equiv/netlist.tcl
+$(EQUIV_DIR)/layout/in/synth.v: $(EQUIV_GOLDEN) tools/equiv/netlist.tcl
 	mkdir -p $(dir $@)
 	$(EQUIV_NETLIST_FROM) EQUIV_VERILOG=$< $(LAYPNR) -no_init -exit tools/equiv/netlist.tcl \
 	    > $(EQUIV_DIR)/layout/synth.log 2>&1 || { tail -n 20 $(EQUIV_DIR)/layout/synth.log; exit 1; }

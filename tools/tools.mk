@@ -6,11 +6,13 @@ LAYPNR ?= $(shell command -v laypnr)
 # Synthesis
 SYNTH_EFFORT ?= medium
 
-$(SYNTH_NETLIST): $(DESIGN_MK) $(DESIGN_FILES) $(FLOW_SDC) tools/synth.tcl
-	mkdir -p $(SYNTH_DIR)
+# One synthesis of the files $(1) into the netlist $(2), with its log and
+# reports beside it
+define synthesize
+	mkdir -p $(dir $(2))
 	env SYNTH_THREADS=$(THREADS) \
 	    SYNTH_TOP='$(DESIGN_TOP)' \
-	    SYNTH_FILES='$(DESIGN_FILES)' \
+	    SYNTH_FILES='$(1)' \
 	    SYNTH_INCLUDES='$(DESIGN_INCLUDES)' \
 	    SYNTH_DEFINES='$(DESIGN_DEFINES)' \
 	    SYNTH_SDC='$(FLOW_SDC)' \
@@ -20,11 +22,21 @@ $(SYNTH_NETLIST): $(DESIGN_MK) $(DESIGN_FILES) $(FLOW_SDC) tools/synth.tcl
 	    SYNTH_DONT_USE='$(KIT_DONT_USE)' \
 	    SYNTH_EFFORT='$(SYNTH_EFFORT)' \
 	    SYNTH_KEEP_MODULES='$(SYNTH_KEEP_MODULES)' \
-	    SYNTH_REPORTS='$(SYNTH_DIR)' \
-	    SYNTH_NETLIST='$@' \
-	    $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
-	    || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log || true
+	    SYNTH_REPORTS='$(dir $(2))' \
+	    SYNTH_NETLIST='$(2)' \
+	    $(GATESYN) tools/synth.tcl > $(dir $(2))synth.log 2>&1 \
+	    || { tail -n 30 $(dir $(2))synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]|PROOF-001' $(dir $(2))synth.log || true
+endef
+
+$(SYNTH_NETLIST): $(DESIGN_MK) $(DESIGN_FILES) $(FLOW_SDC) tools/synth.tcl
+	$(call synthesize,$(DESIGN_FILES),$@)
+
+# The netlist that the layout starts from, where it is not the design's own
+ifneq ($(LAYOUT_NETLIST),$(SYNTH_NETLIST))
+$(LAYOUT_NETLIST): $(DESIGN_MK) $(LAYOUT_DESIGN_FILES) $(FLOW_SDC) tools/synth.tcl
+	$(call synthesize,$(LAYOUT_DESIGN_FILES),$@)
+endif
 
 # Cells by unit: the same synthesis with every unit kept as a module of its
 # own, for the size breakdown only. Optimization across the units' borders
@@ -65,14 +77,14 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(LAYPNR) \
 	NUM_CORES=$(THREADS) \
 	DESIGN_MK=$(abspath $(DESIGN_MK)) \
-	SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
+	SYNTH_NETLIST=$(abspath $(LAYOUT_NETLIST)) \
 	FLOW_SDC_FILE=$(abspath $(LAYOUT_RESULTS)/1_2_yosys.sdc) \
 	FLOW_DIR=$(abspath flow) \
 	-o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 # A copy keeps its old time where the content is the same, so that an
 # unchanged netlist starts no layout stage again.
-$(LAYOUT_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
 	mkdir -p $(LAYOUT_RESULTS)
 	cmp -s $< $@ || cp $< $@
 
