@@ -110,6 +110,33 @@ SIGNOFF_SDC_DIR := /opt/signoff
 # Synthesis
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
+
+# The DES layout is placed and routed from its sources before the parser's
+# segment-start mend, which eco/des/layout/ holds as patches, and takes the
+# mended netlist by an ECO on its routed database (5_14_mend). Its layout
+# sources are the DES sources with those patches taken back.
+ifeq ($(REVISION),des)
+DES_LAYOUT_PATCHES := $(sort $(wildcard eco/des/layout/*.patch))
+DES_LAYOUT_SOURCES := $(DES_DIR)/layout_src
+DES_LAYOUT_STAMP := $(DES_DIR)/layout.stamp
+LAYOUT_DESIGN_FILES := $(patsubst $(DES_SOURCES)/%,$(DES_LAYOUT_SOURCES)/%,$(DESIGN_FILES))
+LAYOUT_NETLIST := $(BUILD)/synth_layout/$(DESIGN_TOP).v
+
+$(DES_LAYOUT_STAMP): $(DES_STAMP) $(DES_LAYOUT_PATCHES)
+	rm -rf $(DES_DIR)/layout_new
+	mkdir -p $(DES_LAYOUT_SOURCES)
+	cp -r $(DES_SOURCES) $(DES_DIR)/layout_new
+	for patch in $(DES_LAYOUT_PATCHES); do \
+	    patch -p1 -s -R -d $(DES_DIR)/layout_new < $$patch || { echo "$$patch does not come out"; exit 1; }; \
+	done
+	rsync -rc --delete $(DES_DIR)/layout_new/ $(DES_LAYOUT_SOURCES)/
+	rm -rf $(DES_DIR)/layout_new
+	touch $@
+
+$(DES_LAYOUT_SOURCES)/%: $(DES_LAYOUT_STAMP) ;
+else
+LAYOUT_NETLIST := $(SYNTH_NETLIST)
+endif
 SYNTH_KEEP_MODULES := sailor_lane
 
 # Layout
@@ -219,7 +246,7 @@ $(LAYOUT_RESULTS)/5_5_uskew.odb: $(LAYOUT_RESULTS)/5_4_eco.odb $(TIMING_DIR)/5_4
 # reroute detour nets whose drivers it had sized (5_6_electrical,
 # runs/des.rst). The base takes only the useful skew stage above.
 ifeq ($(REVISION),des)
-ROUTED_STAGE := 5_13_reset
+ROUTED_STAGE := 5_16_electrical
 else
 ROUTED_STAGE := 5_5_uskew
 endif
@@ -338,6 +365,49 @@ $(LAYOUT_RESULTS)/5_13_reset.odb: $(LAYOUT_RESULTS)/5_12_electrical.odb $(ECO_RU
 	    RELOCATE_BESIDE=u_key_table_reset.u_bypass RELOCATE_LEAF_FANOUT=6 RELOCATE_TREE_FANOUT=8 \
 	    RELOCATE_INVERTER=sg13g2_inv_4 RELOCATE_TREE_PINS='RESET_B SCE' \
 	    RELOCATE_RULES=$(abspath $(ECO_RULES)) RELOCATE_SETUP_MARGIN=0.1
+	test -s $@
+
+# The mended netlist goes into the routed layout (5_14_mend): first with the
+# layout's scan flops and chains, so that only the mend's cells change, then
+# by the layout tool's netlist ECO, which keeps every cell and wire that still
+# serves. The mend's gates lengthen the segment-start paths from the lanes'
+# ready registers into the parser's job (-1.45 ns after the ECO on d44), so
+# the routed repair follows at a price of area that lets it go further
+# (5_15_eco), then a buffer for each small driver left with a long wire on a
+# late path (5_16_electrical). Later clocks for registers and clock gates
+# after that (USKEW_GATES=1) made the parser's paths worse once routed, so
+# they are not in the flow (runs/start_pop.rst).
+$(LAYOUT_RESULTS)/mend_netlist.odb: $(LAYOUT_RESULTS)/3_place.odb $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_CONFIGS) \
+		flow/scan_netlist.tcl flow/scan_replace.tcl
+	rm -f $@
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/scan_netlist.tcl) RUN_LOG_NAME_STEM=mend_netlist \
+	    SCAN_NETLIST_VERILOG=$(abspath $(SYNTH_NETLIST)) SCAN_NETLIST_CHAINS=$(abspath $(LAYOUT_RESULTS)/scan_chains.txt) \
+	    SCAN_NETLIST_OUTPUT=$(abspath $@)
+	test -s $@
+
+$(LAYOUT_RESULTS)/5_14_mend.odb: $(LAYOUT_RESULTS)/5_13_reset.odb $(LAYOUT_RESULTS)/mend_netlist.odb $(ECO_RULES) \
+		$(FLOW_SDC) $(FLOW_CONFIGS) tools/mend_layout.tcl
+	rm -f $@
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath tools/mend_layout.tcl) RUN_LOG_NAME_STEM=5_14_mend \
+	    MEND_INPUT=5_13_reset.odb MEND_OUTPUT=5_14_mend.odb MEND_SDC=$(abspath $(FLOW_SDC)) \
+	    MEND_RULES=$(abspath $(ECO_RULES)) MEND_NETLIST=$(abspath $(LAYOUT_RESULTS)/mend_netlist.odb)
+	test -s $@
+
+$(LAYOUT_RESULTS)/5_15_eco.odb: $(LAYOUT_RESULTS)/5_14_mend.odb $(ECO_RULES) $(FLOW_SDC) $(FLOW_CONFIGS) tools/eco_late.tcl
+	rm -f $@
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath tools/eco_late.tcl) RUN_LOG_NAME_STEM=5_15_eco \
+	    ECO_INPUT=5_14_mend.odb ECO_OUTPUT=5_15_eco.odb ECO_SDC=$(abspath $(FLOW_SDC)) \
+	    ECO_RULES=$(abspath $(ECO_RULES)) ECO_SETUP_MARGIN=0.2 ECO_AREA_PER_PERIOD=50
+	test -s $@
+
+$(LAYOUT_RESULTS)/5_16_electrical.odb: $(LAYOUT_RESULTS)/5_15_eco.odb $(TIMING_DIR)/5_15_eco_slow.spef \
+		$(TIMING_DIR)/5_15_eco_fast.spef $(FLOW_SDC) $(FLOW_CONFIGS) flow/eco_electrical.tcl
+	rm -f $@
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/eco_electrical.tcl) RUN_LOG_NAME_STEM=5_16_electrical \
+	    ECO_INPUT=5_15_eco.odb ECO_OUTPUT=5_16_electrical.odb ECO_SDC=$(abspath $(FLOW_SDC)) ECO_SLEW_MARGIN=10 \
+	    ECO_PATH_SLEW=0.8 ECO_PATH_BUFFER=sg13g2_buf_8 \
+	    ECO_SPEF_SLOW=$(abspath $(TIMING_DIR)/5_15_eco_slow.spef) \
+	    ECO_SPEF_FAST=$(abspath $(TIMING_DIR)/5_15_eco_fast.spef)
 	test -s $@
 
 $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/$(ROUTED_STAGE).odb

@@ -45,15 +45,17 @@ ci-check-base ci-check-des: ci-check-%:
 # them in detailed routing, and about 70 in the ECO and the seven stages after
 # it, each with an extraction and a reroute. That is over three times CI's
 # aim, so CI takes its layout through the clock tree and global routing only:
-# the early check on its placement, equivalence of the netlist with the
-# clock tree against the RTL, the floorplan check against the base's outline,
+# the early check on its placement, equivalence of the mended RTL with its
+# synthesis and of the layout's own netlist (before the parser's mend, which
+# the routed layout takes by its netlist ECO) with the netlist with the clock
+# tree, the floorplan check against the base's outline,
 # pins and SRAM placement, and the four-state reset check. Its routed layout
 # is checked by make signoff. The base goes through detailed routing, the ECO and the routed
 # layout's checks.
 ifeq ($(REVISION),des)
 CI_FLOW_TARGET := grt
 CI_LAYOUT_DEF := $(LAYOUT_RESULTS)/5_1_grt.def
-CI_EQUIVALENCE_TARGET := equiv EQUIV_DEF=$(LAYOUT_RESULTS)/4_cts.def
+CI_EQUIVALENCE_TARGET := equiv EQUIV_DEF=$(LAYOUT_RESULTS)/4_cts.def EQUIV_GOLDEN=$(LAYOUT_NETLIST)
 CI_REVISION_CHECKS := ci-equivalence ci-early ci-floorplan ci-xcheck
 else
 CI_FLOW_TARGET := flow

@@ -44,10 +44,37 @@ proc changed_cells { } {
     return $changed
 }
 
+global_route -start_incremental
+
+# With ECO_PATH_SLEW, a driver on a path that misses setup whose edge is
+# slower than that many ns gets a buffer (ECO_PATH_BUFFER) on its net. Such a
+# driver is a small gate left with a long wire, whose own delay and whose
+# load's delay the repair below leaves as long as the edge is within its
+# limit.
+if {[info exists ::env(ECO_PATH_SLEW)]} {
+    with_output_to_variable report {
+        report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0 \
+            -fields {slew cap fanout} -digits 3
+    }
+    set slow_nets {}
+    foreach line [split $report "\n"] {
+        if {[regexp {^\s+[0-9]+\s+[0-9.]+\s+([0-9.]+)\s+[0-9.]+\s+[0-9.]+\s+[\^v]\s+(\S+)\s+\(} $line -> slew pin]
+                && $slew > $::env(ECO_PATH_SLEW)} {
+            set net [get_nets -of_objects [get_pins $pin]]
+            dict set slow_nets [get_full_name $net] $net
+        }
+    }
+    set count 0
+    dict for {name net} $slow_nets {
+        insert_buffer -buffer_cell $::env(ECO_PATH_BUFFER) -net $net -buffer_name path_buffer -net_name path_net
+        incr count
+    }
+    puts "electrical repair: $count slow nets on late paths buffered"
+}
+
 # The SRAMs' read data pins stay over the capacitance limit, whose Liberty
 # figure is in the wrong unit, and repair leaves them alone. A layout whose
 # repair changes no cell is written as it came.
-global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 set output $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
 if { [llength [changed_cells]] == 0 } {
