@@ -583,8 +583,10 @@ test that failed before: a held PDU whose flow stopped in its middle never timed
 arriving, an ingress reset inside a pushing edge could split the FIFO's write index, an ingress reset gave no
 ``TRUNCATED`` to a burst cut at the pins that the parser had not reached and dropped the rest of a beat in use, the
 segment right behind the one that completed a replayable PDU was not held, an AES PDU with no full block missed the
-latency target, and a close after the end of a frame's header burst carried the frame's full fields in the base. The
-DES revision also shortens the
+latency target, a close after the end of a frame's header burst carried the frame's full fields in the base, and
+a segment start that an ingress reset met in the FIFO was taken without its header, so that the cut burst got two
+``TRUNCATED`` words. The DES layout takes the last of these mends by a netlist ECO on its routed database, from
+sources that the patch of ``eco/des/layout`` takes back. The DES revision also shortens the
 parser's paths from the FIFO head and its fill count, which its block size had lengthened, by keeping each phase's
 block size and field room in registers.
 

@@ -71,6 +71,10 @@ the layout runs; ``signoff.csv`` holds the figures of the last whole one, as
      - r24 to r26, d33 to d43, s24 to s26
      - the layouts of the RTL mended for release 1.2's port faults: the FIFO's second read port out of the crowded
        west column, the DES revision's Metal2 and Metal4 derating for the passage down to egress
+   * - ``start_pop.rst``
+     - r27, d45, d46, s29, s30
+     - the base laid out again with the segment-start mend and signed off; the DES revision's new placement did not
+       route, so d44's routed layout takes the mended netlist by a netlist ECO, and misses setup by 0.31 ns
    * - ``release.rst``
      - s12, s14, s17, s18, s20 to s23
      - the base's release runs: SIGNOFF PASS with nothing open; release 1.0, one ``make release`` from a clean
@@ -80,7 +84,7 @@ the layout runs; ``signoff.csv`` holds the figures of the last whole one, as
 Pictures: ``r0_congestion.png`` (``channels.rst``) and ``r9_congestion.png``
 map the router's crowded gcell edges before and after; ``r9_placement.png``
 shows the placement of r9 by unit (``route.rst``), ``layout.png`` that
-of r26, the base's result, which the top-level README shows, and
+of r27, the base's result, which the top-level README shows, and
 ``des_layout.png`` that of d32, the DES revision's layout (``des.rst``).
 
 Figures
@@ -604,6 +608,15 @@ whose synthesis gives the same netlist.
      - 0 / \-
      - 0
      - 2.573, 59.25% by the floorplan check
+   * - r27
+     - ``base`` at e115720, the parser's segment start waiting for ``head_valid`` (``start_pop.rst``)
+     - final, sign-off (s29)
+     - \+0.052 (sign-off's extraction)
+     - 0.000
+     - \+0.099
+     - 0 / \-
+     - 0
+     - 2.581, 59.44% by the floorplan check
    * - d1
      - first DES RTL, lanes at 72% (``des.rst``)
      - detailed route, stopped at 0 violations
@@ -948,6 +961,42 @@ whose synthesis gives the same netlist.
      - 0 / \-
      - \-
      - \-
+   * - d43
+     - Metal2 0.60 and Metal4 0.10, the settings of ``eco/des/config.mk`` (``mends.rst``)
+     - detailed route, 13 violations left, which the ECO's reroute closed; taken on as d44
+     - \-
+     - \-
+     - \-
+     - 0 / \-
+     - 13
+     - \-, 63.38% at global route by the floorplan check
+   * - d44
+     - d43's route with the reset synchronizers beside their bypass muxes, at 3bd7d22 (``mends.rst``)
+     - final
+     - -0.2445 (sign-off's extraction)
+     - -1.05
+     - \+0.0995
+     - 0 / \-
+     - 0
+     - \-
+   * - d45
+     - at e115720, the whole flow from synthesis (``start_pop.rst``)
+     - global route (failed)
+     - \-
+     - \-
+     - \-
+     - 10 / \-
+     - \-
+     - \-
+   * - d46
+     - d44's route with the mended netlist by a netlist ECO, at bf789e3 (``start_pop.rst``)
+     - final
+     - -0.3101 (sign-off's extraction)
+     - -3.47
+     - \+0.0995
+     - 0 / \-
+     - 0
+     - 2.769, 63.77% by the floorplan check
 
 Sign-off runs
 -------------
@@ -1137,3 +1186,29 @@ fast one for hold.
      - \+0.097
      - SIGNOFF PASS, 29 checks passed and record not applicable (``--record``); figures written to ``signoff.csv``;
        52 minutes at ``-j 6``, beside the DES layout (``mends.rst``)
+   * - s27
+     - r26
+     - all, release bars
+     - \+0.051
+     - \+0.097
+     - SIGNOFF PASS, 30 checks, nothing open, figures equal to s26's (``mends.rst``)
+   * - s28
+     - the sources at 0b7ddbf
+     - design, bench, coverage, mutants
+     - \-
+     - \-
+     - PASS; the command's mutant 98 caught, control 18 of 20, all 26 of 30 (``mends.rst``)
+   * - s29
+     - r27
+     - all, release bars
+     - \+0.052
+     - \+0.099
+     - SIGNOFF PASS, 30 checks, nothing open, figures within the record's bounds (``start_pop.rst``); about 46
+       minutes at ``-j 6``, alone
+   * - s30
+     - d46
+     - slack, electrical
+     - -0.310
+     - \+0.100
+     - FAIL: setup at the slow corner in ``func``, 36 of 30,690 endpoints, TNS -3.466 ns; electrical 19 of 19
+       (``start_pop.rst``)
