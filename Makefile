@@ -246,7 +246,7 @@ $(LAYOUT_RESULTS)/5_5_uskew.odb: $(LAYOUT_RESULTS)/5_4_eco.odb $(TIMING_DIR)/5_4
 # reroute detour nets whose drivers it had sized (5_6_electrical,
 # runs/des.rst). The base takes only the useful skew stage above.
 ifeq ($(REVISION),des)
-ROUTED_STAGE := 5_16_electrical
+ROUTED_STAGE := 5_17_sizing
 else
 ROUTED_STAGE := 5_5_uskew
 endif
@@ -408,6 +408,21 @@ $(LAYOUT_RESULTS)/5_16_electrical.odb: $(LAYOUT_RESULTS)/5_15_eco.odb $(TIMING_D
 	    ECO_PATH_SLEW=0.8 ECO_PATH_BUFFER=sg13g2_buf_8 \
 	    ECO_SPEF_SLOW=$(abspath $(TIMING_DIR)/5_15_eco_slow.spef) \
 	    ECO_SPEF_FAST=$(abspath $(TIMING_DIR)/5_15_eco_fast.spef)
+	test -s $@
+
+# Gates of the late paths at larger drives, each size timed on sign-off's
+# parasitics and kept where it gains and its row has room within 40 um, so
+# that no wire but those at the resized pins changes (5_17_sizing). On d46 the
+# routed repair had left the parser's slot allocation and the lanes' clock
+# gate enables late by its own extraction's few ps (runs/sizing.rst).
+$(LAYOUT_RESULTS)/5_17_sizing.odb: $(LAYOUT_RESULTS)/5_16_electrical.odb $(TIMING_DIR)/5_16_electrical_slow.spef \
+		$(TIMING_DIR)/5_16_electrical_fast.spef $(FLOW_SDC) $(FLOW_CONFIGS) flow/eco_sizing.tcl
+	rm -f $@
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/eco_sizing.tcl) RUN_LOG_NAME_STEM=5_17_sizing \
+	    SIZING_INPUT=5_16_electrical.odb SIZING_OUTPUT=5_17_sizing.odb SIZING_SDC=$(abspath $(FLOW_SDC)) \
+	    SIZING_MARGIN=0.05 SIZING_PASSES=6 SIZING_HOLD_FLOOR=0.1 SIZING_REACH=40 \
+	    SIZING_SPEF_SLOW=$(abspath $(TIMING_DIR)/5_16_electrical_slow.spef) \
+	    SIZING_SPEF_FAST=$(abspath $(TIMING_DIR)/5_16_electrical_fast.spef)
 	test -s $@
 
 $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/$(ROUTED_STAGE).odb
