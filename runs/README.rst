@@ -75,6 +75,10 @@ the layout runs; ``signoff.csv`` holds the figures of the last whole one, as
      - r27, d45, d46, s29, s30
      - the base laid out again with the segment-start mend and signed off; the DES revision's new placement did not
        route, so d44's routed layout takes the mended netlist by a netlist ECO, and misses setup by 0.31 ns
+   * - ``sizing.rst``
+     - d47, trials a to i on d46, s31
+     - gate sizing on sign-off's parasitics with room in the row (5_17_sizing): the DES revision from -0.310 to
+       -0.190 ns; the end count loop left, which moving the end count on the routed layout did not close
    * - ``release.rst``
      - s12, s14, s17, s18, s20 to s23
      - the base's release runs: SIGNOFF PASS with nothing open; release 1.0, one ``make release`` from a clean
@@ -997,6 +1001,15 @@ whose synthesis gives the same netlist.
      - 0 / \-
      - 0
      - 2.769, 63.77% by the floorplan check
+   * - d47
+     - d46 with 5_17_sizing (``sizing.rst``)
+     - final
+     - -0.1899 (sign-off's extraction)
+     - -1.56
+     - \+0.0995
+     - 0 / \-
+     - 0
+     - 2.770, 63.78% by the floorplan check
 
 Sign-off runs
 -------------
@@ -1212,3 +1225,10 @@ fast one for hold.
      - \+0.100
      - FAIL: setup at the slow corner in ``func``, 36 of 30,690 endpoints, TNS -3.466 ns; electrical 19 of 19
        (``start_pop.rst``)
+   * - s31
+     - d47
+     - slack, electrical
+     - -0.190
+     - \+0.100
+     - OPEN: setup at the slow corner in ``func``, 21 of 30,690 endpoints, TNS -1.555 ns, listed in
+       ``signoff/pending``; electrical 19 of 19 (``sizing.rst``)
