@@ -431,8 +431,7 @@ $(LAYOUT_RESULTS)/5_17_sizing.odb: $(LAYOUT_RESULTS)/5_16_electrical.odb $(TIMIN
 # width and spacing (5_18_rechain). The ready flags of lanes 2 and 3, whose
 # inputs have 0.3 ns to spare, then take their clocks ahead of their leaf
 # buffers (5_19_tap), and the gates of the last late paths are sized again on
-# sign-off's parasitics (5_20_sizing). On d47 these took setup from -0.190 ns
-# to -0.018 ns (d48, runs/rechain.rst).
+# sign-off's parasitics (5_20_sizing, runs/rechain.rst).
 $(LAYOUT_RESULTS)/5_18_rechain.odb: $(LAYOUT_RESULTS)/5_17_sizing.odb $(FLOW_SDC) $(FLOW_CONFIGS) flow/eco_rechain.tcl
 	rm -f $@
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/eco_rechain.tcl) RUN_LOG_NAME_STEM=5_18_rechain \

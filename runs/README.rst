@@ -79,6 +79,13 @@ the layout runs; ``signoff.csv`` holds the figures of the last whole one, as
      - d47, trials a to i on d46, s31
      - gate sizing on sign-off's parasitics with room in the row (5_17_sizing): the DES revision from -0.310 to
        -0.190 ns; the end count loop left, which moving the end count on the routed layout did not close
+   * - ``rechain.rst``
+     - d48 to d51, trials a to i on d47, s32 to s34
+     - the loop's chains laid again on the straight line at twice the width (5_18_rechain), the ready flags of
+       lanes 2 and 3 clocked ahead of their leaf buffers (5_19_tap), sizing (5_20_sizing) and one later clock
+       (5_21_delay): the DES revision from -0.190 to +0.008 ns; the later clock's delay cells of 5_5_skew split for
+       clock slew at the typical corner (5_22_split); SIGNOFF PASS with the release bars on d50 (s33); a clean
+       ``make release`` whose base passed (s34) and whose DES layout was stopped after its detailed route (d51)
    * - ``release.rst``
      - s12, s14, s17, s18, s20 to s23
      - the base's release runs: SIGNOFF PASS with nothing open; release 1.0, one ``make release`` from a clean
@@ -89,7 +96,9 @@ Pictures: ``r0_congestion.png`` (``channels.rst``) and ``r9_congestion.png``
 map the router's crowded gcell edges before and after; ``r9_placement.png``
 shows the placement of r9 by unit (``route.rst``), ``layout.png`` that
 of r27, the base's result, which the top-level README shows, and
-``des_layout.png`` that of d32, the DES revision's layout (``des.rst``).
+``des_layout.png`` that of d50, the DES revision's layout (``rechain.rst``),
+drawn from its final DEF by ``python3 flow/placement_map.py 6_final.def
+des_layout.png 5`` (5 um a pixel).
 
 Figures
 -------
@@ -1010,6 +1019,42 @@ whose synthesis gives the same netlist.
      - 0 / \-
      - 0
      - 2.770, 63.78% by the floorplan check
+   * - d48
+     - d47 with 5_18_rechain, 5_19_tap and 5_20_sizing, at 3479040 (``rechain.rst``)
+     - final
+     - -0.0179 (sign-off's extraction)
+     - -0.018
+     - \+0.0995
+     - 0 / \-
+     - 0
+     - \-
+   * - d49
+     - d48 with 5_21_delay, at 3479040 (``rechain.rst``)
+     - final
+     - \+0.0083 (sign-off's extraction)
+     - 0
+     - \+0.0995
+     - 0 / \-
+     - 0
+     - 2.770, 63.79% by the floorplan check
+   * - d50
+     - d49 with 5_22_split, at b3be617 (``rechain.rst``)
+     - final
+     - \+0.0083 (sign-off's extraction)
+     - 0
+     - \+0.0995
+     - 0 / \-
+     - 0
+     - 2.770, 63.79% by the floorplan check
+   * - d51
+     - d50's whole flow from a clean checkout of b6c1603, by ``make release`` (``rechain.rst``)
+     - detailed route; stopped in the reroute of 5_4_eco
+     - \-
+     - \-
+     - \-
+     - 0 / \-
+     - 13 after detailed routing, as d43
+     - \-
 
 Sign-off runs
 -------------
@@ -1232,3 +1277,26 @@ fast one for hold.
      - \+0.100
      - OPEN: setup at the slow corner in ``func``, 21 of 30,690 endpoints, TNS -1.555 ns, listed in
        ``signoff/pending``; electrical 19 of 19 (``sizing.rst``)
+   * - s32
+     - d49
+     - all, with ``--record``
+     - \+0.008
+     - \+0.100
+     - FAIL on clocks alone: slew at the typical corner, 55 of 14,757 clock pins over 150 ps (167.06 ps), behind
+       nine delay cells of 5_5_skew; 29 checks passed, record not applicable; figures written to ``signoff.csv``;
+       56 minutes at ``-j 6`` (``rechain.rst``)
+   * - s33
+     - d50
+     - all, release bars
+     - \-
+     - \-
+     - SIGNOFF PASS, 31 checks, nothing open, clocks 16 of 16, record 20 of 20 (figures within s32's bounds);
+       about 49 minutes at ``-j 6``, alone; its report was lost with the build folder, so its slack is not quoted
+       (``rechain.rst``)
+   * - s34
+     - r27, rebuilt by ``make release`` from a clean checkout of b6c1603
+     - all, release bars
+     - \+0.052
+     - \+0.099
+     - SIGNOFF PASS, 30 checks, nothing open, figures equal to s29's (``rechain.rst``); 85 minutes at ``-j 6``,
+       beside the DES layout's detailed route
