@@ -1048,7 +1048,7 @@ whose synthesis gives the same netlist.
      - 2.770, 63.79% by the floorplan check
    * - d51
      - d50's whole flow from a clean checkout of b6c1603, by ``make release`` (``rechain.rst``)
-     - detailed route; stopped in the reroute of 5_4_eco
+     - 5_7_electrical; stopped in 5_8_skew
      - \-
      - \-
      - \-

@@ -301,8 +301,10 @@ minutes. Its detailed routing took 206 minutes (3:25:43 by the flow's log, 147%
 CPU) and left 13 violations for the ECO's reroute to close, as d43's did after
 111 minutes in an earlier session; the sha1 of its ``5_2_route.odb`` begins
 ``5a044ca71995f5f24d8f``, and d43's was not kept, so the two databases were not
-compared. The ECO stage (5_4_eco) then ran until its reroute was under way,
-when the run was stopped at the end of the working time. The DES revision's
+compared. The stages after it then ended in turn: 5_4_eco (whose reroute took 70
+minutes), 5_5_skew, 5_6_electrical, 5_6_reset and 5_7_electrical, the last
+at 07:00, and the run was stopped in 5_8_skew at the end of the working
+time. The DES revision's
 checks, views and sign-off run of the clean release were therefore not run,
 and d50's SIGNOFF PASS stays s33's, on the build folder of the earlier
 session.
