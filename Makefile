@@ -550,8 +550,8 @@ model:
 
 # The whole sign-off of both revisions on their routed layouts, with the
 # project's own scripts and the hand-off views. The DES revision's layout takes
-# longest (about 135 minutes), so the base's layout, checks and sign-off run
-# beside it. The DES revision's checks compare its layout with the base's, and
+# longest (more than six hours from a clean checkout), so the base's layout,
+# checks and sign-off run beside it. The DES revision's checks compare its layout with the base's, and
 # a sign-off run of either takes about 31 GB of the machine's 47, so its own
 # checks and sign-off follow once both are done. A release run holds both to
 # the release bars, with nothing left open, and compares its figures with

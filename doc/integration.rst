@@ -8,8 +8,10 @@ hands the plaintext frames to the upstream MAC, each closed by a status word. It
 southwest corner.
 
 The block comes in two revisions with the same ports, outline, pins, SRAM placement and grid. The base decrypts
-AES-128, and the DES revision, the final RTL drop, also decrypts 56-bit DES-CBC. Both are signed off with the RTL
-mended since release 1.2 (README, Targets and results). Every
+AES-128, and the DES revision, the final RTL drop, also decrypts 56-bit DES-CBC. The base is signed off with the RTL
+mended since release 1.2. The DES revision with those mends is not signed off yet, since no rebuild of its layout
+from a clean checkout has reached its sign-off run, and the DES revision signed off from a clean checkout is
+release 1.2's, without the mends (README, Targets and results). Every
 make target takes ``REVISION=base`` (the default) or ``REVISION=des``, and ``make views`` writes the hand-off views of that revision's routed layout into ``build/views/base`` or ``build/views/des``. The
 folder is named after ``FLOW_VARIANT``, which defaults to the revision name.
 
