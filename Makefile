@@ -9,6 +9,14 @@
 # FLOW_VARIANT names the build folder under build/flow/. The tool commands
 # come from tools/tools.mk.
 
+# A fresh checkout stamps every file with its own time. Files whose content
+# the build folder has seen before take back their recorded time, so that
+# stages are redone only when the content of their inputs changes.
+SOURCE_TIMES_ERROR := $(shell python3 flow/source_times.py build/source_times.txt 2>&1 || echo failed)
+ifneq ($(SOURCE_TIMES_ERROR),)
+$(error source times: $(SOURCE_TIMES_ERROR))
+endif
+
 # REVISION selects the base or the DES revision, whose sources are the frozen
 # ones with the patch series of eco/des applied to a copy under build/des.
 REVISION ?= base
