@@ -80,12 +80,13 @@ the layout runs; ``signoff.csv`` holds the figures of the last whole one, as
      - gate sizing on sign-off's parasitics with room in the row (5_17_sizing): the DES revision from -0.310 to
        -0.190 ns; the end count loop left, which moving the end count on the routed layout did not close
    * - ``rechain.rst``
-     - d48 to d51, trials a to i on d47, s32 to s34
+     - d48 to d52, trials a to i on d47, s32 to s34
      - the loop's chains laid again on the straight line at twice the width (5_18_rechain), the ready flags of
        lanes 2 and 3 clocked ahead of their leaf buffers (5_19_tap), sizing (5_20_sizing) and one later clock
        (5_21_delay): the DES revision from -0.190 to +0.008 ns; the later clock's delay cells of 5_5_skew split for
        clock slew at the typical corner (5_22_split); SIGNOFF PASS with the release bars on d50 (s33); a clean
-       ``make release`` whose base passed (s34) and whose DES layout was stopped after its detailed route (d51)
+       ``make release`` whose base passed (s34) and whose DES layout was stopped after its detailed route (d51), and
+       a second clean DES rebuild that repeats it and stopped at the same place (d52)
    * - ``release.rst``
      - s12, s14, s17, s18, s20 to s23
      - the base's release runs: SIGNOFF PASS with nothing open; release 1.0, one ``make release`` from a clean
@@ -1054,6 +1055,15 @@ whose synthesis gives the same netlist.
      - \-
      - 0 / \-
      - 13 after detailed routing, as d43
+     - \-
+   * - d52
+     - d50's whole flow from a clean checkout of f3ceb58, by ``make flow REVISION=des`` (``rechain.rst``)
+     - 5_5_skew; stopped in 5_6_electrical
+     - \-
+     - \-
+     - \-
+     - 0 / \-
+     - 13 after detailed routing, as d51, whose route database it repeats
      - \-
 
 Sign-off runs

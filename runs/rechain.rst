@@ -1,4 +1,4 @@
-Repeater chains, earlier and later clocks, sizing (d48 to d51, s32 to s34)
+Repeater chains, earlier and later clocks, sizing (d48 to d52, s32 to s34)
 ==========================================================================
 
 d47 missed setup by 0.190 ns (TNS -1.56 ns, 21 endpoints) on the flow's final
@@ -8,8 +8,8 @@ both directions. This record covers the trials on d47's routed database
 (5_17_sizing) and the five stages that followed it: 5_18_rechain, 5_19_tap
 and 5_20_sizing, whose result is d48, 5_21_delay, whose result is d49, and
 5_22_split, after sign-off's clock check on d49, whose result is d50, and
-the sign-off runs of d49 and d50 (s32, s33) and a clean release run (s34,
-d51).
+the sign-off runs of d49 and d50 (s32, s33), a clean release run (s34,
+d51) and a second clean rebuild of the DES layout (d52).
 
 What the crossings were made of
 -------------------------------
@@ -308,3 +308,37 @@ time. The DES revision's
 checks, views and sign-off run of the clean release were therefore not run,
 and d50's SIGNOFF PASS stays s33's, on the build folder of the earlier
 session.
+
+The clean rebuild d52
+---------------------
+
+``make flow REVISION=des`` from an empty build folder in a fresh checkout
+of f3ceb58, whose layout scripts and sources are those of b3be617, on 15
+cores, 8 threads, started at 16:31 beside the base's ``make flow`` (28
+minutes). Neither s33, which ran on a folder built stage by stage and left
+no report, nor any run of d51 counts as the DES revision's sign-off, so
+``signoff/pending`` lists the DES revision as not signed off until a clean
+rebuild passes.
+
+The rebuild repeats d51 so far. The DES global-route DEF equals that of the
+CI dry run of c21ece0 in another clone, byte for byte, and the base's final
+DEF equals the CI run's and has s34's final timing (setup +0.0516 ns in
+``func`` at the slow corner, hold +0.0994 ns at the fast one). Detailed
+routing took 3:26:29 at 145% CPU (12,389 s by the flow's log, against
+d51's 3:25:43), most of it in passes that run on one or two threads while a
+few hundred violations remain, and left 13 Metal5 spacing violations, as
+d51 and d43 did, for the ECO's reroute. The sha1 of its ``5_2_route.odb``,
+``5a044ca71995f5f24d8fe45739bd7be0953a4f05``, begins with the 20 digits that
+the flow's log gave for d51's, on the machine that the earlier session had.
+
+The ECO after it (5_4_eco) ended at 21:17, after 67 minutes, most of them in
+its reroute, and 5_5_skew at 21:32. The run was in 5_6_electrical when the
+working time ended at 21:46, five hours after the start and two stages
+short of where d51 was stopped. No stage from 5_8_skew on, and none of the
+DES revision's checks, views or sign-off run, has yet run on a clean
+rebuild. d51's databases after the route were not kept, so whether the
+stages after the route repeat exactly is not shown; the stages from
+``5_18_rechain`` on name cells by their instance names and stop on a name
+that they do not find. The build folder now keeps the sources' content
+(``build/source_times.txt``), so that a later checkout of the same sources
+can go on from the last finished stage if the folder is still at hand.
